@@ -1,0 +1,107 @@
+Design review findings
+======================
+
+Before any design work, reviewers who had no part in the plan worked concrete
+cases through it and recomputed its budgets ("Design review of the plan").
+Each row gives a failing case that they showed, its severity as the review
+gave it, the fix now in the plan or the reason for none, and the run that
+covers it. Runs named ``test=...`` are runs of the self-checking top-level
+testbench ``tb/sce_tb.sv`` under ``signoff run signoff/sce.toml --only bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - when
+   * - O1
+     - The last tile group of an output-channel group is requantized after the swap that the next group's first word causes, so it gets the next group's scales, and with ``wb_tready`` low a fill can already overwrite its own set.
+     - high
+     - The shadow records its scale set, which stays busy until that shadow is requantized. Fill never writes a busy set.
+     - ``test=swaps``
+     - trial netlist
+   * - O2
+     - A weight or scale packet that follows a finished one writes the same idle buffer or set before a swap has used it, when the index stream lags the DMA.
+     - high
+     - A full flag per buffer and set, set at the end of its packet and cleared by the swap. A header whose target is full holds ``fill_tready`` low.
+     - ``test=fill_ahead``
+     - trial netlist
+   * - O3
+     - A lane's word found missing after the weight read has started cannot stop the weight macro. The next edge either reads the next word and loses one, or with ``ce_in`` low the macro drives X. Four-way bank conflicts are common in random rows.
+     - high
+     - The array stalls only at issue, and everything after issue is a fixed pipeline. Lanes have three-word buffers and request a word as soon as a slot frees.
+     - ``test=conflicts,seed=1`` and ``test=conflicts,seed=2`` with the stall count reported, and the gather latency bench ``tb/run_gather_latency.sh``
+     - trial netlist
+   * - O4
+     - A feature beat holding four words of one voxel writes one bank four times, so a beat takes four cycles and a full load 2,048.
+     - medium
+     - A feature beat holds one word index of four consecutive voxels, which go to four banks in one cycle, 512 beats a load.
+     - ``test=fill_ahead``
+     - trial netlist
+   * - E1
+     - ``rst_n`` falls just after an edge in mid-transfer. A synchronously reset ``idx_ready`` stays high for most of a cycle, and the next edge hands over a word that the port register, already in reset, drops. A gated register never sees a reset edge.
+     - high
+     - ``idx_ready``, ``fill_tready``, ``wb_tvalid`` and ``ring_out_frame`` are gated by the asynchronously asserted reset. Clock-gate enables are forced on during reset.
+     - ``test=core_reset,seed=1`` and ``test=ring_reset,seed=1``, then the four-state Icarus simulation with no unknown control output after reset
+     - trial netlist (bench runs), first full pass (four-state simulation)
+   * - E2
+     - A core reset two core cycles long is never seen by the ring side, which keeps its acknowledge high, and the core takes it for the acknowledge of its next word.
+     - high
+     - A handshake side restarts only after it sees the other side idle. Each reset lasts at least four edges of each clock.
+     - ``test=both_resets,seed=1`` and ``test=both_resets,seed=2``
+     - trial netlist
+   * - E3
+     - An offset that is empty in every lane is skipped together with its ``last``, ``group`` or ``layer_end`` flag, so a tile group never closes or a swap is missed. Offsets 27 to 31 read weight words that no fill writes.
+     - medium
+     - A skipped word passes its flags, and the tile group closes in pipeline order. Offsets 27 to 31 are dropped with a status bit.
+     - ``test=flags``
+     - trial netlist
+   * - E4
+     - Nine or ten lanes need up to 98 index bits and 320 writeback bits, more than the 80-bit index link and the 256-bit writeback.
+     - medium
+     - The two-word index and two-beat writeback formats are specified in "Interface of the sparse convolution engine". The RTL supports 6 to 8 lanes, and a move above 8 brings those formats into the sequencer and the writeback. No second ``LANES`` run is needed while ``LANES`` is 8 or less.
+     - the testbench at ``LANES`` = 8
+     - trial netlist
+   * - E5
+     - With the full library a crossbar maps mostly to cells below x1, and the stock adder map places HAxp5 whatever the dont-use list says, so the ECO would have to change far more than its allowance.
+     - medium
+     - The frozen flow writes out the platform's dont-use list, places scan flops and clock gates by script and uses an empty adder map. The instances that the update would ban are counted from the first synthesis on.
+     - the flow's banned-cell count at synthesis and at each stage, recorded in runs/
+     - trial netlist
+   * - B1
+     - The macros alone give 1.27 W/mm2, and the NPU's drop on M8 and M9 adds to the block's 3%.
+     - medium
+     - No change to the limit. The 3% is the block's, counted from the feed points where the NPU's M8 straps cross its M7 pins, and the drop above M8 is the NPU's budget. The feed model is stated in "Integration of the sparse convolution engine".
+     - the sign-off ir check with sources at the M8 crossings
+     - first full pass
+   * - B2
+     - The banned four-input AOI and OAI cells have no same-footprint replacement, so each becomes two cells, and the crossbar may hold about 2,000 of them.
+     - high
+     - Each is replaced at its place by a same-function pair and reported apart. The 10% counts every other change, moved neighbours included. Local density stays below 70% in the frozen design. Applying the ban to the frozen design was rejected, because the frozen database is built on the kit as installed.
+     - the ECO's changed-instance report against the frozen database
+     - after the first full pass, with the ECO
+   * - B3
+     - A fixed 30 ps ECO reserve is too small, since a replaced AOI22 level adds 14 to 46 ps and the requantize shifter can lose 42 to 84 ps.
+     - high
+     - The frozen design's setup slack at SS covers each endpoint's estimated ECO penalty.
+     - the project's own ECO-penalty script on the routed database, then the ECO's changed-instance report and sign-off
+     - first full pass (penalty script), after it (ECO)
+   * - B4
+     - Read as 3 wide by 2 tall, a 53% core is about 152 um tall, and neither the 166.6 um weight buffers nor the 168 um bank columns fit.
+     - medium
+     - The outline stays 3:2 with the long side north to south, because the ratio is given and turned macros put their M4 pins and supply stripes across M4's preferred direction.
+     - the floorplan check ``flow/check_floorplan.py`` in CI, holding the outline to 3:2 upright and macro orientations to R0, MX, MY and R180
+     - trial netlist
+   * - B5
+     - A clock gate on a port register adds 37 to 66 ps, against a port-register skew limit of max(5% of 938, 30) = 46.9 ps.
+     - medium
+     - Port registers are never gated. Their enables are muxes, and they hang on the balanced main tree.
+     - the sign-off clocks check after the clock tree at every corner. Until then the RTL keeps port registers ungated, which nothing checks yet.
+     - first full pass
+
+A row's "covered by" becomes a result only when the named run passes. The
+results are listed in the README.

@@ -1,0 +1,489 @@
+Specification of the sparse convolution engine
+==============================================
+
+The sparse convolution engine ``sce`` is one of the four convolution engines
+of the lidar NPU. It is output stationary. For a tile of ``LANES`` output
+voxels it walks the 27 offsets of a 3x3x3 kernel, gathers each voxel's
+neighbour features from eight feature banks, multiplies them by one
+output-channel group of four weights and accumulates in registers. After the
+last offset the tile group is requantized to INT8 and leaves as one 256-bit
+beat. ``LANES`` is 8. The block is closed flat on ASAP7 at 938 ps (1066 MHz)
+at SS, 0.63 V, 100 C, with full scan and clock gating, and the late kit
+update is taken as an ECO on the frozen database.
+
+What is seen at the ports and registers is specified in "Interface of the
+sparse convolution engine". This document covers how the block is built.
+
+Function and throughput
+-----------------------
+
+The lanes work in lockstep on the same offset and input channel. In each
+cycle one weight word (four INT8 weights, one per output channel) is broadcast
+to every lane, and each lane multiplies one input-channel byte by it. A lane
+therefore does 4 MACs a cycle, and eight lanes do 8 x 4 = 32 MACs a cycle.
+
+A tile group with every offset valid takes 27 offsets x 64 input channels =
+1,728 cycles. It computes 8 x 4 x 1,728 = 55,296 MACs, which is the 32 MACs a
+cycle above with no bubble. The workload run prints this count as
+``FIGURE tile_group_cycles``.
+
+A bank word is 64 bits, eight input channels of one voxel. A lane uses one
+word for eight cycles, so each lane needs one bank word every eight cycles,
+and the eight lanes together need one word a cycle from eight banks. A feature
+load writes four banks a cycle, which still leaves the banks four times the
+bandwidth that gathers need on average. Conflicts are local, though, and the
+lane buffers below absorb them.
+
+A full weight group is 27 x 64 = 1,728 words. The idle buffer takes one word
+a cycle, so a full load of 216 beats takes 1,728 cycles, as long as one dense
+tile group, and the load for the next output-channel group runs alongside
+the tile groups of the current one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - index port
+     - ``sce_index_port``
+     - skid register at the north pins, ``idx_ready`` straight from a flop
+   * - index FIFO
+     - ``sce_index_fifo``
+     - four entries, so the sequencer sees the next offset early
+   * - tile sequencer
+     - ``sce_sequencer``
+     - pops offsets, skips empty words with their flags, walks eight channel words per offset, issues lane fetches and channel steps, marks the first and last offset of a tile group
+   * - bank arbiter
+     - ``sce_bank_arbiter``
+     - one grant per bank and cycle, round robin over the lanes, fill writes first
+   * - feature banks
+     - ``sce_feature_bank`` x 8
+     - voxel v in bank v mod 8 at address ``{v[7:3], word}``, registered address, enable and write data at the macro, registered read data
+   * - gather crossbar
+     - ``sce_gather_xbar``
+     - 8 x 8 at 64 bits, select pipelined beside the data, into each lane's three-word buffer
+   * - weight buffers
+     - ``sce_weight_buffer``
+     - two macros in ping-pong, address offset x 64 + channel, registered output, then broadcast registers for each lane pair
+   * - MAC lanes
+     - ``sce_mac_lane`` x ``LANES``
+     - byte select, 8 x 8 signed multiply, four 32-bit accumulators, shadow copy
+   * - requantize
+     - ``sce_requant``
+     - four units, one lane a cycle, with the scale set that the shadow recorded
+   * - writeback
+     - ``sce_writeback``
+     - assembles the beat, output flops at the east pins, skid register on ``wb_tready``
+   * - fill
+     - ``sce_fill``
+     - skid register at the west pins, header decode, bank, weight and scale writes, full and busy flags
+   * - register ring node
+     - ``sce_ring_node``
+     - ``ring_clk`` domain, frame forwarding and answers, registers and counters
+   * - crossings
+     - ``sce_cdc_handshake``, ``sce_sync``, ``sce_reset_sync``
+     - request and acknowledge handshakes, two-flop synchronizers, reset synchronizers
+   * - wrappers
+     - ``sce_sram_feature``, ``sce_sram_weight``, ``sce_clock_gate``
+     - the only places where macros, clock gates and synchronizer cells are instantiated
+
+Pipeline
+--------
+
+An index word enters through the skid register and the FIFO. The sequencer
+pops it, drops it if its offset is out of range, and skips it if every lane is
+invalid. A skipped word still passes its ``last``, ``group`` and
+``layer_end`` flags down the pipeline, so a tile group closes and a swap
+happens in pipeline order. For a word that is not skipped, each valid lane
+fetches the eight bank words of its neighbour row, and the sequencer issues 64
+channel steps. A channel step is a weight address and a byte select in every
+lane.
+
+**Stall at issue.** The sequencer issues a channel step only when every
+valid lane holds, or has been granted, the word that the step needs. This is
+the only place where the array stalls. Everything after issue, the weight
+macro included, is a fixed pipeline that never holds. We need this because the
+macro cannot hold its read data (its model drives X when ``ce_in`` is low), so
+a stall found after the weight read would lose a word (Design review of the
+plan, finding O3).
+
+**Lane buffers.** Each lane has three word slots. A lane asks for its next
+word as soon as a slot frees, which happens when it starts a word, so the
+request for word k+2 goes out 2 x 8 = 16 cycles before the lane needs it. An
+eight-way conflict on one bank delays the last grant by seven cycles, so
+conflicts in steady traffic cost no stall. A feature load writes four banks
+for eight cycles in a row (eight consecutive beats share the voxel group
+``g``), which can add eight cycles to a grant on those banks. Seven plus eight
+leaves about one cycle of the sixteen, so heavy conflicts during a feature
+load are where ``GATHER_STALLS`` will first count.
+
+**Gather latency.** We count clock edges from the edge that transfers the
+index word, with an empty FIFO and no conflict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register that captures
+   * - E0
+     - index port register
+   * - E1
+     - FIFO head
+   * - E2
+     - request and grant, registered at the bank
+   * - E3
+     - SRAM read (address into the macro)
+   * - E4
+     - bank output register
+   * - E5
+     - lane buffer
+
+The first word lands five edges after the transfer, against the limit of six.
+The spare cycle is kept for a repeater stage in the crossbar, which spans from
+the west band to the centre band.
+
+**MAC and shadow.** The first processed offset of a tile group loads the
+accumulators instead of adding, and an invalid lane adds zero. When the tile
+group's last MAC lands, the accumulators are copied to the shadow registers in
+pipeline order, and the next tile group starts without a bubble. The shadow
+records which scale set it needs.
+
+**Requantize and writeback.** The four requantize units take one lane a
+cycle, so a shadow is done in eight cycles. The beat goes to the output flops
+and waits there for ``wb_tready``. If a finished tile group finds the shadow
+still full, the issue stalls.
+
+**Ping-pong buffers and scale sets.** There are two weight buffers and two
+scale sets. The running computation reads the active ones, and fill writes
+only the idle ones. Each buffer and set has a full flag, set when its fill
+packet ends and cleared when a swap releases it. A scale set is also busy from
+the swap that releases it until its last shadow has been requantized, and fill
+never writes a set that is full or busy (findings O1 and O2). A word with
+``group`` set swaps buffers and sets before its first channel step, and the
+swap waits until the idle buffer and the idle set are both full.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+     - use
+   * - feature bank
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.00
+     - 702.24 each
+     - 32 voxels x 8 words of 64 bits
+   * - weight buffer
+     - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.60
+     - 3,386.98 each
+     - 1,728 words used, bits [31:0] used
+
+The macros together take 8 x 16.72 x 42.00 + 2 x 20.33 x 166.6 = 12,392 um2.
+The areas are the LEF outlines. The Liberty files state slightly smaller
+areas, which we do not use.
+
+Both macros have every signal pin on the west side in R0, on M4, and
+obstructions on M1 to M4, so M5 to M7 can cross them. The feature bank has read data in
+its lower 18 um, write data above it and address and controls in the top
+4 um. The weight buffer has read data in its lower 68 um, write data in the
+middle and address, enables and clock in the top 26 um. Their supply stripes
+run on M4 along the macro.
+
+Each macro has only a typical Liberty view (TT, 0.7 V, 25 C), with a clock to
+output of 218 ps and 50 ps setup and hold. We use it at every corner with a
+10% derate, so a read gives 240 ps at the late edge and 196 ps at the early
+one, and setup becomes 55 ps. Every figure in this document that uses these
+numbers is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - source
+     - load
+   * - ``clk``
+     - ``func``
+     - 938 ps
+     - middle of the south edge
+     - about 8,500 flops, the clock gates and the ten macro clock pins
+   * - ``ring_clk``
+     - ``func``
+     - 5 ns, asynchronous to ``clk``
+     - south edge
+     - the ring node, on its own small tree
+   * - both
+     - ``shift``
+     - 10 ns
+     - the same ports
+     - every scan flop
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. The
+macro clock pins hang on the register tree and not on a macro tree of their
+own, so a macro's read starts at the same time as its neighbour registers.
+
+**Clock gating.** Clock gates are ICG cells behind ``sce_clock_gate``. A
+register on a port path is never gated. Its enable is a mux, and it hangs on
+the balanced main tree, because the port registers must sit within max(5% of
+938, 30) = 46.9 ps of the mean arrival and an ICGx1 alone adds 37 to 66 ps
+(finding B5). Every clock-gate enable is forced on while its domain is in
+reset, so gated flops see reset edges. In ``shift`` every gate is open.
+
+**Crossings.** The only crossings are the ring node's control and counter
+handshakes and the two resets. Each has a bounded delay of one core period
+(938 ps) in every mode. A handshake side restarts only after it has seen the
+other side idle, and the core takes CONTROL from the ring again after either
+reset ends.
+
+**Resets.** ``rst_n`` resets the core domain and ``ring_rst_n`` the ring
+domain. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Logic flops have synchronous resets, because
+ASAP7 has no scan flop with an asynchronous reset. For the same reason the
+four handshake outputs (``idx_ready``, ``fill_tready``, ``wb_tvalid`` and
+``ring_out_frame``) are each gated by their domain's asynchronous reset, so
+they fall with the reset pin and not at the next edge (finding E1). The four
+synchronizer flops need an asynchronous reset, so they have no scan version
+and stay out of the chains.
+
+**Minimum reset length.** Each reset must stay low for four rising edges of
+``clk`` and four of ``ring_clk``. The other domain has to see the reset too,
+through its own two-flop synchronizer, and its handshake side has to register
+that this side is idle. A level that arrives just after an edge misses that
+edge, two more edges carry it through the synchronizer, and a fourth lets the
+handshake see it. In ``func`` the ring clock binds, so either reset lasts at
+least 4 x 5 ns = 20 ns. A core reset of two core cycles is too short for the
+ring side to see and breaks the handshake (finding E2).
+
+**Shift mode.** ``scan_en`` and ``scan_mode`` are 1 by case analysis.
+``scan_mode`` bypasses the reset synchronizers and opens every clock gate.
+There are 16 chains. Chains 0 to 14 hold the core flops, balanced by location,
+about 8,500 / 15 = 570 flops each, and chain 15 holds the ring flops, so no
+chain crosses clocks. Flops are swapped to SDFH cells by an OpenDB script
+after the floorplan, because ``scan_replace`` fails on ASAP7.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long side north to south, 2 wide and
+3 tall. It is fixed at RTL freeze.
+
+**Size.** The starting utilization is the synthesized cell area, with every
+flop counted as its scan version, plus the macro area, over the core area.
+Counting flops as SDFHx1 (0.365 um2) instead of DFFHQNx1 (0.292 um2) adds
+8,500 x 0.073 = 620 um2, nearly two points of utilization, which we would
+otherwise find only after scan insertion. With about 5,900 um2 of cells and
+12,392 um2 of macros, 53% needs (5,900 + 12,392) / 0.53 = 34,500 um2. At 3:2
+that is a core of about 152 x 228 um (34,656 um2).
+
+**Why upright.** The weight buffers are 166.6 um tall and a column of four
+banks is 4 x 42 = 168 um. With the long side north to south the core is
+228 um tall and both fit with 60 um to spare. Lying on its side the same core
+is only 152 um tall, and neither fits unless the macros turn by 90 degrees.
+A turned macro puts its M4 pins and M4 supply stripes across M4's horizontal
+preferred direction, so macros are placed in R0, MX, MY or R180 only
+(finding B4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - width
+     - content
+   * - west
+     - about 50 um
+     - feature banks in two columns of four, facing each other across one channel that holds their wrappers and the fill's write registers (west column MY, east column R0)
+   * - north centre
+     - 
+     - index port and FIFO at the pins, sequencer and arbiter below them
+   * - centre
+     - about 47 um
+     - crossbar, the eight lanes stacked north to south, accumulators and shadows
+   * - east
+     - about 55 um
+     - weight buffers in two columns with pins facing west, read data at the lanes' mid height, then requantize and the writeback output flops between them and the east edge
+   * - south
+     - 
+     - ring node, crossings, reset synchronizers, scan ports and the clock entry
+
+The west band is two bank columns of 16.72 um plus the channel, and the east
+band two buffers of 20.33 um plus the writeback flops. The weight buffers can
+only bring their read data to the middle of the core from the two ends. In R0
+with its top at the north edge, a buffer's read pins span 61 to 129 um from
+the south edge, and in MX at the south edge they span 99 to 167 um, so the
+two straddle the mid height of 114 um.
+
+**Pins.** Fill pins sit on the west edge and cross the west bank column on
+M5 and M6. Writeback pins sit on the east edge and cross the weight buffers
+on M5 to M7. West and east pins use M4 or M6, north and south pins M5 or M7,
+which are the horizontal and vertical layers that reach those edges. The west
+and east edges each carry 259 pins along 228 um and the north edge 82 along
+152 um, so pin pitch does not limit the floorplan.
+
+**Routing layers.** Signals route on M2 to M7. M8 and M9 belong to the NPU's
+power grid.
+
+**Power grid.** The grid uses M1 and M2 rails, M5 and M6 straps, and M7
+straps as the block's supply pins, which the NPU's M8 straps cross. The macros' M4 stripes
+connect up to the M5 straps. The feed model is in "Integration of the sparse
+convolution engine".
+
+Timing plan
+-----------
+
+Port budgets count from the mean clock arrival at the port registers. Every
+input is driven by ``BUFx4_ASAP7_75t_R``, every output drives 10 fF and
+minimum delays are 0 ps. Of each period we set aside the setup uncertainty
+and 5% for the early and late derates, and what is left is the time for the
+path inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget in and out
+     - left inside the block
+   * - neighbour index (north)
+     - ``clk``
+     - 610 ps
+     - 938 - 610 - 28 - 47 = 253 ps
+   * - fill (west)
+     - ``clk``
+     - 420 ps
+     - 938 - 420 - 28 - 47 = 443 ps
+   * - writeback (east)
+     - ``clk``
+     - 375 ps
+     - 938 - 375 - 28 - 47 = 488 ps
+   * - register ring (south)
+     - ``ring_clk``
+     - 2.5 ns
+     - 5,000 - 2,500 - 28 - 250 = 2,222 ps
+   * - scan (south)
+     - both, ``shift``
+     - half the period
+     - 10,000 - 5,000 - 28 - 500 = 4,472 ps
+
+The index leaves 253 ps for an input to reach its first register, or for an
+output to leave its flop and reach the pin, so the index registers sit at the
+north pins. Every output leaves straight from a flop.
+
+Inside the block each stage between macros has one job:
+
+- macro to the register beside its pins. With the derated read of 240 ps this
+  leaves 938 - 240 - 28 = 670 ps for the wire and the register's setup
+  (estimate).
+- register to register across the crossbar.
+- weight output register to broadcast register, then to the MAC operand. The
+  weight word fans out from two 167 um tall macros to 32 MACs, so it takes two
+  stages.
+
+Hold is met at FF (0.77 V, 0 C) with the 8 ps uncertainty. Synthesis uses LVT
+as the primary threshold, for flops and clock buffers, with RVT and SLVT for
+repair. SLVT stays at or under 32% of cells, and we aim for 20% at the
+freeze to leave room for the ECO.
+
+Kit-update ECO
+--------------
+
+The kit update is built by script from the installed kit into the build
+tree. It bans every cell below x1 drive and the four-input AOI and OAI
+families in all three thresholds, and raises capacitance per unit length on
+M1 to M7 by 12% in the layer RC set-up and in the extraction rules.
+
+The frozen design is built on the kit as installed. Its dont-use list is the
+platform's, which already bars every cell below x1, and the flow writes it
+out. Scan flops and clock gates are placed by script, and the adder map is
+empty, because the stock map instantiates HAxp5 whatever the dont-use list
+says (finding E5). From the first synthesis on, the flow counts the instances
+that the update would ban.
+
+Of the banned four-input families only AOI22x1, AOI211x1 and OAI22x1 exist at
+x1, so these are the only banned cells that the frozen design can hold. The
+ECO replaces each at its place by a same-function pair, for example AOI22x1
+(0.540 um2) by AO22x1 and INVx1 (0.648 um2), so each replacement needs about
+0.1 um2 more room where it stands. To leave that room, local placement density
+stays below 70% in the frozen design (finding B2).
+
+The ECO runs on the frozen routed database. Banned instances are replaced in
+place, timing is repaired, and changed nets are rerouted. The outline, the
+macro placement and the pins stay. Apart from the in-place replacements, at
+most 10% of the instances change by name and location, about 5,000 of 50,000,
+counting every neighbour that moves. The changed-instance report lists the
+replacements apart from the other changes.
+
+Each replaced AOI22 level adds 14 to 46 ps and the added capacitance about
+12 ps on a 200 um crossbar route (finding B3). The frozen design's setup
+slack at SS must therefore cover each endpoint's estimated ECO penalty, which
+is each banned cell on the path times its replacement's extra delay, plus 12%
+of the path's wire delay. The project's own script computes it on the routed
+database. The ECO has its own sign-off configuration with the same limits.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - limit
+   * - placed cells at ``LANES`` = 8
+     - about 50,000 (synthesis near 39,000, then scan, tree and repair)
+     - 100,000
+   * - flops
+     - about 8,500
+     - 
+   * - cell area at synthesis
+     - about 5,900 um2
+     - 
+   * - core
+     - about 152 x 228 um at 53% starting utilization
+     - 3:2
+   * - throughput
+     - 1,728 cycles per tile group, every offset valid, no stall
+     - 1,728
+   * - gather latency
+     - 5 cycles
+     - 6
+   * - port-register skew
+     - ungated, main tree
+     - 46.9 ps
+   * - SLVT share
+     - 20% at freeze
+     - 32%
+   * - static IR drop per rail
+     - see below (estimate)
+     - 3%
+   * - ECO changes beyond replacements
+     - local density below 70%
+     - 10%
+
+The IR budget of 3% counts from the feed points where the NPU's M8 straps
+cross the block's M7 pins. At SS it is 3% of 0.63 V = 18.9 mV. The sign-off
+IR analysis runs at the typical corner, whose supply is 0.7 V, so its limit
+is 3% of 0.7 V = 21.0 mV. We size the grid for the tighter 18.9 mV so that the
+drop holds against either supply. The macros alone draw 8 x 4 + 2 x 6 = 44 mW
+(estimate), which is 44 mW / 0.0347 mm2 = 1.27 W/mm2 over the core.
+
+Implementation results
+----------------------
+
+Measured figures are kept in the run records under runs/ and in the README.
