@@ -1,11 +1,10 @@
 // Fill stream unit
 //
-// Beats are taken into a pin register with a skid register behind it, so
-// fill_tready comes from a flop. A header beat selects features, weights,
-// scales or the reserved kind. Feature beats write four banks in one cycle,
-// weight beats are written one word a cycle into the idle weight buffer, and
-// scale beats go to the idle scale set. A weight or scale packet first waits
-// until its target is neither full nor busy, and its end sets the full flag.
+// Beats enter a pin register with a skid register behind it, so fill_tready
+// comes from a flop. After the header, feature beats write four banks in one
+// cycle, weight beats go one word a cycle to the idle weight buffer, and scale
+// beats go to the idle scale set. Weights and scales first wait until their
+// target is neither full nor busy, and the end of the packet sets its flag.
 module sce_fill #(
     // The fill formats do not depend on the lane count
     // verilator lint_off UNUSEDPARAM
@@ -76,13 +75,13 @@ module sce_fill #(
     logic         head_last;
 
     // The head is the skid register when it holds a beat, else the pin
-    // register. fill_tready is high while at most one of the two is used, so
+    // register. fill_tready is high only while at most one of the two is used, so
     // a beat arriving with it always finds room.
     always_comb begin
         if (ready_q) begin
             pin_valid_next = fill_tvalid;
         end else begin
-            pin_valid_next = pin_valid_q & ~take;
+            pin_valid_next = pin_valid_q & skid_valid_q & ~take;
         end
 
         if (skid_valid_q) begin
@@ -92,13 +91,38 @@ module sce_fill #(
         end
     end
 
+    // Header hold
+    // A weight or scale header is decoded at the pins and closes fill_tready
+    // until its wait has ended, so no data beat is taken while its target is
+    // still full or busy.
+    logic expect_header_q;
+    logic hold_q;
+    logic hold_next;
+    logic pin_transfer;
+    logic wait_release;
+
+    assign pin_transfer = fill_tvalid & ready_q;
+    assign hold_next = (hold_q & ~wait_release) | (pin_transfer & expect_header_q & (fill_tdata[1] ^ fill_tdata[0]));
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            expect_header_q <= 1'b1;
+            hold_q <= 1'b0;
+        end else begin
+            if (pin_transfer) begin
+                expect_header_q <= fill_tlast;
+            end
+            hold_q <= hold_next;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             ready_q <= 1'b1;
             pin_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
-            ready_q <= ~(pin_valid_next & skid_valid_next);
+            ready_q <= ~(pin_valid_next & skid_valid_next) & ~hold_next;
             pin_valid_q <= pin_valid_next;
             skid_valid_q <= skid_valid_next;
         end
@@ -157,6 +181,7 @@ module sce_fill #(
     logic [2:0] word_index_q;
 
     assign word_last = word_index_q == 3'd7;
+    assign wait_release = (state_q == WEIGHT_WAIT && weight_target_ready_q) || (state_q == SCALE_WAIT && scale_target_ready_q);
 
     always_comb begin
         case (state_q)
@@ -236,7 +261,7 @@ module sce_fill #(
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             target_q <= 1'b1;
-        end else if ((state_q == WEIGHT_WAIT && weight_target_ready_q) || (state_q == SCALE_WAIT && scale_target_ready_q)) begin
+        end else if (wait_release) begin
             target_q <= idle_set_q;
         end
     end
