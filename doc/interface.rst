@@ -207,8 +207,18 @@ repeated; each word is processed as it comes.
 
 A word whose valid lanes are all clear is *empty*. It is skipped and costs no
 channel steps, but its ``last``, ``group`` and ``layer_end`` flags act exactly
-as on a full word. A word with an offset of 27 to 31 is dropped whole, flags
-included, and sets ``STATUS.offset_error``.
+as on a full word. An empty word behind a running word is merged into it at no
+cost. It takes one cycle at the head of the FIFO when it cannot be merged: a
+second swap, ``group`` and ``last`` on one word, a ``last`` behind a pending
+swap, or a tile group of empty words only. A word with an offset of 27 to 31
+is dropped whole, flags included, as it enters the FIFO, so it takes no FIFO
+entry, and sets ``STATUS.offset_error``.
+
+The index port holds five words (the pin register and a four-entry FIFO), and
+``idx_ready`` stays high while one more word fits. A tile group takes the
+scale set that is active at its last step, which differs from the one of its
+first step only when a word with ``group`` set stands inside a tile group; the
+weights then come from both buffers.
 
 Computation
 -----------
@@ -302,7 +312,14 @@ most every eight cycles.
 one data beat; with several, the last one stays.
 
 Weights and scales always go to the *idle* weight buffer and scale set, the
-ones that the running computation does not use.
+ones that the running computation does not use. The target is taken when the
+packet's wait ends, not when its header is accepted, because a swap during
+the wait changes which buffer is idle. After a weight or scale header exactly
+the header is accepted, and ``fill_tready`` stays low until the target is
+free; this costs about three cycles a packet even when the target is free
+already. A packet with a length error still sets its full flag, and a weight
+or scale header with ``fill_tlast`` set waits like any other, then sets the
+flag. ``STATUS.fill_error`` is set two cycles after the packet's last beat.
 
 Buffers, sets and swaps
 -----------------------
@@ -450,9 +467,16 @@ reset value, which the core takes once the ring reset ends. The core keeps
 running.
 
 After either reset rises, ``idx_ready`` and ``fill_tready`` rise within four
-``clk`` edges, and the ring node forwards frames from the fourth ``ring_clk``
-edge on. A transfer presented from the first edge is accepted when ready
-rises.
+``clk`` edges, and the ring node forwards frames whose byte 0 arrives from the
+fourth ``ring_clk`` edge on; a frame that started earlier is dropped up to the
+next gap. A transfer presented from the first edge is accepted when ready
+rises. After a ring reset, STATUS and the counters read zero until the first
+snapshot from the core arrives, within ten ``ring_clk`` cycles. After a core
+reset the core counts with ``count_enable`` set until CONTROL arrives from the
+ring node. A transfer between the clocks that is in flight when either reset
+falls can be lost, and is then sent again: a snapshot or CONTROL word is never
+taken twice or taken half sent. A ``clear`` is sent once and is not sent again
+after a reset.
 
 Latency
 -------
