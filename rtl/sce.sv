@@ -1,7 +1,7 @@
 // Sparse convolution engine
 
 module sce #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic         clk,
     input  logic         rst_n,
