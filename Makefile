@@ -1,0 +1,5 @@
+# Build of sce
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk

@@ -1,0 +1,65 @@
+# Flow settings of sce, by stage
+
+DESIGN ?= sce
+LANES ?= 6
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+BUILD ?= build/flow
+THREADS ?= 8
+PYTHON_EXE ?= python3
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_SOURCE = $(PLATFORM_DIR)/lib/NLDM
+VTS = LVT RVT SLVT
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS = fakeram_256x64 fakeram7_2048x39
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_SOURCE)/$(macro).lib)
+KIT = $(BUILD)/kit
+lib_names = $(foreach vt,$(VTS),asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+              asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+              asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+              asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+              asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS = $(addprefix $(KIT)/,$(call lib_names,SS))
+FF_LIBS = $(addprefix $(KIT)/,$(call lib_names,FF))
+TT_LIBS = $(addprefix $(KIT)/,$(call lib_names,TT))
+
+# The platform's list, written out, plus DFFHQx4, which has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# synthesis
+DFF_LIB = $(KIT)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+ABC_LOAD = 3.898
+# clock period less uncertainty, derate and the flop's own delays
+ABC_DELAY = 800
+TIEHI_CELL = TIEHIx1_ASAP7_75t_L H
+TIELO_CELL = TIELOx1_ASAP7_75t_L L
+MIN_BUFFER = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+UTILIZATION = 0.53
+ASPECT = 1.5
+SITE = asap7sc7p5t
+DIE_MARGIN = 2.16
+MACRO_HALO = 1.08
+BANK_CHANNEL = 15.12
+WEIGHT_CHANNEL = 10.8
+EAST_STRIP = 15.12
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+WEST_PIN_LAYER = M6
+EAST_PIN_LAYER = M4
+NORTH_PIN_LAYER = M5
+SOUTH_PIN_LAYER = M5
+
+# placement
+# Taps, hold buffers at the SRAM pins and the clock tree add several points after placement, and the
+# kit-update ECO needs local density under 70%.
+PLACE_DENSITY = 0.58
+TAP_CELL = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE = 25

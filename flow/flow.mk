@@ -1,0 +1,88 @@
+# Implementation stages of sce, from RTL to the detailed-placed database
+
+include flow/config.mk
+
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+OBJECTS = $(BUILD)/objects
+STAGE = python3 flow/stage.py --build $(BUILD)
+OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
+
+export DESIGN LANES RESULTS REPORTS OBJECTS THREADS
+export FLOW_DIR = flow
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS DONT_USE_CELLS
+export SS_LIBS FF_LIBS TT_LIBS
+export SYNTH_LIBS = $(SS_LIBS)
+export RTL_FILES DFF_LIB ABC_DRIVER_CELL ABC_LOAD ABC_DELAY TIEHI_CELL TIELO_CELL MIN_BUFFER
+export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS
+export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
+export PLACE_DENSITY TAP_CELL TAP_DISTANCE
+export PLATFORM_DIR
+export FUNC_SDC = constraints/func.sdc
+export TMPDIR = /tmp
+export TERM ?= dumb
+
+SYNTH_ENV = DESIGN LANES DONT_USE_CELLS ABC_DELAY ABC_LOAD ABC_DRIVER_CELL TIEHI_CELL TIELO_CELL MIN_BUFFER
+FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
+PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+COMMON = flow/stage.py flow/open.tcl
+
+.PHONY: kit synth floorplan scan pdn taps global_place detail_place place check_flow
+
+kit:
+	@$(STAGE) --name kit --inputs flow/kit.py --outputs $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) -- \
+	  python3 flow/kit.py $(LIB_SOURCE) $(KIT) $(notdir $(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
+
+synth: kit
+	@mkdir -p $(RESULTS) $(REPORTS) $(OBJECTS)
+	@$(STAGE) --name 1_synth --env $(SYNTH_ENV) \
+	  --inputs $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/cell_report.py $(COMMON) $(SS_LIBS) \
+	  --outputs $(RESULTS)/1_synth.v $(REPORTS)/1_synth.txt -- \
+	  sh -c 'yosys -c flow/synth.tcl && python3 flow/cell_report.py --stat $(REPORTS)/synth_stat.json --libs $(SS_LIBS) > $(REPORTS)/1_synth.txt && cat $(REPORTS)/1_synth.txt'
+
+floorplan: synth
+	@$(STAGE) --name 2_floorplan --env $(FLOORPLAN_ENV) \
+	  --inputs $(RESULTS)/1_synth.v flow/floorplan.py flow/check_floorplan.py $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/2_floorplan.odb -- \
+	  $(OPENROAD_PYTHON) flow/floorplan.py
+
+scan: floorplan
+	@$(STAGE) --name 3_scan \
+	  --inputs $(RESULTS)/2_floorplan.odb flow/scan_swap.py $(COMMON) \
+	  --outputs $(RESULTS)/3_scan.odb -- \
+	  $(OPENROAD_PYTHON) flow/scan_swap.py
+
+pdn: scan
+	@$(STAGE) --name 4_pdn \
+	  --inputs $(RESULTS)/3_scan.odb flow/pdn.tcl $(COMMON) \
+	  --outputs $(RESULTS)/4_pdn.odb -- \
+	  $(OPENROAD) flow/pdn.tcl
+
+taps: pdn
+	@$(STAGE) --name 5_taps --env $(PLACE_ENV) \
+	  --inputs $(RESULTS)/4_pdn.odb flow/taps.tcl $(COMMON) \
+	  --outputs $(RESULTS)/5_taps.odb -- \
+	  $(OPENROAD) flow/taps.tcl
+
+global_place: taps
+	@$(STAGE) --name 6_global_place --env $(PLACE_ENV) \
+	  --inputs $(RESULTS)/5_taps.odb flow/global_place.tcl $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/6_global_place.odb -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+detail_place: global_place
+	@$(STAGE) --name 7_detail_place --env $(PLACE_ENV) \
+	  --inputs $(RESULTS)/6_global_place.odb flow/detail_place.tcl flow/report_place.tcl flow/cell_report.py flow/check_floorplan.py flow/place_picture.py $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/7_detail_place.odb $(REPORTS)/7_place.txt $(REPORTS)/place.png -- \
+	  sh -c '$(OPENROAD) flow/detail_place.tcl \
+	    && $(OPENROAD_PYTHON) flow/cell_report.py --odb $(RESULTS)/7_detail_place.odb --libs $(SS_LIBS) >> $(REPORTS)/7_place.txt \
+	    && $(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb >> $(REPORTS)/7_place.txt \
+	    && $(OPENROAD_PYTHON) flow/place_picture.py --dump $(RESULTS)/7_detail_place.odb $(OBJECTS)/place.json \
+	    && $(PYTHON_EXE) flow/place_picture.py --render $(OBJECTS)/place.json $(REPORTS)/place.png'
+
+place: detail_place
+
+# The flow through global placement, held to the floorplan targets
+check_flow: global_place
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/6_global_place.odb
