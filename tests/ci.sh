@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Continuous-integration checks, each counted as passed or failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+check() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name (log $out/$name.log)"
+        tail -20 "$out/$name.log"
+    fi
+}
+
+verdict() {
+    # signoff exits 0 on PARTIAL too, so the verdict line is read as well
+    local log=$1
+    grep -q '^SIGNOFF \(PASS\|PARTIAL\)' "$log" && ! grep -q '^FAIL ' "$log"
+}
+
+function_checks() {
+    signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants --out "$out/function" > "$out/function.out" 2>&1
+    local status=$?
+    cat "$out/function.out"
+    [ $status -eq 0 ] && verdict "$out/function.out"
+}
+
+early_checks() {
+    signoff run signoff/sce.toml --early build/flow/results/6_global_place.odb > "$out/early.out" 2>&1
+    local status=$?
+    cat "$out/early.out"
+    [ $status -eq 0 ] && verdict "$out/early.out"
+}
+
+# function checks run beside the flow
+function_checks > "$out/function.log" 2>&1 &
+function_pid=$!
+
+check model python3 model/sce_model.py --self-test
+check gather_latency tb/run_gather_latency.sh
+check flow make check_flow
+check early early_checks
+
+echo "== function"
+if wait $function_pid; then
+    passed=$((passed + 1))
+    echo "PASS function"
+else
+    failed=$((failed + 1))
+    echo "FAIL function (log $out/function.log)"
+fi
+grep -E '^(PASS|FAIL|SIGNOFF|figures)' "$out/function.log" || true
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
