@@ -25,15 +25,15 @@ design.link(env["DESIGN"])
 block = design.getBlock()
 db = tech.getDB()
 tcl = design.evalTclString
-nm = block.getDbUnitsPerMicron() // 1000
+units = block.getDbUnitsPerMicron()
 
 
 def microns(value):
-    return value / (1000 * nm)
+    return value / units
 
 
 def dbu(value):
-    return int(round(value * 1000 * nm))
+    return int(round(value * units))
 
 
 def natural(name):

@@ -83,6 +83,7 @@ detail_place: global_place
 
 place: detail_place
 
-# The flow through global placement, held to the floorplan targets
-check_flow: global_place
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/6_global_place.odb
+# The flow through placement, held to the floorplan targets. The check reads the detailed-placed
+# database, because repair buffers of global placement are not yet legalized out of the macro halos.
+check_flow: detail_place
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb

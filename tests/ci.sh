@@ -36,7 +36,7 @@ function_checks() {
 }
 
 early_checks() {
-    signoff run signoff/sce.toml --early build/flow/results/6_global_place.odb > "$out/early.out" 2>&1
+    signoff run signoff/sce.toml --early build/flow/results/7_detail_place.odb > "$out/early.out" 2>&1
     local status=$?
     cat "$out/early.out"
     [ $status -eq 0 ] && verdict "$out/early.out"
