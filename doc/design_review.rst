@@ -63,8 +63,8 @@ testbench ``tb/sce_tb.sv`` under ``signoff run signoff/sce.toml --only bench``.
    * - E4
      - Nine or ten lanes need up to 98 index bits and 320 writeback bits, more than the 80-bit index link and the 256-bit writeback.
      - medium
-     - The two-word index and two-beat writeback formats are specified in "Interface of the sparse convolution engine". The RTL supports 6 to 8 lanes, and a move above 8 brings those formats into the sequencer and the writeback. No second ``LANES`` run is needed while ``LANES`` is 8 or less.
-     - the testbench at ``LANES`` = 8
+     - The two-word index and two-beat writeback formats are specified in "Interface of the sparse convolution engine". The RTL supports 6 to 8 lanes, and a move above 8 brings those formats into the sequencer and the writeback. ``LANES`` is 6, so no second ``LANES`` run is needed.
+     - the testbench at ``LANES`` = 6
      - trial netlist
    * - E5
      - With the full library a crossbar maps mostly to cells below x1, and the stock adder map places HAxp5 whatever the dont-use list says, so the ECO would have to change far more than its allowance.

@@ -7,7 +7,7 @@ voxels it walks the 27 offsets of a 3x3x3 kernel, gathers each voxel's
 neighbour features from eight feature banks, multiplies them by one
 output-channel group of four weights and accumulates in registers. After the
 last offset the tile group is requantized to INT8 and leaves as one 256-bit
-beat. ``LANES`` is 8. The block is closed flat on ASAP7 at 938 ps (1066 MHz)
+beat. ``LANES`` is 6 (see Budgets). The block is closed flat on ASAP7 at 938 ps (1066 MHz)
 at SS, 0.63 V, 100 C, with full scan and clock gating, and the late kit
 update is taken as an ECO on the frozen database.
 
@@ -20,16 +20,17 @@ Function and throughput
 The lanes work in lockstep on the same offset and input channel. In each
 cycle one weight word (four INT8 weights, one per output channel) is broadcast
 to every lane, and each lane multiplies one input-channel byte by it. A lane
-therefore does 4 MACs a cycle, and eight lanes do 8 x 4 = 32 MACs a cycle.
+therefore does 4 MACs a cycle, and six lanes do 6 x 4 = 24 MACs a cycle (32 at
+the planned eight lanes).
 
 A tile group with every offset valid takes 27 offsets x 64 input channels =
-1,728 cycles. It computes 8 x 4 x 1,728 = 55,296 MACs, which is the 32 MACs a
-cycle above with no bubble. The workload run prints this count as
+1,728 cycles whatever the lane count. It computes 6 x 4 x 1,728 = 41,472 MACs,
+which is the 24 MACs a cycle above with no bubble. The workload run prints this count as
 ``FIGURE tile_group_cycles``.
 
 A bank word is 64 bits, eight input channels of one voxel. A lane uses one
 word for eight cycles, so each lane needs one bank word every eight cycles,
-and the eight lanes together need one word a cycle from eight banks. A feature
+and six lanes together need three words every four cycles from eight banks. A feature
 load writes four banks a cycle, which still leaves the banks four times the
 bandwidth that gathers need on average. Conflicts are local, though, and the
 lane buffers below absorb them.
@@ -314,7 +315,7 @@ preferred direction, so macros are placed in R0, MX, MY or R180 only
      - index port and FIFO at the pins, sequencer and arbiter below them
    * - centre
      - about 47 um
-     - crossbar, the eight lanes stacked north to south, accumulators and shadows
+     - crossbar, the lanes stacked north to south, accumulators and shadows
    * - east
      - about 55 um
      - weight buffers in two columns with pins facing west, read data at the lanes' mid height, then requantize and the writeback output flops between them and the east edge
@@ -323,11 +324,16 @@ preferred direction, so macros are placed in R0, MX, MY or R180 only
      - ring node, crossings, reset synchronizers, scan ports and the clock entry
 
 The west band is two bank columns of 16.72 um plus the channel, and the east
-band two buffers of 20.33 um plus the writeback flops. The weight buffers can
-only bring their read data to the middle of the core from the two ends. In R0
-with its top at the north edge, a buffer's read pins span 61 to 129 um from
-the south edge, and in MX at the south edge they span 99 to 167 um, so the
-two straddle the mid height of 114 um.
+band two buffers of 20.33 um with a channel between them plus the writeback
+flops. Both weight buffers stand in R0 with their tops at the north edge of
+the core, so their read pins, in the lower 68 um of the pin edge, face the
+lanes in the middle third of the core's height. The south third of the core
+below the macros holds the requantizer, the writeback and the ring node.
+
+The first synthesis at six lanes gave 8,060 um2 of cells with flops counted
+as scan flops, so 53% gives a core of (8,060 + 12,392) / 0.53 = 38,600 um2.
+The die is 164.16 x 246.24 um, exactly 2:3, and the starting utilization is
+52.9% (runs record r03).
 
 **Pins.** Fill pins sit on the west edge and cross the west bank column on
 M5 and M6. Writeback pins sit on the east edge and cross the weight buffers
@@ -392,7 +398,7 @@ Inside the block each stage between macros has one job:
   (estimate).
 - register to register across the crossbar.
 - weight output register to broadcast register, then to the MAC operand. The
-  weight word fans out from two 167 um tall macros to 32 MACs, so it takes two
+  weight word fans out from two 167 um tall macros to 24 MACs, so it takes two
   stages.
 
 Hold is met at FF (0.77 V, 0 C) with the 8 ps uncertainty. Synthesis uses LVT
@@ -445,8 +451,8 @@ Budgets
    * - item
      - plan
      - limit
-   * - placed cells at ``LANES`` = 8
-     - about 50,000 (synthesis near 39,000, then scan, tree and repair)
+   * - placed cells
+     - about 50,000 at eight lanes in the plan (synthesis near 39,000, then scan, tree and repair); the first mapping gave 67,828 cells at eight lanes and 57,872 at six, so ``LANES`` is 6, the count nearest 50,000 placed cells (runs record r01)
      - 100,000
    * - flops
      - about 8,500

@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run that decided something, with its record. Timing is at SS
+(0.63 V, 100 C) with 28 ps setup uncertainty and the 5% and 10% derates;
+before the clock tree the clocks are ideal. Area is the standard-cell area
+without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - f4cba6f
+     - 8, 7, 6
+     - synthesis
+     - 67,828 / 62,495 / 57,872
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 8,779 / 8,122 / 7,500
+   * - r02
+     - f4cba6f (RTL), flow as first written
+     - 8
+     - detailed placement
+     - 70,442
+     - -6.9
+     - -16.1
+     - not run
+     - not run
+     - not run
+     - 9,727
+   * - r03
+     - 3c054ac
+     - 6
+     - detailed placement
+     - 61,196
+     - -3.5
+     - -26.2
+     - not run
+     - not run
+     - not run
+     - 8,529
+
+Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
+``r03_six_lanes.rst``. The placement picture of r03 is ``r03_place.png``, and
+its worst paths are in ``r03_place_paths.txt``.
