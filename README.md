@@ -30,8 +30,10 @@ with its figure. The RTL is not frozen yet, so the outline is not locked.
 
 ## Targets and results
 
-Figures come from commit 3c054ac (flow and RTL; run r03) and, for the bench
-checks, from commit e9bf1d2 onwards with unchanged RTL.
+Figures come from commit 3c054ac (flow and RTL; run r03), and a clean clone of
+33061b1 gave the same placement figures in CI; the bench figures hold
+from commit e9bf1d2 on, with unchanged RTL. CI takes about 26 minutes, over its
+20-minute aim, most of it in global placement.
 
 | target | limit | measured | where |
 |---|---|---|---|
