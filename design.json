@@ -61,17 +61,17 @@
     "seconds": null,
     "plusargs": [
       "+test=workload",
-      "+test=conflicts +seed=1",
-      "+test=conflicts +seed=2",
+      "+test=conflicts:1,conflicts:2",
       "+test=flags",
-      "+test=swaps",
-      "+test=fill_ahead",
+      "+test=swaps,fill_ahead",
       "+test=ring",
-      "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
+      "+test=core_reset:1,core_reset:2",
       "+test=ring_reset +seed=1",
-      "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2"
+      "+test=both_resets:1,both_resets:2",
+      "+test=wb_backpressure",
+      "+test=feature_order",
+      "+test=handshake_reset",
+      "+test=fill_abort"
     ]
   },
   "spec": "doc/spec.rst",

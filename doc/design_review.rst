@@ -8,6 +8,15 @@ gave it, the fix now in the plan or the reason for none, and the run that
 covers it. Runs named ``test=...`` are runs of the self-checking top-level
 testbench ``tb/sce_tb.sv`` under ``signoff run signoff/sce.toml --only bench``.
 
+A second review of the plan worked four more cases. Two held and are rows R1
+and R2. The other two did not. A writeback stall does not copy a tile group
+over a full shadow, because a closing step waits while the shadow is full or
+another closing step is in flight. A reset during a control transfer does not
+deadlock the handshake, because the receiving side acknowledges any request
+after its reset. The specification gives the reasons under Pipeline and under
+Clocks, resets and modes, and the runs ``test=wb_backpressure`` and
+``test=handshake_reset`` cover both cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 7 25 23 10
@@ -22,37 +31,37 @@ testbench ``tb/sce_tb.sv`` under ``signoff run signoff/sce.toml --only bench``.
      - The last tile group of an output-channel group is requantized after the swap that the next group's first word causes, so it gets the next group's scales, and with ``wb_tready`` low a fill can already overwrite its own set.
      - high
      - The shadow records its scale set, which stays busy until that shadow is requantized. Fill never writes a busy set.
-     - ``test=swaps``
+     - ``test=swaps,fill_ahead`` (its swaps part)
      - trial netlist
    * - O2
      - A weight or scale packet that follows a finished one writes the same idle buffer or set before a swap has used it, when the index stream lags the DMA.
      - high
      - A full flag per buffer and set, set at the end of its packet and cleared by the swap. A header whose target is full holds ``fill_tready`` low.
-     - ``test=fill_ahead``
+     - ``test=swaps,fill_ahead`` (its fill-ahead part)
      - trial netlist
    * - O3
      - A lane's word found missing after the weight read has started cannot stop the weight macro. The next edge either reads the next word and loses one, or with ``ce_in`` low the macro drives X. Four-way bank conflicts are common in random rows.
      - high
      - The array stalls only at issue, and everything after issue is a fixed pipeline. Lanes have three-word buffers and request a word as soon as a slot frees.
-     - ``test=conflicts,seed=1`` and ``test=conflicts,seed=2`` with the stall count reported, and the gather latency bench ``tb/run_gather_latency.sh``
+     - ``test=conflicts:1,conflicts:2`` with the stall count reported, and the gather latency bench ``tb/run_gather_latency.sh``
      - trial netlist
    * - O4
      - A feature beat holding four words of one voxel writes one bank four times, so a beat takes four cycles and a full load 2,048.
      - medium
      - A feature beat holds one word index of four consecutive voxels, which go to four banks in one cycle, 512 beats a load.
-     - ``test=fill_ahead``
+     - ``test=swaps,fill_ahead`` (its fill-ahead part)
      - trial netlist
    * - E1
      - ``rst_n`` falls just after an edge in mid-transfer. A synchronously reset ``idx_ready`` stays high for most of a cycle, and the next edge hands over a word that the port register, already in reset, drops. A gated register never sees a reset edge.
      - high
      - ``idx_ready``, ``fill_tready``, ``wb_tvalid`` and ``ring_out_frame`` are gated by the asynchronously asserted reset. Clock-gate enables are forced on during reset.
-     - ``test=core_reset,seed=1`` and ``test=ring_reset,seed=1``, then the four-state Icarus simulation with no unknown control output after reset
+     - ``test=core_reset:1,core_reset:2`` and ``test=ring_reset,seed=1``, then the four-state Icarus simulation ``checks/reset_xprop.sh`` on the final netlist, with no unknown control output after reset
      - trial netlist (bench runs), first full pass (four-state simulation)
    * - E2
      - A core reset two core cycles long is never seen by the ring side, which keeps its acknowledge high, and the core takes it for the acknowledge of its next word.
      - high
      - A handshake side restarts only after it sees the other side idle. Each reset lasts at least four edges of each clock.
-     - ``test=both_resets,seed=1`` and ``test=both_resets,seed=2``
+     - ``test=both_resets:1,both_resets:2``
      - trial netlist
    * - E3
      - An offset that is empty in every lane is skipped together with its ``last``, ``group`` or ``layer_end`` flag, so a tile group never closes or a swap is missed. Offsets 27 to 31 read weight words that no fill writes.
@@ -101,6 +110,18 @@ testbench ``tb/sce_tb.sv`` under ``signoff run signoff/sce.toml --only bench``.
      - medium
      - Port registers are never gated. Their enables are muxes, and they hang on the balanced main tree.
      - the sign-off clocks check after the clock tree at every corner. Until then the RTL keeps port registers ungated, which nothing checks yet.
+     - first full pass
+   * - R1
+     - Nothing ties a feature load to the index words that read it. With some tile groups of set A still to come, the DMA loads set B, and since fill writes win over gathers the rest of A's words gather B. In the other order, B's words that arrive before B's load ends gather A.
+     - high
+     - The feature set has a full flag. Header bit 2 (``set_end``) marks the last packet of a set, whose end sets the flag. No index word starts while the flag is clear, and the closing step of the layer's last tile group clears it. A feature packet that finds the flag set waits after its header until it clears.
+     - ``test=feature_order``, and the model's self-test, which runs both orders
+     - first full pass
+   * - R2
+     - After a core reset in the middle of a packet, the next data beat is taken as a header, and the rest of a cut tile group is written back as a short tile group of its own.
+     - medium
+     - No change to the logic, which returns fill and index path to their start states. The interface states that a core reset abandons the fill packet and tile group in progress, and that the DMA restarts from a header and the kernel-map unit from the first word of a tile group.
+     - ``test=fill_abort``
      - first full pass
 
 A row's "covered by" becomes a result only when the named run passes. The

@@ -231,7 +231,7 @@ the accumulator of output channel c (0 to 3) is
 in 32-bit two's-complement arithmetic that wraps. A lane that is invalid in
 every word of a tile group has ``acc = 0``. ``weight[a][c]`` is byte c of word
 ``a`` of the active weight buffer, and ``feature[v][k]`` is channel k of input
-voxel v in the feature banks, as they are when the word is read.
+voxel v in the feature set of the word's layer (see Feature sets).
 
 Requantization applies the scale set that was active when the tile group's
 words were processed. For each channel c, with an unsigned 16-bit multiplier
@@ -278,6 +278,9 @@ without data.
    * - ``[1:0]``
      - ``kind``
      - 0 features, 1 weights, 2 scales, 3 reserved
+   * - ``[2]``
+     - ``set_end``
+     - features only: the packet is the last one of a feature set; ignored on the other kinds
    * - ``[31:16]``
      - ``start``
      - first feature beat index (9 bits used) or first weight word (11 bits used)
@@ -297,8 +300,8 @@ data beat count differs from ``length``, or whose kind is 3, sets
 8w+7) of the four voxels ``v = 4g + j`` with ``g = b[8:3]`` and j = 0 to 3,
 voxel j at ``[64j+63:64j]``, channel 8w+k in byte k. The four words go to the
 four different banks ``v mod 8`` at address ``{v[7:3], w}`` in one cycle, so
-``fill_tready`` can stay high through a feature load, and a full load of 256
-voxels is 512 beats.
+``fill_tready`` can stay high through the data of a feature load, and a full
+load of 256 voxels is 512 beats.
 
 **Weight beat.** Data beat n of a weight packet holds the eight words
 ``a = (start + 8n + j) mod 2048``, j = 0 to 7, word j at ``[32j+31:32j]``.
@@ -314,12 +317,50 @@ one data beat; with several, the last one stays.
 Weights and scales always go to the *idle* weight buffer and scale set, the
 ones that the running computation does not use. The target is taken when the
 packet's wait ends, not when its header is accepted, because a swap during
-the wait changes which buffer is idle. After a weight or scale header exactly
-the header is accepted, and ``fill_tready`` stays low until the target is
-free; this costs about three cycles a packet even when the target is free
-already. A packet with a length error still sets its full flag, and a weight
-or scale header with ``fill_tlast`` set waits like any other, then sets the
-flag. ``STATUS.fill_error`` is set two cycles after the packet's last beat.
+the wait changes which buffer is idle.
+
+After a feature, weight or scale header exactly the header is accepted, and
+``fill_tready`` stays low until the target is free: the idle buffer or set
+for weights and scales, and for features the banks, which are free while no
+feature set is full. This costs about three cycles a packet even when the
+target is free already. A kind-3 header does not wait. A packet with a length
+error still sets its full flag, and a header with ``fill_tlast`` set waits
+like any other, then sets the flag if it is a weight or scale header or a
+feature header with ``set_end``. ``STATUS.fill_error`` is set two cycles after
+the packet's last beat.
+
+Feature sets
+------------
+
+The feature banks hold one *feature set*, the input voxels of one layer, and
+a full flag says that it is complete. A layer is the run of index words up to
+and including the tile group whose ``last`` word has ``layer_end`` set.
+
+- The flag is set when a feature packet with ``set_end`` ends, after its
+  ``fill_tlast`` beat. A set can take several packets, and only the last one
+  carries ``set_end``. A header with ``set_end`` and no data marks the banks'
+  present content as the next set, for a layer that reads the same voxels.
+- While the flag is clear, no index word starts: there is no channel step,
+  swap or bank read, and an empty word is not passed either. Words wait in
+  the FIFO, and ``idx_ready`` falls once the port holds five words. Words with
+  an offset of 27 to 31 are still dropped as they arrive.
+- The flag is cleared when the sequencer closes the layer's last tile group,
+  which is at or shortly after that tile group's last channel step, or when
+  its ``last`` word is passed if every word of the tile group is empty. Every
+  bank read of the layer is then done, and the words behind it are not
+  fetched before the next set is full.
+- While the flag is set, every feature packet waits: its header is accepted,
+  and ``fill_tready`` then stays low until the flag clears. Its data are
+  written after that.
+- A core reset clears the flag.
+
+So every word reads the set of its own layer, whatever the order in which the
+DMA and the kernel-map unit deliver. Because the fill stream is in order, a
+packet that waits holds back every packet behind it. A weight or scale packet
+that can only be taken after a swap by a word of the next layer must
+therefore come after that layer's last feature packet, or both streams stop.
+With the weights of one output-channel group loaded ahead, for example, the
+next layer's features go before the weights of its second group.
 
 Buffers, sets and swaps
 -----------------------
@@ -333,8 +374,8 @@ A word with ``group`` set swaps the active and idle weight buffers and scale
 sets before its own channel steps. The swap waits until the idle buffer and
 the idle scale set are both full; the index stream stalls meanwhile. After
 reset, buffer 0 and scale set 0 are active and nothing is full, so the first
-word of a layer must have ``group`` set. Before the first swap the results are
-undefined.
+word after a reset must have ``group`` set. Before the first swap the results
+are undefined.
 
 Requests on one resource
 ------------------------
@@ -345,9 +386,13 @@ Requests on one resource
    * - case
      - outcome
    * - fill write and gather on one bank in one cycle
-     - the fill write goes first; the gather is granted in a later cycle and reads the bank as it is then
+     - does not arise, because feature data are written only while no feature set is full and gathers run only while one is; the bank would take the fill write first
+   * - feature packet while a feature set is full
+     - the header is accepted; ``fill_tready`` then stays low until the layer's last tile group closes and clears the flag
+   * - index word while no feature set is full
+     - the word waits in the FIFO, and ``idx_ready`` falls once the port holds five words
    * - feature fill to a voxel that a queued or running tile group reads
-     - the order is free: each 64-bit word read returns either the old or the new content, and the NPU avoids the case
+     - the fill waits until the layer that reads the present set has closed, and the next layer's words wait until the new set is full, so each word reads its own layer's set
    * - weight packet while the idle buffer is full
      - the header is accepted; ``fill_tready`` then stays low until a swap clears the flag
    * - scale packet while the idle set is full or busy
@@ -357,7 +402,9 @@ Requests on one resource
    * - offset 27 to 31
      - the word is dropped with its flags, and ``STATUS.offset_error`` is set
    * - writeback held by ``wb_tready``
-     - tile groups keep running until a finished tile group finds the shadow registers still full; the index stream then stalls
+     - tile groups keep running until the closing step of one finds the shadow registers full or another closing step on its way to them; issue then stalls, the index stream backs up, and no tile group is lost
+   * - core reset during a fill packet or a tile group
+     - both are abandoned; the DMA restarts from a header and the kernel-map unit from the first word of a tile group (see Reset)
    * - ring access while ``ring_rst_n`` is low
      - the frame is lost; ``ring_out_frame`` stays low
    * - ring access while only ``rst_n`` is low
@@ -417,12 +464,12 @@ unchanged, and so does everything after byte 5. A frame that ends before byte
      - ``GATHER_STALLS``
      - read
      - 0
-     - cycles in which issue waited for a lane's bank word
+     - cycles in which issue waited for a lane's bank word while a feature set was full
    * - 0x04
      - ``SWAP_STALLS``
      - read
      - 0
-     - cycles in which a swap waited for weights or scales
+     - cycles in which a swap waited for weights or scales while a feature set was full
    * - 0x05
      - ``WRITEBACK_STALLS``
      - read
@@ -454,12 +501,22 @@ in its own domain. Each reset must stay low for at least four rising edges of
 While ``rst_n`` is low, ``idx_ready``, ``fill_tready`` and ``wb_tvalid`` are
 low, falling as ``rst_n`` falls. A core reset clears the index FIFO, the
 sequencer, the lanes, the shadow registers, the writeback beat in flight, the
-full flags, the busy flags, the status bits and the counters, and makes buffer
-0 and scale set 0 active. The contents of the feature banks and weight
-buffers are kept but are undefined once a reset has cut a fill packet short,
-and weights and scales must be loaded again before the next swap. The ring
-domain keeps running and keeps CONTROL, which the core takes again after its
-reset ends.
+full flags of the feature set, the weight buffers and the scale sets, the busy
+flags, the status bits and the counters, and makes buffer 0 and scale set 0
+active. The contents of the feature banks and weight buffers are kept but are
+undefined once a reset has cut a fill packet short, and weights and scales
+must be loaded again before the next swap. The ring domain keeps running and
+keeps CONTROL, which the core takes again after its reset ends.
+
+A core reset abandons the fill packet and the tile group in progress. The
+fill takes the first beat after the reset as a header, so the DMA must
+restart from a header beat and never resume a packet that the reset cut. The
+sequencer starts a new tile group with the first word after the reset, so
+the kernel-map unit must restart from the first word of a tile group;
+otherwise the rest of the cut tile group would be written back as a tile
+group of its own. After a core reset no feature set is full, and index words
+wait until a feature packet with ``set_end`` has ended. A header with
+``set_end`` and no data is enough when the banks still hold the set.
 
 While ``ring_rst_n`` is low, ``ring_out_frame`` is low, falling as
 ``ring_rst_n`` falls. A ring reset clears the node and sets CONTROL to its
@@ -481,8 +538,8 @@ after a reset.
 Latency
 -------
 
-With an empty index FIFO and no bank conflict, the first bank word of an index
-word is in the lane's buffer at most six ``clk`` edges after the edge at which
+With an empty index FIFO, a full feature set and no bank conflict, the first
+bank word of an index word is in the lane's buffer at most six ``clk`` edges after the edge at which
 the index word is transferred.
 
 Nine and ten lanes

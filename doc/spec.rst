@@ -57,7 +57,7 @@ Units
      - four entries, so the sequencer sees the next offset early
    * - tile sequencer
      - ``sce_sequencer``
-     - pops offsets, skips empty words with their flags, walks eight channel words per offset, issues lane fetches and channel steps, marks the first and last offset of a tile group
+     - pops offsets, skips empty words with their flags, walks eight channel words per offset, issues lane fetches and channel steps, marks the first and last offset of a tile group, keeps the feature set's full flag
    * - bank arbiter
      - ``sce_bank_arbiter``
      - one grant per bank and cycle, round robin over the lanes, fill writes first
@@ -116,14 +116,14 @@ plan, finding O3).
 word as soon as a slot frees, which happens when it starts a word, so the
 request for word k+2 goes out 2 x 8 = 16 cycles before the lane needs it. An
 eight-way conflict on one bank delays the last grant by seven cycles, so
-conflicts in steady traffic cost no stall. A feature load writes four banks
-for eight cycles in a row (eight consecutive beats share the voxel group
-``g``), which can add eight cycles to a grant on those banks. Seven plus eight
-leaves about one cycle of the sixteen, so heavy conflicts during a feature
-load are where ``GATHER_STALLS`` will first count.
+conflicts in steady traffic cost no stall. Feature loads never run beside
+gathers (see Feature sets below), so only the lanes compete for a bank.
+``GATHER_STALLS`` also counts the wait for the first words after the FIFO has
+run empty or a new feature set has arrived, since those cannot be fetched
+ahead.
 
 **Gather latency.** We count clock edges from the edge that transfers the
-index word, with an empty FIFO and no conflict:
+index word, with an empty FIFO, a full feature set and no conflict:
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +155,14 @@ records which scale set it needs.
 
 **Requantize and writeback.** The four requantize units take one lane a
 cycle, so a shadow is done in eight cycles. The beat goes to the output flops
-and waits there for ``wb_tready``. If a finished tile group finds the shadow
-still full, the issue stalls.
+and waits there for ``wb_tready``. The requantizer starts on a shadow only
+when the beat register behind the output flops is free, and only then frees
+the shadow. A closing step, which is a tile group's last channel step or the
+end of a tile group of empty words, is issued only when the shadow is free
+and no other closing step is among the seven pipeline stages. At most one
+tile group is therefore on its way to the shadow, and a second one waits at
+issue however long ``wb_tready`` stays low. Empty tile groups, which can end
+every cycle, wait the same way.
 
 **Ping-pong buffers and scale sets.** There are two weight buffers and two
 scale sets. The running computation reads the active ones, and fill writes
@@ -166,6 +172,28 @@ the swap that releases it until its last shadow has been requantized, and fill
 never writes a set that is full or busy (findings O1 and O2). A word with
 ``group`` set swaps buffers and sets before its first channel step, and the
 swap waits until the idle buffer and the idle set are both full.
+
+**Feature sets.** There is one set of feature banks, so a load for the next
+layer and the gathers of the current one must not overlap (finding R1). The
+sequencer keeps a full flag for the feature set. The fill sets it at the end
+of a feature packet whose header has ``set_end`` (bit 2), and the sequencer
+clears it when it issues the closing step of a tile group whose ``last``
+word has ``layer_end``, or passes that word when the tile group is empty.
+
+- While the flag is clear, the sequencer starts nothing: no step, no swap, no
+  pass or merge of an empty word, no lane fetch.
+- Lanes do not fetch ahead past the layer's closing word, because the word
+  behind it belongs to the next set.
+- The fill holds every feature header at the pins as it holds weight and
+  scale headers, and releases it only while the flag is clear.
+
+The flag rises at the edge at which the last beat's write is registered at
+the macro pins, so the first gather reaches a macro one cycle after that
+write. When the flag falls, the layer's last bank word landed at least seven
+cycles before, because the step that starts a bank word waits until the word
+is in the lane buffer. Fill writes and gathers therefore never meet on a
+bank. The arbiter still gives a fill write priority over a gather, which no
+longer matters in operation. A core reset clears the flag.
 
 Memories
 --------
@@ -249,9 +277,17 @@ reset, so gated flops see reset edges. In ``shift`` every gate is open.
 
 **Crossings.** The only crossings are the ring node's control and counter
 handshakes and the two resets. Each has a bounded delay of one core period
-(938 ps) in every mode. A handshake side restarts only after it has seen the
-other side idle, and the core takes CONTROL from the ring again after either
-reset ends.
+(938 ps) in every mode. The handshakes are four-phase. The sending side
+raises its request only when request and acknowledge are both low, and holds
+it until it sees the acknowledge. The receiving side's acknowledge follows
+the synchronized request in every cycle out of reset, also right after its
+own reset, so a sender never waits on a reset side for longer than that
+reset lasts. What the receiving side waits for after its reset is only the
+right to take a word: it takes words again once it has seen the request low,
+because a request still high may carry a word that it took before the reset.
+A word cut that way is lost, and the ring node sends CONTROL again when it
+sees the core leave reset and after its own reset, while a new snapshot
+follows as soon as the handshake is idle.
 
 **Resets.** ``rst_n`` resets the core domain and ``ring_rst_n`` the ring
 domain. Each is asserted asynchronously and released through a two-flop
@@ -263,6 +299,12 @@ they fall with the reset pin and not at the next edge (finding E1). The four
 synchronizer flops need an asynchronous reset, so they have no scan version
 and stay out of the chains.
 
+A core reset returns the fill and the index path to their start states. The
+fill's pin and skid registers are emptied and it expects a header, the index
+port and FIFO are emptied, and the sequencer, the lane buffers and the step
+pipeline start a new tile group with the next word. The DMA and the
+kernel-map unit must restart in step with them (finding R2).
+
 **Minimum reset length.** Each reset must stay low for four rising edges of
 ``clk`` and four of ``ring_clk``. The other domain has to see the reset too,
 through its own two-flop synchronizer, and its handshake side has to register
@@ -273,10 +315,14 @@ least 4 x 5 ns = 20 ns. A core reset of two core cycles is too short for the
 ring side to see and breaks the handshake (finding E2).
 
 **Shift mode.** ``scan_en`` and ``scan_mode`` are 1 by case analysis.
-``scan_mode`` bypasses the reset synchronizers and opens every clock gate.
-There are 16 chains. Chains 0 to 14 hold the core flops, balanced by location,
-about 8,500 / 15 = 570 flops each, and chain 15 holds the ring flops, so no
-chain crosses clocks. Flops are swapped to SDFH cells by an OpenDB script
+``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every
+clock gate through its test enable, so capture with ``scan_en`` low sees the
+functional gating. There are 16 chains. Chains 0 to 14 hold the core flops,
+cut into strips of equal count from west to east, and chain 15 holds the ring
+flops, so no chain crosses clocks. Both ends of each chain sit near the scan
+ports on the south edge. No chain ends on a synchronizer's first stage. The
+chains are stitched by an OpenDB script after global placement, and run r04
+gave 526 or 527 flops in each core chain and 205 in the ring chain. Flops are swapped to SDFH cells by an OpenDB script
 after the floorplan, because ``scan_replace`` fails on ASAP7.
 
 Floorplan
@@ -333,7 +379,8 @@ below the macros holds the requantizer, the writeback and the ring node.
 The first synthesis at six lanes gave 8,060 um2 of cells with flops counted
 as scan flops, so 53% gives a core of (8,060 + 12,392) / 0.53 = 38,600 um2.
 The die is 164.16 x 246.24 um, exactly 2:3, and the starting utilization is
-52.9% (runs record r03).
+52.9% (runs record r03). The starting utilization must lie within 0.5 points
+of 53%, and the die's height over its width within 0.001 of 1.5.
 
 **Pins.** Fill pins sit on the west edge and cross the west bank column on
 M5 and M6. Writeback pins sit on the east edge and cross the weight buffers
@@ -437,10 +484,25 @@ replacements apart from the other changes.
 
 Each replaced AOI22 level adds 14 to 46 ps and the added capacitance about
 12 ps on a 200 um crossbar route (finding B3). The frozen design's setup
-slack at SS must therefore cover each endpoint's estimated ECO penalty, which
-is each banned cell on the path times its replacement's extra delay, plus 12%
-of the path's wire delay. The project's own script computes it on the routed
-database. The ECO has its own sign-off configuration with the same limits.
+slack at SS must therefore cover each endpoint's estimated ECO penalty. The
+script ``checks/layout_figures.py`` estimates it in two ways and keeps the
+larger.
+
+- Along the five worst paths to each endpoint, each banned cell is replaced by
+  its pair (AOI22x1 by AO22x1 and INVx1, OAI22x1 by OA22x2 and INVx1,
+  AOI211x1 by AO211x2 and INVx1). The Liberty tables at the cell's own input
+  slew and load give the pair's extra delay, together with what the pair's
+  input capacitance changes in the stage before it and its output slew in the
+  stage after it. Every net on the path adds 12% of its own delay, and its
+  driver adds the delay that 12% more wire capacitance costs it. Both parts
+  carry the late cell derate of 1.05.
+- As a trial, every banned instance is replaced by its pair in memory, the
+  wire capacitance is raised by 12%, and the whole design is timed again on
+  placement estimates. The loss of slack at each endpoint is its penalty.
+
+The path estimate reads the routed database's SPEF, and before routing both
+run on placement estimates. The ECO has its own sign-off configuration with
+the same limits.
 
 Budgets
 -------

@@ -41,8 +41,8 @@ def requantize(acc, multiplier, shift):
 
 # Beat and word builders
 
-def header(kind, start, length):
-    return (kind & 3) | ((start & 0xFFFF) << 16) | ((length & 0xFFFFFFFF) << 32)
+def header(kind, start, length, set_end=False):
+    return (kind & 3) | int(set_end) << 2 | ((start & 0xFFFF) << 16) | ((length & 0xFFFFFFFF) << 32)
 
 
 def feature_beat(words):
@@ -74,9 +74,9 @@ def pack_bytes(values):
     return sum((value & 0xFF) << (8 * k) for k, value in enumerate(values))
 
 
-def feature_packet(features, start, count, length=None):
+def feature_packet(features, start, count, length=None, set_end=False):
     """Beats (data, last) of a feature packet of `count` beats from beat index `start`."""
-    beats = [(header(KIND_FEATURES, start, count if length is None else length), count == 0)]
+    beats = [(header(KIND_FEATURES, start, count if length is None else length, set_end), count == 0)]
     for n in range(count):
         index = (start + n) % FEATURE_BEATS
         word = index & 7
@@ -145,6 +145,7 @@ class Engine:
     def reset(self):
         """Core reset: banks and buffers keep their contents."""
         self.active = 0
+        self.feature_full = False
         self.weight_full = [False, False]
         self.scale_full = [False, False]
         self.shadows = deque()
@@ -169,6 +170,8 @@ class Engine:
 
     def packet_ready(self, beats):
         kind = bits(beats[0][0], 1, 0)
+        if kind == KIND_FEATURES:
+            return not self.feature_full
         if kind == KIND_WEIGHTS:
             return not self.weight_full[self.idle]
         if kind == KIND_SCALES:
@@ -184,6 +187,8 @@ class Engine:
         ends = [last for _, last in beats]
         if ends.index(True) != len(beats) - 1:
             raise ValueError("a packet ends at its first beat with last set")
+        if kind == KIND_FEATURES and self.feature_full:
+            raise Deadlock("feature data written while the feature set is full")
         if kind == KIND_WEIGHTS and self.weight_full[self.idle]:
             raise Deadlock("weight data written while the idle buffer is full")
         if kind == KIND_SCALES and (self.scale_full[self.idle] or self.scale_busy(self.idle)):
@@ -198,6 +203,8 @@ class Engine:
                     voxel = 4 * (index >> 3) + j
                     for k in range(8):
                         self.features[voxel][8 * word + k] = signed(bits(beat, 64 * j + 8 * k + 7, 64 * j + 8 * k), 8)
+            if bits(head, 2, 2):
+                self.feature_full = True
         elif kind == KIND_WEIGHTS:
             buffer = self.weights[self.idle]
             for n, beat in enumerate(data):
@@ -213,7 +220,12 @@ class Engine:
     # Index words
 
     def word_ready(self, word):
-        if bits(word, 76, 72) >= OFFSETS or not bits(word, 78, 78):
+        """Dropped words never wait; every other word waits for a full feature set, and a swap for the idle buffer and set."""
+        if bits(word, 76, 72) >= OFFSETS:
+            return True
+        if not self.feature_full:
+            return False
+        if not bits(word, 78, 78):
             return True
         return self.weight_full[self.idle] and self.scale_full[self.idle]
 
@@ -222,6 +234,8 @@ class Engine:
         if offset >= OFFSETS:
             self.offset_error = True
             return
+        if not self.feature_full:
+            raise Deadlock("index word before its feature set is full")
         if bits(word, 78, 78):
             if not self.word_ready(word):
                 raise Deadlock("swap before the idle buffer and set are full")
@@ -243,6 +257,8 @@ class Engine:
             self.shadows.append(Shadow(self.acc, self.active, bool(bits(word, 79, 79))))
             self.acc = self.zero_acc()
             self.open_words = 0
+            if bits(word, 79, 79):
+                self.feature_full = False
 
     # Requantize and writeback
 
@@ -302,7 +318,7 @@ def hand_case():
     for k in range(CHANNELS):
         weights[5 * 64 + k] = pack_bytes([1, 2, -1, 3])
     packets = [
-        Packet(feature_packet(features, 0, FEATURE_BEATS)),
+        Packet(feature_packet(features, 0, FEATURE_BEATS, set_end=True)),
         Packet(weight_packet(weights, 5 * 64, 8)),
         Packet(scale_packet([[(1, 0), (3, 2), (1, 0), (0xFFFF, 50)]])),
     ]
@@ -315,6 +331,36 @@ def hand_case():
     ]
     beats = engine.play(packets, words)
     return beats, engine
+
+
+def feature_order_case(late_set):
+    """Two layers on feature sets A and B, in which voxel 9 is all ones and all twos.
+
+    With `late_set` the layer's second tile group waits for the first beat, so
+    the DMA could write B under it; otherwise the words of the second layer
+    come before B has been loaded. Either way lane 0 must see 32, 32 and 64.
+    """
+    engine = Engine()
+    first = [[0] * CHANNELS for _ in range(VOXELS)]
+    second = [[0] * CHANNELS for _ in range(VOXELS)]
+    first[9] = [1] * CHANNELS
+    second[9] = [2] * CHANNELS
+    weights = {a: 0 for a in range(WEIGHT_WORDS)}
+    for k in range(CHANNELS):
+        weights[5 * 64 + k] = pack_bytes([1, 1, 1, 1])
+    packets = [
+        Packet(feature_packet(first, 16, 8, set_end=True)),
+        Packet(weight_packet(weights, 5 * 64, 8)),
+        Packet(scale_packet([[(1, 1)] * 4])),
+        Packet(feature_packet(second, 16, 8, set_end=True)),
+    ]
+    rows = [9, 0, 0, 0, 0, 0, 0, 0]
+    words = [
+        Word(index_word(rows, 0b1, 5, last=True, group=True), after_packets=3),
+        Word(index_word(rows, 0b1, 5, last=True, layer_end=True), after_beats=1 if late_set else 0),
+        Word(index_word(rows, 0b1, 5, last=True, layer_end=True), after_packets=3),
+    ]
+    return engine.play(packets, words), engine
 
 
 def self_test(expected_beat):
@@ -377,6 +423,30 @@ def self_test(expected_beat):
     engine = Engine()
     engine.fill([(header(KIND_WEIGHTS, 0, 0), True)])
     check("weight full", engine.packet_ready([(header(KIND_WEIGHTS, 0, 0), True)]), False)
+
+    # Feature set flag: set by a packet with set_end, cleared by the layer's last word
+    engine = Engine()
+    word = index_word([0] * 8, 0, 0, last=True, layer_end=True)
+    check("word waits for features", engine.word_ready(word), False)
+    check("dropped word does not wait", engine.word_ready(index_word([0] * 8, 0, 30)), True)
+    engine.fill(feature_packet(engine.features, 0, 1))
+    check("packet without set_end", engine.feature_full, False)
+    engine.fill(feature_packet(engine.features, 0, 0, set_end=True))
+    check("header with set_end", engine.feature_full, True)
+    check("feature packet waits", engine.packet_ready(feature_packet(engine.features, 0, 1)), False)
+    engine.index(index_word([0] * 8, 0, 0, last=True))
+    check("flag kept within the layer", engine.feature_full, True)
+    engine.index(word)
+    check("flag cleared at layer end", engine.feature_full, False)
+    engine.feature_full = True
+    engine.reset()
+    check("flag cleared by reset", engine.feature_full, False)
+
+    # Feature loads against the words that use them
+    for late_set in (True, False):
+        name = "set written late" if late_set else "words early"
+        beats, engine = feature_order_case(late_set)
+        check(f"{name}: beats", [(beat.data & 0xFF, beat.last) for beat in beats], [(32, False), (32, True), (64, True)])
 
     for failure in failures:
         print(f"self-test: {failure}")

@@ -70,6 +70,8 @@ module sce #(
     logic active_set;
     logic swap;
     logic [1:0] scale_busy;
+    logic feature_full;
+    logic feature_loaded;
     logic [1:0] weight_full;
     logic [1:0] scale_full;
     logic fill_error;
@@ -96,6 +98,8 @@ module sce #(
         .active_set            (active_set),
         .swap                  (swap),
         .scale_busy            (scale_busy),
+        .feature_full          (feature_full),
+        .feature_loaded        (feature_loaded),
         .weight_full           (weight_full),
         .scale_full            (scale_full),
         .fill_error            (fill_error),
@@ -135,6 +139,8 @@ module sce #(
         .scale_write_data      (scale_write_data),
         .weight_full           (weight_full),
         .scale_full            (scale_full),
+        .feature_loaded        (feature_loaded),
+        .feature_full          (feature_full),
         .active_set            (active_set),
         .swap                  (swap),
         .scale_busy            (scale_busy),

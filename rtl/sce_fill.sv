@@ -3,8 +3,9 @@
 // Beats enter a pin register with a skid register behind it, so fill_tready
 // comes from a flop. After the header, feature beats write four banks in one
 // cycle, weight beats go one word a cycle to the idle weight buffer, and scale
-// beats go to the idle scale set. Weights and scales first wait until their
-// target is neither full nor busy, and the end of the packet sets its flag.
+// beats go to the idle scale set. Every packet first waits until its target
+// is neither full nor busy, and the end of the packet sets its flag. For
+// features that flag is the feature set's, which the sequencer keeps.
 module sce_fill #(
     // The fill formats do not depend on the lane count
     // verilator lint_off UNUSEDPARAM
@@ -35,6 +36,8 @@ module sce_fill #(
     input  logic         active_set,
     input  logic         swap,
     input  logic [1:0]   scale_busy,
+    input  logic         feature_full,
+    output logic         feature_loaded,
     output logic [1:0]   weight_full,
     output logic [1:0]   scale_full,
     output logic         fill_error,
@@ -43,10 +46,9 @@ module sce_fill #(
 
     typedef enum logic [2:0] {
         HEADER,
+        WAIT,
         FEATURE,
-        WEIGHT_WAIT,
         WEIGHT,
-        SCALE_WAIT,
         SCALE,
         DISCARD,
         DONE
@@ -92,9 +94,9 @@ module sce_fill #(
     end
 
     // Header hold
-    // A weight or scale header is decoded at the pins and closes fill_tready
-    // until its wait has ended, so no data beat is taken while its target is
-    // still full or busy.
+    // A feature, weight or scale header is decoded at the pins and closes
+    // fill_tready until its wait has ended, so no data beat is taken while its
+    // target is still full or busy.
     logic expect_header_q;
     logic hold_q;
     logic hold_next;
@@ -102,7 +104,7 @@ module sce_fill #(
     logic wait_release;
 
     assign pin_transfer = fill_tvalid & ready_q;
-    assign hold_next = (hold_q & ~wait_release) | (pin_transfer & expect_header_q & (fill_tdata[1] ^ fill_tdata[0]));
+    assign hold_next = (hold_q & ~wait_release) | (pin_transfer & expect_header_q & ~(fill_tdata[1] & fill_tdata[0]));
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -158,6 +160,8 @@ module sce_fill #(
     assign head_length = head_data[63:32];
 
     // Target readiness, registered from the flags
+    // The feature flag is the sequencer's register and is read directly. Its
+    // set lands a cycle before the next header can reach WAIT.
     logic       idle_set_q;
     logic       weight_target_ready_q;
     logic       scale_target_ready_q;
@@ -177,11 +181,22 @@ module sce_fill #(
     end
 
     // Beat taken by the current state
+    logic [1:0] kind_q;
     logic word_last;
     logic [2:0] word_index_q;
+    logic target_ready;
 
     assign word_last = word_index_q == 3'd7;
-    assign wait_release = (state_q == WEIGHT_WAIT && weight_target_ready_q) || (state_q == SCALE_WAIT && scale_target_ready_q);
+
+    always_comb begin
+        case (kind_q)
+            KIND_WEIGHT: target_ready = weight_target_ready_q;
+            KIND_SCALE: target_ready = scale_target_ready_q;
+            default: target_ready = ~feature_full;
+        endcase
+    end
+
+    assign wait_release = state_q == WAIT && target_ready;
 
     always_comb begin
         case (state_q)
@@ -192,8 +207,8 @@ module sce_fill #(
     end
 
     // Packet state
-    logic [1:0]  kind_q;
     logic        header_last_q;
+    logic        set_end_q;
     logic        target_q;
     logic [8:0]  feature_index_q;
     logic [10:0] weight_address_q;
@@ -209,33 +224,26 @@ module sce_fill #(
             case (state_q)
                 HEADER: begin
                     if (head_valid) begin
-                        case (head_kind)
-                            KIND_WEIGHT: state_q <= WEIGHT_WAIT;
-                            KIND_SCALE: state_q <= SCALE_WAIT;
-                            default: begin
-                                if (head_last) begin
-                                    state_q <= DONE;
-                                end else if (head_kind == KIND_FEATURE) begin
-                                    state_q <= FEATURE;
-                                end else begin
-                                    state_q <= DISCARD;
-                                end
-                            end
-                        endcase
+                        if (head_kind != KIND_RESERVED) begin
+                            state_q <= WAIT;
+                        end else if (head_last) begin
+                            state_q <= DONE;
+                        end else begin
+                            state_q <= DISCARD;
+                        end
                     end
                 end
-                WEIGHT_WAIT: begin
-                    if (weight_target_ready_q && header_last_q) begin
-                        state_q <= DONE;
-                    end else if (weight_target_ready_q) begin
-                        state_q <= WEIGHT;
-                    end
-                end
-                SCALE_WAIT: begin
-                    if (scale_target_ready_q && header_last_q) begin
-                        state_q <= DONE;
-                    end else if (scale_target_ready_q) begin
-                        state_q <= SCALE;
+                WAIT: begin
+                    if (target_ready) begin
+                        if (header_last_q) begin
+                            state_q <= DONE;
+                        end else begin
+                            case (kind_q)
+                                KIND_WEIGHT: state_q <= WEIGHT;
+                                KIND_SCALE: state_q <= SCALE;
+                                default: state_q <= FEATURE;
+                            endcase
+                        end
                     end
                 end
                 FEATURE, WEIGHT, SCALE, DISCARD: begin
@@ -252,9 +260,11 @@ module sce_fill #(
         if (!reset_n) begin
             kind_q <= KIND_FEATURE;
             header_last_q <= 1'b0;
+            set_end_q <= 1'b0;
         end else if (state_q == HEADER && head_valid) begin
             kind_q <= head_kind;
             header_last_q <= head_last;
+            set_end_q <= head_data[2];
         end
     end
 
@@ -462,6 +472,7 @@ module sce_fill #(
     assign scale_write = scale_write_q;
     assign scale_write_set = scale_write_set_q;
     assign scale_write_data = scale_write_data_q;
+    assign feature_loaded = packet_done & (kind_q == KIND_FEATURE) & set_end_q;
     assign weight_full = weight_full_q;
     assign scale_full = scale_full_q;
     assign fill_error = fill_error_q;

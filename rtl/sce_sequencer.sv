@@ -4,7 +4,9 @@
 // every valid lane holds its word, any pending swap is done and, for a closing
 // step, the shadow registers are free, and then it travels a fixed pipeline of
 // seven stages. An empty word costs no step, because the running head takes
-// over its flags unless that would reorder a swap and a close.
+// over its flags unless that would reorder a swap and a close. Nothing starts
+// while no feature set is full, and the closing step of a layer releases the
+// set.
 
 module sce_sequencer #(
     parameter int LANES = 8
@@ -43,6 +45,8 @@ module sce_sequencer #(
     // buffers, sets and shadow
     input  logic [1:0]         weight_full,
     input  logic [1:0]         scale_full,
+    input  logic               feature_loaded,
+    output logic               feature_full,
     output logic               active_set,
     output logic               swap,
     input  logic               shadow_full,
@@ -102,6 +106,10 @@ module sce_sequencer #(
     assign word_boundary = step[2:0] == 3'd0;
     assign all_ready = &(lane_ready | ~head_lanes);
 
+    // Feature set
+    logic layer_close;
+    logic feature_release;
+
     // Swaps
     logic own_swap_need;
     logic swap_need;
@@ -112,7 +120,7 @@ module sce_sequencer #(
     assign own_swap_need = head_valid & head_group & ~swap_done & (head_blank | step == 6'd0);
     assign swap_need = swap_before | own_swap_need;
     assign swap_ready = weight_full[~active_set] & scale_full[~active_set];
-    assign swap = swap_need & swap_ready;
+    assign swap = feature_full & swap_need & swap_ready;
     assign swaps_clear = ~swap_need | (swap_ready & ~(swap_before & own_swap_need));
     assign token_set = active_set ^ swap;
 
@@ -126,13 +134,13 @@ module sce_sequencer #(
 
     assign close_free = ~shadow_full & ~close_pending;
 
-    assign word_go = head_word & swaps_clear
+    assign word_go = feature_full & head_word & swaps_clear
                    & (~word_boundary | all_ready)
                    & (~(final_step & head_close) | close_free);
 
     // A blank head without flags leaves at once, so the word behind it can be
     // prefetched even while a swap still waits for the fill.
-    assign blank_go = head_blank
+    assign blank_go = feature_full & head_blank
                     & ((~head_group & ~head_last) | (swaps_clear & (~head_last | close_free)));
 
     assign token_valid = word_go | (blank_go & head_last);
@@ -140,13 +148,18 @@ module sce_sequencer #(
 
     assign pop = (word_go & final_step) | blank_go;
 
+    // The closing step of the layer's last tile group has read every bank
+    // word that the layer needs, so the next feature set may be written.
+    assign layer_close = head_close & head_close_layer_end;
+    assign feature_release = token_valid & token_close & (word_go ? head_close_layer_end : head_layer_end);
+
     // Merge of an empty word behind the running head
     logic mergeable;
 
     assign mergeable = ~(next_group & next_last)
                      & ~(next_group & swap_after)
                      & ~(next_last & (head_close | swap_after));
-    assign drop = head_word & ~pop & next_valid & next_empty & mergeable;
+    assign drop = feature_full & head_word & ~pop & next_valid & next_empty & mergeable;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -158,8 +171,15 @@ module sce_sequencer #(
             merged_last <= 1'b0;
             merged_layer_end <= 1'b0;
             active_set <= 1'b0;
+            feature_full <= 1'b0;
         end else begin
             active_set <= token_set;
+
+            if (feature_release) begin
+                feature_full <= 1'b0;
+            end else if (feature_loaded) begin
+                feature_full <= 1'b1;
+            end
 
             if (word_go) begin
                 step <= step + 6'd1;
@@ -198,8 +218,9 @@ module sce_sequencer #(
         logic [7:0] row;
         logic [2:0] word;
 
-        assign head_need = head_word & head_lanes[i] & ~fetched[3];
-        assign next_need = next_word & next_lanes[i] & ~ahead[3] & ~head_need;
+        // Words behind the layer's closing word belong to the next feature set
+        assign head_need = feature_full & head_word & head_lanes[i] & ~fetched[3];
+        assign next_need = feature_full & ~layer_close & next_word & next_lanes[i] & ~ahead[3] & ~head_need;
 
         assign fetch_request[i] = lane_space[i] & (head_need | next_need);
         assign row = head_need ? head_rows[8*i +: 8] : next_rows[8*i +: 8];
@@ -293,8 +314,8 @@ module sce_sequencer #(
             gather_stall <= 1'b0;
             swap_stall <= 1'b0;
         end else begin
-            gather_stall <= head_word & swaps_clear & word_boundary & ~all_ready;
-            swap_stall <= swap_need & ~swap_ready;
+            gather_stall <= feature_full & head_word & swaps_clear & word_boundary & ~all_ready;
+            swap_stall <= feature_full & swap_need & ~swap_ready;
         end
     end
 

@@ -86,10 +86,10 @@ module gather_latency_tb;
     rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
-    // Empty weight and scale packets fill the idle buffer and set; features of voxels 0 to 3
+    // Empty weight and scale packets fill the idle buffer and set; features of voxels 0 to 3 end the feature set
     send_fill({192'd0, 32'd0, 16'd0, 14'd0, 2'd1}, 1'b1);
     send_fill({192'd0, 32'd0, 16'd0, 14'd0, 2'd2}, 1'b1);
-    send_fill({192'd0, 32'd8, 16'd0, 14'd0, 2'd0}, 1'b0);
+    send_fill({192'd0, 32'd8, 16'd0, 13'd0, 1'b1, 2'd0}, 1'b0);
     for (k = 0; k < 8; k = k + 1)
       send_fill({4{64'h0102_0304_0506_0708 + 64'(k)}}, k == 7);
     repeat (50) @(posedge clk);

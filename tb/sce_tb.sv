@@ -4,8 +4,8 @@
 module sce_tb;
 
   localparam int FILL_DEPTH = 4096;
-  localparam int INDEX_DEPTH = 512;
-  localparam int EXPECT_DEPTH = 64;
+  localparam int INDEX_DEPTH = 2048;
+  localparam int EXPECT_DEPTH = 256;
   localparam int CASE_DEPTH = 16;
   localparam int PACKET_DEPTH = 64;
   localparam logic [31:0] IDENTITY = 32'h5CE0_0006;
@@ -117,9 +117,9 @@ module sce_tb;
   endtask
 
   // Case files
-  logic [31:0] case_memory [0:CASE_DEPTH];
+  logic [63:0] case_memory [0:CASE_DEPTH];
   logic [319:0] fill_memory [0:FILL_DEPTH];
-  logic [127:0] index_memory [0:INDEX_DEPTH];
+  logic [143:0] index_memory [0:INDEX_DEPTH];
   logic [287:0] expect_memory [0:EXPECT_DEPTH];
   int segments = 0;
 
@@ -172,6 +172,13 @@ module sce_tb;
   longint beats_total = 0;
   longint wb_stall_tally = 0;
 
+  // Feature flag as the fill stream has set it, and tile groups closed by the index stream but not written back
+  bit feature_flag = 1'b0;
+  bit packet_set_end = 1'b0;
+  logic [1:0] packet_kind = '0;
+  longint closes_total = 0;
+  longint closes_ahead_most = 0;
+
   // Reset tracking
   int core_resets = 0;
   int core_live = 0;
@@ -187,6 +194,7 @@ module sce_tb;
 
   always @(negedge rst_n) begin
     core_resets = core_resets + 1;
+    feature_flag = 1'b0;
     #0.001;
     if (idx_ready !== 1'b0 || fill_tready !== 1'b0 || wb_tvalid !== 1'b0)
       fail("idx_ready, fill_tready or wb_tvalid did not fall with rst_n");
@@ -197,7 +205,7 @@ module sce_tb;
     logic index_transfer;
     logic wb_transfer;
     logic [319:0] fill_entry;
-    logic [127:0] index_entry;
+    logic [143:0] index_entry;
     logic [287:0] expect_entry;
     logic next_ready;
 
@@ -228,6 +236,10 @@ module sce_tb;
         && (wb_tvalid !== 1'b1 || wb_tdata !== held_data || wb_tlast !== held_last))
       fail("writeback beat changed or dropped while wb_tready was low");
     wb_held = rst_n && wb_tvalid && !wb_tready;
+    if (!rst_n)
+      closes_total = 0;
+    if (closes_total > closes_ahead_most)
+      closes_ahead_most = closes_total;
     held_data = wb_tdata;
     held_last = wb_tlast;
     held_resets = core_resets;
@@ -265,6 +277,7 @@ module sce_tb;
       beat_cycle[wb_got] = cycle;
       wb_got = wb_got + 1;
       beats_total = beats_total + 1;
+      closes_total = closes_total - 1;
       last_progress = cycle;
     end
 
@@ -282,7 +295,7 @@ module sce_tb;
     if (fill_transfer) begin
       fill_entry = fill_memory[fill_next + 1];
       if (fill_entry[311:304] != 0 && index_next < int'(fill_entry[311:304]))
-        fail($sformatf("fill beat %0d taken before index word %0d, while the idle buffer or set was full",
+        fail($sformatf("fill beat %0d taken before index word %0d, while its buffer, set or feature banks were in use",
                        fill_next, int'(fill_entry[311:304]) - 1));
       if (fill_entry[319:312] != 0 && index_next >= int'(fill_entry[319:312]))
         fail($sformatf("fill header %0d not taken before index word %0d", fill_next, int'(fill_entry[319:312]) - 1));
@@ -294,6 +307,12 @@ module sce_tb;
         prompt_last = cycle;
         prompt_beats = prompt_beats + 1;
       end
+      if (fill_entry[257]) begin
+        packet_kind = fill_entry[1:0];
+        packet_set_end = fill_entry[2];
+      end
+      if (fill_entry[256] && packet_kind == 2'd0 && packet_set_end)
+        feature_flag = 1'b1;
       if (fill_entry[256]) begin
         if (packets_done < PACKET_DEPTH)
           packet_end_cycle[packets_done] = cycle;
@@ -306,6 +325,14 @@ module sce_tb;
 
     // Index words taken
     if (index_transfer) begin
+      index_entry = index_memory[index_next + 1];
+      if (index_entry[143:128] != 0 && packets_done >= int'(index_entry[143:128]))
+        fail($sformatf("index word %0d not taken before fill packet %0d ended", index_next,
+                       int'(index_entry[143:128]) - 1));
+      if (idx_data[77] && idx_data[76:72] < 5'd27)
+        closes_total = closes_total + 1;
+      if (idx_data[77] && idx_data[79] && idx_data[76:72] < 5'd27)
+        feature_flag = 1'b0;
       word_cycle[index_next] = cycle;
       index_next = index_next + 1;
       index_gap_set = 1'b0;
@@ -401,7 +428,7 @@ module sce_tb;
     $readmemh($sformatf("tests/cases/%s/expect_%0d.hex", case_name, k), expect_memory);
     read_file_count($sformatf("fill_%0d.hex", k), FILL_DEPTH, fill_memory[0], count);
     fill_count = count;
-    read_file_count($sformatf("index_%0d.hex", k), INDEX_DEPTH, {192'd0, index_memory[0]}, count);
+    read_file_count($sformatf("index_%0d.hex", k), INDEX_DEPTH, {176'd0, index_memory[0]}, count);
     index_count = count;
     read_file_count($sformatf("expect_%0d.hex", k), EXPECT_DEPTH, {32'd0, expect_memory[0]}, count);
     expect_count = count;
@@ -426,26 +453,38 @@ module sce_tb;
   endtask
 
   // Traffic built here rather than read from files, since a tile group of empty words always gives a zero beat
-  function automatic logic [319:0] fill_entry_of(input logic [63:0] control, input logic [1:0] kind, input int length);
-    return {control, 192'd0, 32'(length), 16'd0, 14'd0, kind};
+  function automatic logic [319:0] fill_entry_of(input logic [63:0] control, input logic [1:0] kind, input int length,
+                                                 input bit set_end = 1'b0);
+    return {control, 192'd0, 32'(length), 16'd0, 13'd0, set_end, kind};
   endfunction
 
+  // A tile group of one empty word; a feature header without data sets the feature flag first when it is clear
   task automatic start_mini_segment(input bit weights_scales, input bit tile_group, input bit idle_full);
+    int packets;
+    int wait_packets;
     @(negedge clk);
     fill_count = 0;
     index_count = 0;
     expect_count = 0;
+    packets = 0;
+    if (tile_group && !feature_flag) begin
+      fill_memory[1] = fill_entry_of(64'd3, 2'd0, 0, 1'b1);
+      fill_count = 1;
+      packets = 1;
+    end
+    wait_packets = packets;
     if (weights_scales) begin
-      fill_memory[1] = fill_entry_of(64'd3, 2'd1, 0);
-      fill_memory[2] = fill_entry_of(64'd2, 2'd2, 1);
-      fill_memory[3] = {64'd1, 128'd0, 32'h0007_0003, 32'h0005_0001, 32'h0000_0002, 32'h0001_0001};
-      fill_count = 3;
+      fill_memory[fill_count + 1] = fill_entry_of(64'd3, 2'd1, 0);
+      fill_memory[fill_count + 2] = fill_entry_of(64'd2, 2'd2, 1);
+      fill_memory[fill_count + 3] = {64'd1, 128'd0, 32'h0007_0003, 32'h0005_0001, 32'h0000_0002, 32'h0001_0001};
+      fill_count = fill_count + 3;
+      packets = packets + 2;
+      if (!idle_full)
+        wait_packets = packets;
     end
     if (tile_group) begin
-      if (idle_full || !weights_scales)
-        index_memory[1] = {16'd0, 16'd0, 16'd0, 1'b0, 1'b1, 1'b1, 5'd0, 8'h00, 64'd0};
-      else
-        index_memory[1] = {16'd0, 16'd2, 16'd16, 1'b0, 1'b1, 1'b1, 5'd0, 8'h00, 64'd0};
+      index_memory[1] = {16'd0, 16'd0, 16'(wait_packets), wait_packets != 0 ? 16'd16 : 16'd0, 1'b0, 1'b1, 1'b1, 5'd0,
+                         8'h00, 64'd0};
       index_count = 1;
       expect_memory[1] = {32'd0, 256'd0};
       expect_count = 1;
@@ -709,6 +748,29 @@ module sce_tb;
     ring_rst_n = 1'b0;
     #0.002;
     started = 1'b1;
+    release_resets();
+  endtask
+
+  // Between the tests of a list, both resets as at start-up, drawing the same random numbers; banks and
+  // buffers keep their contents
+  task automatic restart();
+    ring_idle();
+    @(negedge clk);
+    ready_mode = READY_ALWAYS;
+    random_gaps = 1'b0;
+    wb_block = 1'b0;
+    fill_count = 0;
+    index_count = 0;
+    expect_count = 0;
+    segment_requests = segment_requests + 1;
+    away_from_edges();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_queue.delete();
+    release_resets();
+  endtask
+
+  task automatic release_resets();
     repeat (6) @(posedge ring_clk);
     #(0.5 + 0.001 * test_below(3000));
     away_from_edges();
@@ -740,7 +802,7 @@ module sce_tb;
       $display("beat %0d at cycle %0d, %0d after the previous", k, beat_cycle[k], beat_cycle[k] - beat_cycle[k - 1]);
     $display("FIGURE tile_group_cycles %0.1f", real'(span) / real'(intervals));
     settle();
-    expect_register(ADDRESS_STATUS, case_memory[1], "workload status");
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0], "workload status");
     expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), "workload tile groups");
     expect_register(ADDRESS_WRITEBACK_STALLS, 32'd0, "workload writeback stalls");
     expect_register(ADDRESS_SWAP_STALLS, 32'd0, "workload swap stalls");
@@ -760,7 +822,7 @@ module sce_tb;
     $display("conflicts: %0d beats in %0d cycles", expect_count, cycle - start);
     ready_mode = READY_ALWAYS;
     settle();
-    expect_register(ADDRESS_STATUS, case_memory[1], "conflicts status");
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0], "conflicts status");
     expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), "conflicts tile groups");
     expect_register(ADDRESS_WRITEBACK_STALLS, 32'(wb_stall_tally - stalls), "conflicts writeback stalls");
     expect_range(ADDRESS_GATHER_STALLS, 0, cycle - start, "conflicts gather stalls", value);
@@ -772,7 +834,7 @@ module sce_tb;
     for (int k = 0; k < segments; k++) begin
       run_segment(k);
       settle();
-      expect_register(ADDRESS_STATUS, case_memory[k + 1], $sformatf("flags segment %0d status", k));
+      expect_register(ADDRESS_STATUS, case_memory[k + 1][31:0], $sformatf("flags segment %0d status", k));
       expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), $sformatf("flags segment %0d tile groups", k));
       ring_write(ADDRESS_CONTROL, 32'd3);
       settle();
@@ -787,18 +849,18 @@ module sce_tb;
     stalls = wb_stall_tally;
     run_segment(0);
     expect_counters(expect_count, wb_stall_tally - stalls, "swaps");
-    expect_register(ADDRESS_STATUS, case_memory[1], "swaps status");
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0], "swaps status");
   endtask
 
   task automatic test_fill_ahead();
     load_case("fill_ahead");
     run_segment(0);
     $display("feature load: %0d beats in %0d cycles", prompt_beats, prompt_last - prompt_first + 1);
-    if (prompt_beats != 512 || prompt_last - prompt_first + 1 != 512)
-      fail("a feature load did not run at one beat a cycle");
+    if (prompt_beats != 511 || prompt_last - prompt_first + 1 != 511)
+      fail("a feature load did not run at one beat a cycle after its first data beat");
     settle();
     expect_register(ADDRESS_SWAP_STALLS, 32'd0, "fill ahead swap stalls");
-    expect_register(ADDRESS_STATUS, case_memory[1], "fill ahead status");
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0], "fill ahead status");
     expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), "fill ahead tile groups");
   endtask
 
@@ -813,7 +875,8 @@ module sce_tb;
     longint swap_wait;
     load_case("ring");
 
-    // Known traffic: late weights, eight lanes on bank 0 during a reload, writeback holds and errors
+    // Known traffic: late weights, eight lanes on bank 0, writeback holds and errors. Eight words of six lanes
+    // on one bank arrive at an empty FIFO, and each waits at least five cycles for its last lane's first word.
     start = cycle;
     stalls = wb_stall_tally;
     run_segment(0);
@@ -821,8 +884,8 @@ module sce_tb;
     settle();
     expect_register(ADDRESS_ID, IDENTITY, "identity");
     expect_register(ADDRESS_CONTROL, 32'd1, "control after reset");
-    expect_register(ADDRESS_STATUS, case_memory[1], "status after errors");
-    expect_range(ADDRESS_GATHER_STALLS, 64, cycle - start, "gather stalls with a reload on bank 0", gathers);
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0], "status after errors");
+    expect_range(ADDRESS_GATHER_STALLS, 40, cycle - start, "gather stalls with six lanes on bank 0", gathers);
     expect_range(ADDRESS_SWAP_STALLS, swap_wait - 8, swap_wait + 12, "swap stalls for late weights", value);
     stall_count = 32'(wb_stall_tally - stalls);
     if (stall_count < 50)
@@ -842,7 +905,7 @@ module sce_tb;
     expect_register(ADDRESS_TILE_GROUPS, tiles, "tile groups with counting off");
     expect_register(ADDRESS_WRITEBACK_STALLS, stall_count, "writeback stalls with counting off");
     expect_register(ADDRESS_GATHER_STALLS, gathers, "gather stalls with counting off");
-    expect_register(ADDRESS_STATUS, case_memory[1] | case_memory[2], "status with counting off");
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0] | case_memory[2][31:0], "status with counting off");
 
     // Clear, then count again from zero
     ring_write(ADDRESS_CONTROL, 32'd3);
@@ -859,7 +922,7 @@ module sce_tb;
     expect_register(ADDRESS_WRITEBACK_STALLS, 32'(wb_stall_tally - stalls), "writeback stalls after clear");
     expect_register(ADDRESS_SWAP_STALLS, 32'd0, "swap stalls after clear");
     expect_range(ADDRESS_GATHER_STALLS, 0, 24, "gather stalls without conflicts", value);
-    expect_register(ADDRESS_STATUS, case_memory[3], "status after clear and traffic");
+    expect_register(ADDRESS_STATUS, case_memory[3][31:0], "status after clear and traffic");
 
     // Frames for other nodes and frames already answered pass with no effect
     ring_frame(8'h01, {1'b0, ADDRESS_ID}, 32'd0, 6, value, bytes);
@@ -990,7 +1053,11 @@ module sce_tb;
       end else begin
         #(0.001 * test_below(int'(period_ns * 1000.0)));
       end
-      ring_edges = test_below(4) == 0 ? 24 + test_below(16) : 4 + test_below(3);
+      // A long reset spans more than one loop of the background reader, about 45 ring edges. The third reset
+      // is always long, so STATUS.core_reset is read in reset in every run.
+      ring_edges = test_below(4) == 0 ? 70 + test_below(16) : 4 + test_below(3);
+      if (k == 2 && ring_edges < 70)
+        ring_edges = 70 + ring_edges;
       if (ring_edges > 20)
         resets_long = resets_long + 1;
       $display("core reset %0d in segment %0d at cycle %0d for %0d ring edges, %0d beats taken", k + 1, k, cycle,
@@ -1218,13 +1285,257 @@ module sce_tb;
     end
   endtask
 
+  // Review cases
+
+  task automatic test_wb_backpressure();
+    longint stalls;
+    longint tiles;
+    load_case("wb_backpressure");
+    stalls = wb_stall_tally;
+    closes_ahead_most = 0;
+    run_segment(0);
+    tiles = expect_count;
+    $display("wb_backpressure: up to %0d tile groups closed by the index stream and not yet written back",
+             closes_ahead_most);
+
+    // Output, skid and shadow registers hold three; a fourth means the next tile group had ended behind them
+    if (closes_ahead_most < 4)
+      fail($sformatf("the holds left at most %0d tile groups waiting, so no close came behind a full shadow",
+                     closes_ahead_most));
+    ready_mode = READY_RANDOM;
+    run_segment(1);
+    ready_mode = READY_ALWAYS;
+    tiles = tiles + expect_count;
+    expect_counters(tiles, wb_stall_tally - stalls, "wb_backpressure counters");
+    expect_register(ADDRESS_STATUS, case_memory[1][31:0] | case_memory[2][31:0], "wb_backpressure status");
+  endtask
+
+  task automatic test_feature_order();
+    longint tiles;
+    load_case("feature_order");
+    random_gaps = 1'b1;
+    ready_mode = READY_RANDOM;
+    tiles = 0;
+    for (int k = 0; k < segments; k++) begin
+      run_segment(k);
+      tiles = tiles + expect_count;
+    end
+    ready_mode = READY_ALWAYS;
+    settle();
+    expect_register(ADDRESS_STATUS, case_memory[segments][31:0], "feature_order status");
+    expect_register(ADDRESS_TILE_GROUPS, 32'(tiles), "feature_order tile groups");
+  endtask
+
+  // Core reset of the minimum length: four ring_clk edges, which span more than four clk edges
+  task automatic short_core_reset();
+    away_from_edges();
+    rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #(0.01 + 0.001 * test_below(200));
+    away_from_edges();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic short_ring_reset();
+    away_from_edges();
+    ring_rst_n = 1'b0;
+    ring_queue.delete();
+    repeat (4) @(posedge ring_clk);
+    #(0.01 + 0.001 * test_below(200));
+    away_from_edges();
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_handshake_reset();
+    logic [7:0] frame [0:15];
+    logic [31:0] enable;
+    longint mark;
+    real delay;
+    for (int k = 0; k < 16; k++)
+      frame[k] = 8'd0;
+
+    // A core reset cuts the transfer of CONTROL = 0 (counting off), which the core would undo by counting from
+    // its own reset value. The reset falls from 0 to 15 ns after the ring edge at which the node takes the
+    // frame's last byte, in 0.2 ns steps. In this design the request rises two ring edges after that byte and
+    // the core takes the word about three clk edges later, so the sweep spans the whole transfer.
+    for (int step = 0; step < 75; step++) begin
+      delay = 0.2 * step;
+      ring_idle();
+      frame[0] = 8'h00;
+      frame[1] = {1'b1, ADDRESS_CONTROL};
+      frame[2] = 8'h00;
+      mark = control_writes;
+      ring_send(frame, 6);
+      while (control_writes == mark) begin
+        @(posedge ring_clk);
+        #0.5;
+      end
+      #(delay);
+      short_core_reset();
+      settle();
+      expect_register(ADDRESS_CONTROL, 32'd0, "control after a core reset cut its transfer");
+      zero_tile_group(1'b0, 2);
+      settle();
+      expect_register(ADDRESS_TILE_GROUPS, 32'd0,
+                      $sformatf("counting off after a core reset %0.3f ns after the CONTROL write", delay));
+
+      // Later transfers still get through
+      if (step % 8 == 7) begin
+        ring_write(ADDRESS_CONTROL, 32'd1);
+        settle();
+        zero_tile_group(1'b0, 2);
+        settle();
+        expect_register(ADDRESS_TILE_GROUPS, 32'd1,
+                        $sformatf("counting on again after a core reset %0.3f ns after the CONTROL write", delay));
+      end
+    end
+
+    // A ring reset cuts the snapshot transfers, which run back to back, with counting on or off in the core.
+    // The reset falls from 0 to 40 ns after a tile group is written back, in 0.5 ns steps.
+    for (int step = 0; step < 80; step++) begin
+      delay = 0.5 * step;
+      enable = {31'd0, 1'(step % 2)};
+      ring_write(ADDRESS_CONTROL, {30'd0, 1'b1, enable[0]});
+      settle();
+      expect_register(ADDRESS_TILE_GROUPS, 32'd0, "tile groups after clear");
+      wb_block = 1'b1;
+      start_mini_segment(1'b1, 1'b1, 1'b0);
+      wait_beat_shown();
+      @(negedge clk);
+      wb_block = 1'b0;
+      mark = beats_total;
+      while (beats_total == mark)
+        @(negedge clk);
+      #(delay);
+      short_ring_reset();
+      wait_segment("tile group across a ring reset");
+      settle();
+      expect_register(ADDRESS_CONTROL, 32'd1, "control after a ring reset");
+      expect_register(ADDRESS_STATUS, 32'd0, "status after a ring reset");
+      expect_register(ADDRESS_TILE_GROUPS, enable,
+                      $sformatf("tile groups after a ring reset %0.1f ns after a beat", delay));
+
+      // Snapshots go on, and the core took CONTROL = 1 from the ring's reset
+      zero_tile_group(1'b0, 2);
+      settle();
+      expect_register(ADDRESS_TILE_GROUPS, enable + 32'd1,
+                      $sformatf("tile groups counted after a ring reset %0.1f ns after a beat", delay));
+    end
+  endtask
+
+  task automatic test_fill_abort();
+    int fill_cut;
+    int index_cut;
+    load_case("fill_abort");
+    ready_mode = READY_RANDOM;
+    random_gaps = 1'b1;
+    @(negedge clk);
+    load_segment(0);
+    for (int k = 0; k < segments; k++) begin
+      fill_cut = int'(case_memory[k + 1][47:32]);
+      index_cut = int'(case_memory[k + 1][63:48]);
+      if (fill_cut == 0 && index_cut == 0) begin
+        wait_segment($sformatf("%s segment %0d", case_name, k));
+        if (k + 1 < segments) begin
+          @(negedge clk);
+          load_segment(k + 1);
+        end
+        continue;
+      end
+
+      // The core reset falls once the segment's cut is reached, with its next fill beat on the port
+      while (fill_next < fill_cut || index_next < index_cut || wb_got < expect_count) begin
+        @(negedge clk);
+        if (cycle - last_progress > 40000)
+          fail($sformatf("%s segment %0d stuck before its cut: fill %0d/%0d, index %0d/%0d, beats %0d/%0d", case_name,
+                         k, fill_next, fill_cut, index_next, index_cut, wb_got, expect_count));
+      end
+      if (fill_cut == 0)
+        repeat (test_below(120)) @(negedge clk);
+      #(0.001 * test_below(int'(period_ns * 300.0)));
+      $display("fill_abort: core reset in segment %0d at cycle %0d, %0d fill beats and %0d index words taken", k, cycle,
+               fill_next, index_next);
+      away_from_edges();
+      rst_n = 1'b0;
+      if (fill_cut != 0 && fill_next != fill_cut)
+        fail($sformatf("segment %0d took %0d fill beats before its cut at %0d", k, fill_next, fill_cut));
+      repeat (2) @(negedge clk);
+      load_segment(k + 1);
+      repeat (4) @(posedge ring_clk);
+      #(0.05 + 0.001 * test_below(900));
+      away_from_edges();
+      rst_n = 1'b1;
+    end
+    ready_mode = READY_ALWAYS;
+    settle();
+    expect_register(ADDRESS_STATUS, case_memory[segments][31:0], "fill_abort status");
+    expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), "fill_abort tile groups after the last reset");
+  endtask
+
   // Entry
+  // +test takes one test or a comma-separated list, each with an optional seed after a colon (conflicts:2)
+  string test_list = "workload";
+  string list_names [$];
+  int list_seeds [$];
+
+  task automatic parse_list();
+    string entry;
+    int colon;
+    int first;
+    first = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list.getc(k) == ",") begin
+        entry = test_list.substr(first, k - 1);
+        colon = -1;
+        for (int n = 0; n < entry.len(); n++)
+          if (entry.getc(n) == ":")
+            colon = n;
+        if (entry.len() == 0 || colon == 0 || colon == entry.len() - 1)
+          fail($sformatf("cannot read the test list %s", test_list));
+        if (colon > 0) begin
+          list_names.push_back(entry.substr(0, colon - 1));
+          list_seeds.push_back(entry.substr(colon + 1, entry.len() - 1).atoi());
+        end else begin
+          list_names.push_back(entry);
+          list_seeds.push_back(seed);
+        end
+        first = k + 1;
+      end
+    end
+  endtask
+
+  task automatic seed_randoms(input int value);
+    stream_random = 32'h9E37_79B9 ^ (32'(value) * 32'h85EB_CA6B);
+    test_random = 32'hC2B2_AE35 ^ (32'(value) * 32'h27D4_EB2F);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "conflicts": test_conflicts();
+      "flags": test_flags();
+      "swaps": test_swaps();
+      "fill_ahead": test_fill_ahead();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "wb_backpressure": test_wb_backpressure();
+      "feature_order": test_feature_order();
+      "handshake_reset": test_handshake_reset();
+      "fill_abort": test_fill_abort();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    stream_random = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
-    test_random = 32'hC2B2_AE35 ^ (32'(seed) * 32'h27D4_EB2F);
+    test_name = test_list;
+    parse_list();
+    seed = list_seeds[0];
+    seed_randoms(seed);
     if (period_ns < 0.1 || period_ns > 100.0)
       fail($sformatf("clock period %0.3f ns out of range", period_ns));
     fork
@@ -1236,18 +1547,16 @@ module sce_tb;
       end
     join_none
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "conflicts": test_conflicts();
-      "flags": test_flags();
-      "swaps": test_swaps();
-      "fill_ahead": test_fill_ahead();
-      "ring": test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "both_resets": test_both_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (list_names[k]) begin
+      if (k > 0) begin
+        seed = list_seeds[k];
+        seed_randoms(seed);
+        void'(test_below(2500));
+        restart();
+      end
+      test_name = list_seeds.size() > 1 ? $sformatf("%s:%0d", list_names[k], seed) : list_names[k];
+      run_test(list_names[k]);
+    end
     ring_idle();
     repeat (8) @(posedge clk);
     $display("BENCH PASS");
