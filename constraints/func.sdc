@@ -10,9 +10,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan held off
-# Functional operation keeps scan_en and scan_mode low (interface specification, Ports).
+# Functional operation keeps scan_en and scan_mode low (interface specification, Ports), so every clock
+# gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode off, so the reset synchronizers are in the reset path and every clock gate follows its enable.
+# Test mode off, so the reset synchronizers are in the reset path.
 set_case_analysis 0 [get_ports scan_mode]
 
 # boundary drive and load
@@ -63,7 +64,19 @@ set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan ports
-# scan_in and scan_out get no delay here: functional mode holds scan off, and shift mode times them.
+# Functional mode holds scan_en low, so the scan ports carry nothing that is used. They get half the
+# period here, which the chains' end flops beside the south edge meet; shift.sdc times them for shift.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 469 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 469 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+# Chain 15 holds the ring flops.
+set_input_delay {*}$ring -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n is asserted asynchronously and released through the core reset synchronizer. Its delay to the

@@ -10,9 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan on
-# Shift holds scan_en high, so every scan flop takes its scan input.
+# Shift holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers and opens every clock gate.
+# Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 # boundary drive and load

@@ -69,7 +69,8 @@ Each must stay low for at least four rising edges of ``clk`` and four of
 ``ring_clk``, which is 20 ns in functional mode. What each reset does alone
 is specified in "Interface of the sparse convolution engine", section Reset.
 
-``scan_mode`` bypasses the reset synchronizers and opens every clock gate.
+``scan_mode`` bypasses the reset synchronizers. ``scan_en`` selects the scan
+inputs and opens every clock gate.
 ``scan_mode`` and ``scan_en`` must be 0 in functional mode.
 
 Deliverables

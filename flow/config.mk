@@ -63,3 +63,20 @@ SOUTH_PIN_LAYER = M5
 PLACE_DENSITY = 0.58
 TAP_CELL = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE = 25
+
+# clock tree
+CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# The kit-update ECO replaces four-input AOI and OAI cells by slower pairs, up to about 100 ps on a path
+# (design review B3). Repair after the tree asks for this much setup slack, which SLVT cells mostly give.
+SETUP_MARGIN = 50
+# The SRAM inputs want about 50 ps of hold at every corner. The margin covers the difference between the
+# flow's extraction and sign-off's.
+HOLD_MARGIN = 10
+
+# routing
+ROUTING_ADJUSTMENT = 0.25
+
+# final
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+             DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)

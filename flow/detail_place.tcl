@@ -1,6 +1,6 @@
 # Detailed placement and the placed timing report of sce
 source $::env(FLOW_DIR)/open.tcl
-load_design $::env(RESULTS)/6_global_place.odb
+load_design $::env(RESULTS)/6_scan_chains.odb
 load_constraints
 
 detailed_placement

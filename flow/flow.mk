@@ -18,6 +18,7 @@ export RTL_FILES DFF_LIB ABC_DRIVER_CELL ABC_LOAD ABC_DELAY TIEHI_CELL TIELO_CEL
 export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS
 export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
 export PLACE_DENSITY TAP_CELL TAP_DISTANCE
+export CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS
 export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
@@ -28,7 +29,7 @@ FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGH
 PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
 COMMON = flow/stage.py flow/open.tcl
 
-.PHONY: kit synth floorplan scan pdn taps global_place detail_place place check_flow
+.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts global_route detail_route final gds power_sources
 
 kit:
 	@$(STAGE) --name kit --inputs flow/kit.py --outputs $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) -- \
@@ -71,9 +72,16 @@ global_place: taps
 	  --outputs $(RESULTS)/6_global_place.odb -- \
 	  $(OPENROAD) flow/global_place.tcl
 
-detail_place: global_place
+# Scan chains are stitched by location once the flops have their global places.
+scan_chains: global_place
+	@$(STAGE) --name 6_scan_chains \
+	  --inputs $(RESULTS)/6_global_place.odb flow/scan_stitch.py $(COMMON) \
+	  --outputs $(RESULTS)/6_scan_chains.odb $(REPORTS)/scan_chains.txt -- \
+	  $(OPENROAD_PYTHON) flow/scan_stitch.py 6_global_place.odb 6_scan_chains.odb
+
+detail_place: scan_chains
 	@$(STAGE) --name 7_detail_place --env $(PLACE_ENV) \
-	  --inputs $(RESULTS)/6_global_place.odb flow/detail_place.tcl flow/report_place.tcl flow/cell_report.py flow/check_floorplan.py flow/place_picture.py $(FUNC_SDC) $(COMMON) \
+	  --inputs $(RESULTS)/6_scan_chains.odb flow/detail_place.tcl flow/report_place.tcl flow/cell_report.py flow/check_floorplan.py flow/place_picture.py $(FUNC_SDC) $(COMMON) \
 	  --outputs $(RESULTS)/7_detail_place.odb $(REPORTS)/7_place.txt $(REPORTS)/place.png -- \
 	  sh -c '$(OPENROAD) flow/detail_place.tcl \
 	    && $(OPENROAD_PYTHON) flow/cell_report.py --odb $(RESULTS)/7_detail_place.odb --libs $(SS_LIBS) >> $(REPORTS)/7_place.txt \
@@ -87,3 +95,45 @@ place: detail_place
 # database, because repair buffers of global placement are not yet legalized out of the macro halos.
 check_flow: detail_place
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb
+
+# Stages from the clock tree on time SS and FF together.
+ROUTE_ENV = CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+CORNERED = CORNERS="slow fast"
+
+cts: detail_place
+	@$(STAGE) --name 8_cts --env $(ROUTE_ENV) \
+	  --inputs $(RESULTS)/7_detail_place.odb flow/cts.tcl flow/hang_macros.tcl $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/8_cts.odb -- \
+	  env $(CORNERED) $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	@$(STAGE) --name 9_global_route --env $(ROUTE_ENV) \
+	  --inputs $(RESULTS)/8_cts.odb flow/global_route.tcl $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/9_global_route.odb -- \
+	  env $(CORNERED) $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) --name 10_detail_route --env $(ROUTE_ENV) \
+	  --inputs $(RESULTS)/9_global_route.odb flow/detail_route.tcl $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/10_detail_route.odb -- \
+	  env $(CORNERED) $(OPENROAD) flow/detail_route.tcl
+
+final: detail_route
+	@$(STAGE) --name 11_final --env FILL_CELLS PHYSICAL_CELLS \
+	  --inputs $(RESULTS)/10_detail_route.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
+	  --outputs $(RESULTS)/11_final.odb $(RESULTS)/11_final.def $(RESULTS)/11_final.v $(RESULTS)/11_final.spef \
+	    $(REPORTS)/11_timing_func.txt $(REPORTS)/11_timing_shift.txt -- \
+	  sh -c '$(OPENROAD) flow/final.tcl \
+	    && env $(CORNERED) MODE=func MODE_SDC=constraints/func.sdc $(OPENROAD) flow/final_report.tcl \
+	    && env $(CORNERED) MODE=shift MODE_SDC=constraints/shift.sdc $(OPENROAD) flow/final_report.tcl'
+
+# The GDS is streamed from the final DEF. KLayout finds the LEF files relative to the DEF's folder.
+gds: final
+	@$(STAGE) --name 12_gds \
+	  --inputs $(RESULTS)/11_final.def flow/gds.sh $(COMMON) \
+	  --outputs $(RESULTS)/11_final.gds -- \
+	  flow/gds.sh $(RESULTS)/11_final.def $(RESULTS)/11_final.gds
+
+# IR feed points for sign-off, generated from the power grid and committed
+power_sources: pdn
+	$(OPENROAD_PYTHON) flow/power_sources.py $(RESULTS)/4_pdn.odb signoff/sce.sources.toml

@@ -1,8 +1,21 @@
 # Session set-up shared by the OpenROAD stages
 set_thread_count $::env(THREADS)
 
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# corners
+# The stages from the clock tree on repair setup at SS and hold at FF in one session. The SRAM macros have
+# one view, which serves both.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+  define_corners slow fast
+  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 proc load_design {odb} {

@@ -1,12 +1,12 @@
 # Sign-off of the frozen design
-include = "signoff/sce.limits.toml"
+include = ["signoff/sce.limits.toml", "signoff/sce.sources.toml"]
 design = "design.json"
 patience = 6
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/results/11_final.odb"
+gds = "build/flow/results/11_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

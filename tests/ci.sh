@@ -46,10 +46,36 @@ early_checks() {
 function_checks > "$out/function.log" 2>&1 &
 function_pid=$!
 
+netlist_checks() {
+    local netlist=build/ci/7_detail_place.v
+    printf 'read_db build/flow/results/7_detail_place.odb\nwrite_verilog -remove_cells {%s} %s\n' \
+        "$PHYSICAL_CELLS" "$netlist" > "$out/write_netlist.tcl"
+    openroad -no_splash -no_init -exit "$out/write_netlist.tcl" || return 1
+    checks/netlist_selftest.sh "$netlist" build/flow/reports/scan_chains.txt
+}
+
+# The physical cells' names come from the flow settings.
+PHYSICAL_CELLS=$(make -s --eval='print_physical: ; @echo $(PHYSICAL_CELLS)' print_physical)
+
 check model python3 model/sce_model.py --self-test
 check gather_latency tb/run_gather_latency.sh
+check layout_checks checks/selftest.sh
 check flow make check_flow
+
+# the netlist simulations run beside the early sign-off
+netlist_checks > "$out/netlist_checks.log" 2>&1 &
+netlist_pid=$!
 check early early_checks
+
+echo "== netlist_checks"
+if wait $netlist_pid; then
+    passed=$((passed + 1))
+    echo "PASS netlist_checks"
+else
+    failed=$((failed + 1))
+    echo "FAIL netlist_checks (log $out/netlist_checks.log)"
+fi
+grep -E '^(PASS|FAIL)' "$out/netlist_checks.log" || true
 
 echo "== function"
 if wait $function_pid; then

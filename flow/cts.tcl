@@ -1,0 +1,64 @@
+# Clock trees of sce, and setup and hold repair at SS and FF
+source $::env(FLOW_DIR)/open.tcl
+load_design $::env(RESULTS)/7_detail_place.odb
+load_constraints
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, clocked well ahead of the registers around them.
+# We take their clock pins off and hang each on the register tree's nearest leaf afterwards.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {[$net getName] ne "clk"} {
+      error "[$inst getName]/clk is on [$net getName], not on the clock port's net"
+    }
+    $pin disconnect
+    lappend macro_clocks $inst
+  }
+}
+
+# trees
+# The platform's clock wire estimate is 51 ohm/um. The trees run on M5 and above, 19 ohm/um.
+set_wire_rc -clock -layer M5
+# The clock gates form a tree of their own, which the builder clusters over up to 340 um unless held to
+# 40 um. Balanced levels keep the gated and the free branches alike.
+clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
+  -sink_clustering_enable -balance_levels -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+  -repair_clock_nets
+source $::env(FLOW_DIR)/hang_macros.tcl
+hang_macros $macro_clocks
+
+# constraints with the built trees
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+
+# setup and hold repair
+# The scan enable is left free, so that the hold repair also covers the shift paths between flops.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 72
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 72
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $::env(RESULTS)/8_cts.odb
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
