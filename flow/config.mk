@@ -66,6 +66,8 @@ TAP_DISTANCE = 25
 
 # clock tree
 CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# one step of the leaf balance, about 18 ps at SS
+CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # The kit-update ECO replaces four-input AOI and OAI cells by slower pairs, up to about 100 ps on a path
 # (design review B3). Repair after the tree asks for this much setup slack, which SLVT cells mostly give.
 SETUP_MARGIN = 50
@@ -77,6 +79,7 @@ HOLD_MARGIN = 10
 ROUTING_ADJUSTMENT = 0.25
 
 # final
-FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-             DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+               DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)

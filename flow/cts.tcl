@@ -23,10 +23,7 @@ foreach inst [$block getInsts] {
 # trees
 # The platform's clock wire estimate is 51 ohm/um. The trees run on M5 and above, 19 ohm/um.
 set_wire_rc -clock -layer M5
-# The clock gates form a tree of their own, which the builder clusters over up to 340 um unless held to
-# 40 um. Balanced levels keep the gated and the free branches alike.
-clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
-  -sink_clustering_enable -balance_levels -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) -sink_clustering_enable \
   -repair_clock_nets
 source $::env(FLOW_DIR)/hang_macros.tcl
 hang_macros $macro_clocks
@@ -35,6 +32,13 @@ hang_macros $macro_clocks
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
+report_clock_latency -clock clk -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# leaf balance
+source $::env(FLOW_DIR)/balance_leaves.tcl
+balance_leaves $::env(CLOCK_DELAY_BUFFER) 95 8 12
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1

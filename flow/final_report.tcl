@@ -13,14 +13,17 @@ close $handle
 foreach corner {slow fast} {
   set handle [open $report a]
   puts $handle "\n== corner $corner"
-  puts $handle "setup WNS [format %.1f [sta::worst_slack_corner $corner max]] ps"
-  puts $handle "setup TNS [format %.1f [sta::total_negative_slack_corner_cmd $corner max]] ps"
-  puts $handle "hold WNS [format %.1f [sta::worst_slack_corner $corner min]] ps"
-  puts $handle "hold TNS [format %.1f [sta::total_negative_slack_corner_cmd $corner min]] ps"
   close $handle
-  report_checks -corner $corner -path_delay max -group_path_count 10 -format end >> $report
-  report_checks -corner $corner -path_delay min -group_path_count 10 -format end >> $report
-  report_checks -corner $corner -path_delay max -fields {fanout cap slew} -digits 1 >> $report
-  report_checks -corner $corner -path_delay min -fields {fanout cap slew} -digits 1 >> $report
-  report_clock_skew -corner $corner -digits 1 >> $report
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 1 >> $report
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 1 >> $report
+  report_checks -scenes $corner -path_delay max -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -scenes $corner -path_delay min -fields {fanout cap slew} -digits 1 >> $report
+  report_clock_skew -scenes $corner -digits 1 >> $report
 }
+set handle [open $report a]
+puts $handle "\n== both corners"
+close $handle
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_tns -min -digits 1 >> $report

@@ -18,7 +18,7 @@ export RTL_FILES DFF_LIB ABC_DRIVER_CELL ABC_LOAD ABC_DELAY TIEHI_CELL TIELO_CEL
 export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS
 export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
 export PLACE_DENSITY TAP_CELL TAP_DISTANCE
-export CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS
+export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS
 export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
@@ -97,12 +97,12 @@ check_flow: detail_place
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb
 
 # Stages from the clock tree on time SS and FF together.
-ROUTE_ENV = CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+ROUTE_ENV = CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
 CORNERED = CORNERS="slow fast"
 
 cts: detail_place
 	@$(STAGE) --name 8_cts --env $(ROUTE_ENV) \
-	  --inputs $(RESULTS)/7_detail_place.odb flow/cts.tcl flow/hang_macros.tcl $(FUNC_SDC) $(COMMON) \
+	  --inputs $(RESULTS)/7_detail_place.odb flow/cts.tcl flow/hang_macros.tcl flow/balance_leaves.tcl $(FUNC_SDC) $(COMMON) \
 	  --outputs $(RESULTS)/8_cts.odb -- \
 	  env $(CORNERED) $(OPENROAD) flow/cts.tcl
 
@@ -130,9 +130,11 @@ final: detail_route
 # The GDS is streamed from the final DEF. KLayout finds the LEF files relative to the DEF's folder.
 gds: final
 	@$(STAGE) --name 12_gds \
-	  --inputs $(RESULTS)/11_final.def flow/gds.sh $(COMMON) \
-	  --outputs $(RESULTS)/11_final.gds -- \
-	  flow/gds.sh $(RESULTS)/11_final.def $(RESULTS)/11_final.gds
+	  --inputs $(RESULTS)/11_final.def flow/gds.sh flow/layout_picture.py $(COMMON) \
+	  --outputs $(RESULTS)/11_final.gds $(REPORTS)/layout.png -- \
+	  sh -c 'flow/gds.sh $(RESULTS)/11_final.def $(RESULTS)/11_final.gds \
+	    && klayout -zz -rd gds=$(RESULTS)/11_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	      -rd png=$(REPORTS)/layout.png -r flow/layout_picture.py'
 
 # IR feed points for sign-off, generated from the power grid and committed
 power_sources: pdn

@@ -53,7 +53,18 @@ without taps and fill.
      - not run
      - not run
      - 8,529
+   * - r04
+     - 47ef1ef
+     - 6
+     - global routing, stopped
+     - 62,171 placed
+     - -136.7 after the tree
+     - -22,523
+     - +7.9 (10,036 buffers)
+     - not reached
+     - not run
+     - 8,610 placed
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
-``r03_six_lanes.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r03_six_lanes.rst``, ``r04_clock_tree.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.

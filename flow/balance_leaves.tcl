@@ -1,0 +1,101 @@
+# Evens out the clock arrival of the tree's leaves by delay buffers at the inputs of the early ones
+#
+# The tree builder balances the clock gates' subtrees against the free branches only coarsely, about
+# +-60 ps at this size. We raise every leaf buffer's mean register arrival to a common target, a high
+# percentile of the leaves of its clock, one delay buffer a round.
+
+proc leaf_arrivals {} {
+  # {leaf {clock mean}} over tree buffers that drive register or macro clock pins
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set total 0.0
+    set count 0
+    set clock ""
+    foreach pin [get_pins -of_objects [get_nets [$output getName]]] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set name [get_property $pin lib_pin_name]
+      if {!([string match "SDFH*" $cell] && $name eq "CLK") && !([string match "fakeram*" $cell] && $name eq "clk")} {
+        continue
+      }
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 0} {
+        continue
+      }
+      set clock [get_full_name [lindex $clocks 0]]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set leaves $inst [list $clock [expr {$total / $count}]]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_targets {leaves percentile} {
+  set values {}
+  dict for {leaf entry} $leaves {
+    dict lappend values [lindex $entry 0] [lindex $entry 1]
+  }
+  set targets {}
+  dict for {clock means} $values {
+    set sorted [lsort -real $means]
+    set index [expr {int(($percentile / 100.0) * ([llength $sorted] - 1))}]
+    dict set targets $clock [lindex $sorted $index]
+  }
+  return $targets
+}
+
+proc report_leaves {leaves targets} {
+  dict for {clock target} $targets {
+    set low 1e9
+    set high -1e9
+    set count 0
+    dict for {leaf entry} $leaves {
+      lassign $entry leaf_clock mean
+      if {$leaf_clock ne $clock} {
+        continue
+      }
+      set low [expr {min($low, $mean)}]
+      set high [expr {max($high, $mean)}]
+      incr count
+    }
+    puts "$clock: $count leaves, mean arrival [format %.1f $low] to [format %.1f $high] ps, target [format %.1f $target] ps"
+  }
+}
+
+proc balance_leaves {buffer percentile tolerance rounds} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set leaves [leaf_arrivals]
+  set targets [leaf_targets $leaves $percentile]
+  report_leaves $leaves $targets
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted 0
+    dict for {leaf entry} $leaves {
+      lassign $entry clock mean
+      if {$mean >= [dict get $targets $clock] - $tolerance} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$leaf getName]/A"] \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clock_delay -net_name clock_delay
+      incr inserted
+    }
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals]
+    puts "round $round: $inserted delay buffers"
+    report_leaves $leaves $targets
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
