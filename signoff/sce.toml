@@ -70,3 +70,21 @@ reason = "writeback bits of lanes 6 and 7 are zero at six lanes (Interface of th
 what = "unread_input"
 names = ["idx_data[48]", "idx_data[49]", "idx_data[50]", "idx_data[51]", "idx_data[52]", "idx_data[53]", "idx_data[54]", "idx_data[55]", "idx_data[56]", "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]", "idx_data[61]", "idx_data[62]", "idx_data[63]", "idx_data[70]", "idx_data[71]"]
 reason = "row and valid fields of lanes 6 and 7 are ignored at six lanes (Interface of the sparse convolution engine, section Index words)"
+
+# scan ports in func
+# Functional mode holds scan off, so these budgets only bound the chains' end flops at the south edge.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
