@@ -77,6 +77,7 @@ HOLD_MARGIN = 10
 
 # routing
 ROUTING_ADJUSTMENT = 0.25
+ROUTE_ITERATIONS = 12
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.
