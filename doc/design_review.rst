@@ -97,7 +97,7 @@ Clocks, resets and modes, and the runs ``test=wb_backpressure`` and
      - A fixed 30 ps ECO reserve is too small, since a replaced AOI22 level adds 14 to 46 ps and the requantize shifter can lose 42 to 84 ps.
      - high
      - The frozen design's setup slack at SS covers each endpoint's estimated ECO penalty.
-     - the project's own ECO-penalty script on the routed database, then the ECO's changed-instance report and sign-off
+     - the ECO-penalty check ``checks/layout_figures.py penalty`` on the routed database, then the ECO's changed-instance report and sign-off
      - first full pass (penalty script), after it (ECO)
    * - B4
      - Read as 3 wide by 2 tall, a 53% core is about 152 um tall, and neither the 166.6 um weight buffers nor the 168 um bank columns fit.

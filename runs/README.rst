@@ -64,7 +64,30 @@ without taps and fill.
      - not reached
      - not run
      - 8,610 placed
+   * - r05
+     - 0107ff6 (flow), faf456f (RTL)
+     - 6
+     - detailed routing, stopped at 6 violations
+     - 62,171 placed, 77,779 after the tree
+     - -79.7 at global routing
+     - -419.5
+     - -15.4
+     - none
+     - 6 after 23 rounds
+     - 8,610 placed
+   * - r06
+     - 47ef1ef (flow), e6cf750 (RTL)
+     - 6
+     - global routing
+     - 59,988 placed
+     - +19.8 at global routing
+     - 0.0
+     - +6.6
+     - none
+     - not run
+     - 8,626 placed
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
-``r03_six_lanes.rst``, ``r04_clock_tree.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
+``r06_requant_pipeline.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
