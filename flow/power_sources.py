@@ -28,22 +28,23 @@ for name, offset in M8_OFFSET.items():
     net = block.findNet(name)
     if net is None:
         sys.exit(f"no supply net {name}")
-    columns = set()
+    straps = []
     for wire in net.getSWires():
         for box in wire.getWires():
             if box.isVia():
                 continue
             if box.getTechLayer().getName() == "M7" and box.getDY() > box.getDX():
-                columns.add((box.xMin() + box.xMax()) / 2 / units)
-    if not columns:
+                straps.append(((box.xMin() + box.xMax()) / 2 / units, box.yMin() / units, box.yMax() / units))
+    if not straps:
         sys.exit(f"{name} has no M7 straps")
     rows = []
     y = offset
     while y < height:
         rows.append(y)
         y += M8_PITCH
-    points = [f'["M7", {x:.3f}, {y:.3f}]' for x in sorted(columns) for y in rows]
-    print(f"{name}: {len(columns)} M7 straps x {len(rows)} M8 straps = {len(points)} feed points")
+    # an M8 strap feeds an M7 strap only where they cross
+    points = [f'["M7", {x:.3f}, {y:.3f}]' for x, low, high in sorted(straps) for y in rows if low <= y <= high]
+    print(f"{name}: {len(straps)} M7 straps, {len(rows)} M8 straps, {len(points)} feed points")
     lines.append(f"sources.{name} = [")
     lines += [f"  {point}," for point in points]
     lines.append("]")

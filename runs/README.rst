@@ -65,16 +65,16 @@ without taps and fill.
      - not run
      - 8,610 placed
    * - r05
-     - 0107ff6 (flow), faf456f (RTL)
+     - 0107ff6 to d49700e (flow), faf456f (RTL)
      - 6
-     - detailed routing, stopped at 6 violations
-     - 62,171 placed, 77,779 after the tree
-     - -79.7 at global routing
-     - -419.5
-     - -15.4
+     - GDS and sign-off
+     - 78,621
+     - -41.0
+     - -131.9
+     - -13.3 at FF
      - none
-     - 6 after 23 rounds
-     - 8,610 placed
+     - 6 router markers, deck clean
+     - 10,067
    * - r06
      - 47ef1ef (flow), e6cf750 (RTL)
      - 6

@@ -8,7 +8,7 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-![placement, run r03](runs/r03_place.png)
+![routed layout, M2 to M7, run r05](runs/r05_layout.png)
 
 The specification is in `doc/` ([spec](doc/spec.rst),
 [interface](doc/interface.rst), [integration](doc/integration.rst),
@@ -20,50 +20,64 @@ The specification is in `doc/` ([spec](doc/spec.rst),
 Closed: the specification and interface, the reference model, the full-size
 RTL with the feature-set flag, the self-checking testbench (twelve runs, all
 passing, with directed runs for every case of both plan reviews), mutants and
-coverage, the constraints of both modes, and the flow's stages from synthesis
-to GDS: scan chains stitched by location, clock trees with the SRAM clocks on
-the register tree and a leaf balance, repair at SS and FF, global and detailed
-routing, filler, database, DEF, netlist and parasitics, and the GDS. The
-project's own checks are in `checks/`: scan shift and four-state reset
-simulations, SLVT share, utilization and outline, banned instances and the
-ECO penalty per endpoint; each is shown to fail on a bad input in CI.
+coverage, the constraints of both modes, and the flow from synthesis to GDS:
+scan chains stitched by location, clock trees with the SRAM clocks on the
+register tree and a leaf balance, repair at SS and FF, global and detailed
+routing, filler, database, DEF, netlist, parasitics and GDS. The first whole
+sign-off run (run r05) passed bench, coverage, mutants, gate-level
+simulation, equivalence with the synthesized netlist and with the RTL,
+structure, crossings, placement, macros, grid, antenna, power, DRC, LVS,
+corners, parasitics, SDC, constraints, exceptions and the throughput goal,
+and IR drop (1.20%) in a run of its own after the feed points were mended.
+The project's own checks in `checks/` (scan shift, four-state reset, SLVT
+share, utilization and outline, banned instances, ECO penalty) each fail on
+a bad input in CI.
 
-Open: a routed database and the whole sign-off run. Run r05 routed globally
-with no overflow but with setup 80 ps short in the requantizer; its detailed
-routing stalled at 6 violations and was stopped, and runs again with a bound
-on its iterations. Run r06 showed that a four-stage requantizer (branch
+Open, each with its row in `signoff/pending`: setup is 41.0 ps short at SS
+in the requantizer and hold 13.3 ps short at FF; 18 register clock pins have
+a slew of 102 ps against 60 at TT; 74 pins are over their slew limit and 8
+ports have no buffer; the router left 6 M4 spacing markers at the bank macros'
+pins; and 49 endpoints have less slack than their estimated ECO
+penalty. Run r06 showed that a four-stage requantizer (branch
 `requant-pipeline`, commit e6cf750) meets setup at global routing with
-19.8 ps to spare; it is not on main, because the routed and signed-off pass
-has to come from one RTL. The port registers' clock arrival, hold at every
-corner, the fast corner, shift-mode timing, IR drop, DRC and LVS have no
-routed figures yet. The design is not signed off. `signoff/pending` lists
-every open check with its figure. The RTL is not frozen.
+19.8 ps to spare; it is not on main yet, since the routed and signed-off
+pass has to come from one RTL. The design is not signed off, and the RTL is
+not frozen: the next pass lays out the four-stage requantizer with the
+present flow, and the freeze follows it. The outline stays as the 53%
+starting utilization gave it: die 164.16 x 246.24 um, core 159.84 x
+241.92 um.
 
 ## Targets and results
 
-Placement figures come from run r05 (flow of commit 0107ff6, RTL of commit
-faf456f), global routing figures from runs r05 and r06, and the bench
-figures from commit 4f2b705. CI (`make ci`) passed 7 of 7 checks on a clean
-clone of 4f2b705 in about 20 minutes.
+Routed figures come from run r05 (flow of commit d49700e, RTL of commit
+faf456f) and its `signoff run signoff/sce.toml --record`; the r06 figure
+from the RTL of commit e6cf750 on the flow of commit 47ef1ef. CI (`make
+ci`) passed 7 of 7 checks on a clean clone of 4f2b705 in about 20 minutes;
+the later commits change records, the pending list, the IR feed points and
+the final stage only.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock at SS | 938 ps | WNS -79.7 ps, TNS -419.5 ps at global routing (r05); +19.8 ps with the four-stage requantizer (r06) | runs r05, r06 |
-| hold at SS and FF | no negative slack | -15.4 ps at global routing (r05), +6.6 ps (r06) | runs r05, r06 |
-| placed cells | about 50,000, at most 100,000 | 62,171 placed, 77,779 with taps, clock, delay and hold buffers after the tree | run r05 |
+| clock at SS | 938 ps | setup WNS -41.0 ps, TNS -131.9 ps (6 endpoints); +19.8 ps at global routing with the four-stage requantizer | sign-off of r05; run r06 |
+| hold at SS, TT and FF | no negative slack | -13.3 ps at FF (50 endpoints), -2.1 ps at TT | sign-off of r05 |
+| shift mode | no negative slack | setup +759.8 ps, hold +1.1 ps | r05, flow report |
+| port registers | within 46.9 ps of the mean arrival | 23.6 ps | sign-off of r05 |
+| clock pin slew at TT | at most 60 ps | 102 ps on 18 of 8,100 pins | sign-off of r05 |
+| placed cells | about 50,000, at most 100,000 | 78,621 (54,378 logic cells) | sign-off of r05 |
 | tile group cycles | at most 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 7.6% after placement | run r05 |
-| starting utilization | 53% | 52.9% | run r03 |
-| outline | 3:2, long side north to south | die 164.16 x 246.24 um, core 159.84 x 241.92 um | runs r03 to r05 |
-| instances the kit update would ban | counted | 2,092 after placement | run r05 |
-| ECO penalty per endpoint | covered by setup slack | 333 endpoints short, worst margin -103.2 ps, on the placed database of r03's flow | `checks/layout_figures.py penalty` |
-| scan chains | 16, every chain flushes | 16 of 16 on the placed netlist | `checks/scan_shift.sh` in CI |
-| control outputs after reset | never unknown | 5 of 5 on the placed netlist | `checks/reset_xprop.sh` in CI |
+| SLVT share | at most 32% | 15.6% | `checks/layout_figures.py slvt`, r05 |
+| starting utilization | 53% | 52.93% | `checks/layout_figures.py floorplan`, r05 |
+| outline | 3:2, long side north to south | die 164.16 x 246.24 um | `checks/layout_figures.py floorplan`, r05 |
+| instances the kit update would ban | counted | 2,092, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r05 |
+| ECO penalty per endpoint | covered by setup slack | 49 endpoints short, worst margin -93.5 ps | `checks/layout_figures.py penalty`, r05 |
+| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r05 |
+| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r05 |
+| power at TT | for IR | 96.2 mW, 74.0 mW of it in the macros | sign-off of r05 |
+| IR drop | 3% per rail | 1.20% (8.4 mV) from 180 feed points a rail | `signoff --only ir` on r05 |
+| DRC, LVS | clean | clean (deck); 6 router markers | sign-off of r05 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
-| IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
 
 ## Build and test
 
