@@ -154,15 +154,36 @@ pipeline order, and the next tile group starts without a bubble. The shadow
 records which scale set it needs.
 
 **Requantize and writeback.** The four requantize units take one lane a
-cycle, so a shadow is done in eight cycles. The beat goes to the output flops
-and waits there for ``wb_tready``. The requantizer starts on a shadow only
-when the beat register behind the output flops is free, and only then frees
-the shadow. A closing step, which is a tile group's last channel step or the
-end of a tile group of empty words, is issued only when the shadow is free
-and no other closing step is among the seven pipeline stages. At most one
-tile group is therefore on its way to the shadow, and a second one waits at
-issue however long ``wb_tready`` stays low. Empty tile groups, which can end
-every cycle, wait the same way.
+cycle. Each unit has four stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - selects the lane's accumulator
+   * - 1
+     - reduces the 16 product rows, the sign-correction row and the rounding row to four rows in carry-save form
+   * - 2
+     - reduces the four rows to two and adds their low 16 bits
+   * - 3
+     - adds the high 33 bits with the carry of the low ones
+   * - beat register
+     - takes the shifted and saturated byte
+
+The product and its sum take three stages so that each holds about half a
+clock period of logic, which leaves setup slack for the kit-update ECO
+(finding B3). When a shadow starts, the units copy its scale set, whose
+shift fields fill has already limited to 47. The beat goes to the output flops and waits there for
+``wb_tready``. The requantizer starts on a shadow only when the beat register
+behind the output flops is free and the previous shadow has left the four
+stages, and only then frees the shadow. A closing step, which is a tile
+group's last channel step or the end of a tile group of empty words, is issued
+only when the shadow is free and no other closing step is among the seven
+pipeline stages. At most one tile group is therefore on its way to the shadow,
+and a second one waits at issue however long ``wb_tready`` stays low. Empty
+tile groups, which can end every cycle, wait the same way.
 
 **Ping-pong buffers and scale sets.** There are two weight buffers and two
 scale sets. The running computation reads the active ones, and fill writes

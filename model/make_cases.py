@@ -178,6 +178,235 @@ def random_valid(rng):
     return rng.randrange(256)
 
 
+# Requantizer edges
+#
+# A weight buffer for chosen accumulators. Offsets 0 to 6 hold -128 in the channels of their mask and 0 in the
+# others, so a lane that reads its voxel of -128 features adds 2^20 to those channels and its voxel of 127
+# features takes 1,040,384 away. Offsets 7 to 10 give one channel each a weight of 1 on feature 0 and 127 on
+# the other 63, which makes any value up to about a million from one voxel.
+
+STEP_MASKS = [0b1111, 0b0011, 0b1100, 0b0001, 0b0010, 0b0100, 0b1000]
+FINE_OFFSET = len(STEP_MASKS)
+EDGE_OFFSETS = FINE_OFFSET + 4
+STEP_UP = 64 * 128 * 128
+STEP_DOWN = 64 * 127 * 128
+FINE_MOST = 1_000_000
+UP_VOXEL = 0
+DOWN_VOXEL = 8
+FINE_VOXEL = 16
+ACC_HIGH = 2**31 - 1
+ACC_LOW = -(2**31)
+
+
+def edge_weights():
+    weights = {a: 0 for a in range(2048)}
+    for offset, mask in enumerate(STEP_MASKS):
+        for k in range(CHANNELS):
+            weights[offset * CHANNELS + k] = pack_bytes([-128 if mask >> c & 1 else 0 for c in range(4)])
+    for c in range(4):
+        for k in range(CHANNELS):
+            weights[(FINE_OFFSET + c) * CHANNELS + k] = (1 if k == 0 else 127) << (8 * c)
+    return weights
+
+
+def fine_features(value):
+    """Features whose sum against a fine offset's weights is `value`."""
+    count = (value + 63) // 127
+    base, extra = divmod(count, CHANNELS - 1)
+    return [value - 127 * count] + [base + 1] * extra + [base] * (CHANNELS - 1 - extra)
+
+
+def fine_parts(value):
+    parts = -(-abs(value) // FINE_MOST)
+    return [value // parts + (n < value % parts) for n in range(parts)] if parts else []
+
+
+class EdgeBuilder:
+    """Feature set and index words that give each lane and channel of a tile group a chosen accumulator."""
+
+    def __init__(self):
+        self.features = [[0] * CHANNELS for _ in range(VOXELS)]
+        for lane in range(LANES):
+            self.features[UP_VOXEL + lane] = [-128] * CHANNELS
+            self.features[DOWN_VOXEL + lane] = [127] * CHANNELS
+        self.fine = {}
+
+    def fine_voxel(self, value):
+        if value not in self.fine:
+            voxel = FINE_VOXEL + len(self.fine)
+            if voxel >= VOXELS:
+                raise ValueError("the requantizer edges need more voxels than the banks hold")
+            self.features[voxel] = fine_features(value)
+            self.fine[value] = voxel
+        return self.fine[value]
+
+    def tile_group(self, targets):
+        """Words (offset, rows, valid) after which lane i holds targets[i][c] in channel c."""
+        steps = [[(0, 0)] * len(STEP_MASKS) for _ in range(LANES)]
+        fine = [[[] for _ in range(4)] for _ in range(LANES)]
+        for lane, row in enumerate(targets):
+            left = list(row)
+            for index, mask in enumerate(STEP_MASKS):
+                channels = [c for c in range(4) if mask >> c & 1]
+                if all(left[c] > 0 for c in channels):
+                    count = min(left[c] for c in channels) // STEP_UP
+                    steps[lane][index] = (count, UP_VOXEL + lane)
+                    for c in channels:
+                        left[c] -= count * STEP_UP
+                elif all(left[c] < 0 for c in channels):
+                    count = min(-left[c] for c in channels) // STEP_DOWN
+                    steps[lane][index] = (count, DOWN_VOXEL + lane)
+                    for c in channels:
+                        left[c] += count * STEP_DOWN
+            for c in range(4):
+                fine[lane][c] = [self.fine_voxel(part) for part in fine_parts(left[c])]
+        words = []
+        for index in range(len(STEP_MASKS)):
+            for n in range(max(steps[lane][index][0] for lane in range(LANES))):
+                rows = [steps[lane][index][1] if n < steps[lane][index][0] else 0 for lane in range(LANES)]
+                valid = sum(1 << lane for lane in range(LANES) if n < steps[lane][index][0])
+                words.append((index, rows, valid))
+        for c in range(4):
+            for n in range(max(len(fine[lane][c]) for lane in range(LANES))):
+                rows = [fine[lane][c][n] if n < len(fine[lane][c]) else 0 for lane in range(LANES)]
+                valid = sum(1 << lane for lane in range(LANES) if n < len(fine[lane][c]))
+                words.append((FINE_OFFSET + c, rows, valid))
+        return words
+
+
+def near_tie(multiplier, shift, side, ks=range(126), rank=0, most=ACC_HIGH):
+    """Accumulator whose product lies just below (side -1), on (0) or just above (+1) a rounding tie.
+
+    The tie is (k + 1/2) 2^shift for a k of `ks`; the closest product wins, and among equals the first k. With
+    `rank` 1 the next closest, if there is one; no accumulator goes above `most`.
+    """
+    found = []
+    for order, k in enumerate(ks):
+        tie = (2 * k + 1) << (shift - 1)
+        if side < 0:
+            acc = (tie - 1) // multiplier
+        elif side > 0:
+            acc = tie // multiplier + 1
+        elif tie % multiplier == 0:
+            acc = tie // multiplier
+        else:
+            continue
+        if acc <= most:
+            found.append((abs(acc * multiplier - tie), order, acc))
+    found.sort()
+    return found[min(rank, len(found) - 1)][2]
+
+
+def tie_lanes(multiplier, shift, first, negative_first=None):
+    """Below, on and above a tie, then the same below zero, with ks from `first` up."""
+    def ks(start):
+        return list(range(start, 126)) + list(range(start))
+    negative_first = first + 7 if negative_first is None else negative_first
+    positive = [near_tie(multiplier, shift, side, ks(first)) for side in (-1, 0, 1)]
+    negative = [-near_tie(multiplier, shift, side, ks(negative_first)) for side in (-1, 0, 1)]
+    return positive + negative
+
+
+def odd_lanes(multiplier, shift, side, most=2**27):
+    """Lanes for an odd multiplier, chosen to put one side of a tie 1 away.
+
+    Above a shift of 32 an odd multiplier reaches no tie itself. Accumulators stay below `most` to keep the
+    tile group short.
+    """
+    exact = [near_tie(multiplier, shift, side, rank=rank, most=most) for rank in (0, 1)]
+    other = near_tie(multiplier, shift, -side, most=most)
+    return [exact[0], other, exact[1], -exact[0], -other, -exact[1]]
+
+
+def saturation_lanes(multiplier, shift, high_bit):
+    """127, 128, -128 and -129 before saturation, then a positive and a negative product far out of range."""
+    if shift == 0:
+        products = [127, 128, -128, -129, 1 << high_bit, -(1 << high_bit) - 1]
+        return [product // multiplier for product in products]
+    return [near_tie(multiplier, shift, -1, [127]), near_tie(multiplier, shift, 0, [127]),
+            -near_tie(multiplier, shift, -1, [128]), -near_tie(multiplier, shift, 0, [128]),
+            (1 << high_bit) // multiplier, -((1 << high_bit) + (1 << shift)) // multiplier]
+
+
+def columns(*lanes_by_channel):
+    return [list(row) for row in zip(*lanes_by_channel)]
+
+
+# Products next to 2^46: 1,798,700,071 x 39,122 is 2^46 - 2 and 2,147,418,114 x 32,769 is 2^46 + 2
+BELOW_HALF = 1_798_700_071
+ABOVE_HALF = 2_147_418_114
+
+# Channels 0 and 1 on multiplier 39,122, channels 2 and 3 on 32,769
+THRESHOLD_LANES = [
+    [BELOW_HALF, BELOW_HALF, ABOVE_HALF, ABOVE_HALF],
+    [BELOW_HALF + 1, BELOW_HALF + 1, ABOVE_HALF - 1, ABOVE_HALF - 1],
+    [-BELOW_HALF, -BELOW_HALF, -ABOVE_HALF, -ABOVE_HALF],
+    [-BELOW_HALF - 1, -BELOW_HALF - 1, -ABOVE_HALF + 1, -ABOVE_HALF + 1],
+    [BELOW_HALF, BELOW_HALF + 1, ABOVE_HALF - 1, ABOVE_HALF],
+    [-BELOW_HALF - 1, -BELOW_HALF, -ABOVE_HALF, -ABOVE_HALF + 1],
+]
+
+# Scale sets and accumulators, lane by channel, of each tile group
+SHIFT_GROUPS = [
+    ([(39122, 47), (39122, 50), (32769, 48), (32769, 63)], THRESHOLD_LANES),
+    ([(32768, 47), (32768, 48), (32768, 50), (32768, 63)],
+     [[value] * 4 for value in (ACC_LOW, ACC_LOW + 1, ACC_HIGH, 2**30, -(2**30), -1)]),
+    ([(65535, 49), (40000, 55), (1, 62), (0, 63)],
+     [[value] * 4 for value in (-1, -48, 1, -1_048_581, 1_000_003, -999_999)]),
+]
+
+ROUNDING_GROUPS = [
+    ([(1, 1), (1, 2), (7, 3), (1, 4)], columns(tie_lanes(1, 1, 5), tie_lanes(1, 2, 37), tie_lanes(7, 3, 90),
+                                               tie_lanes(1, 4, 12))),
+    ([(1, 8), (101, 15), (1, 22), (3, 12)], columns(tie_lanes(1, 8, 64), tie_lanes(101, 15, 0), tie_lanes(1, 22, 1),
+                                                    tie_lanes(3, 12, 100))),
+    ([(62525, 31), (51491, 31), (24579, 40), (57337, 40)],
+     columns(odd_lanes(62525, 31, 1), odd_lanes(51491, 31, -1), odd_lanes(24579, 40, 1), odd_lanes(57337, 40, -1))),
+    ([(32768, 31), (32768, 40), (32768, 44), (32768, 46)],
+     columns(tie_lanes(32768, 31, 40), tie_lanes(32768, 40, 0, 0), tie_lanes(32768, 44, 0, 0),
+             tie_lanes(32768, 46, 0, 0))),
+    ([(56601, 46), (56601, 63), (46063, 46), (46063, 50)],
+     columns(*[odd_lanes(56601, 46, 1, 2**30)] * 2, *[odd_lanes(46063, 46, -1, 2**30)] * 2)),
+    ([(1, 0), (1, 7), (1, 16), (32768, 30)],
+     columns(saturation_lanes(1, 0, 9), saturation_lanes(1, 7, 20), saturation_lanes(1, 16, 26),
+             saturation_lanes(32768, 30, 40))),
+]
+
+
+def requant_segment(builder, groups, load):
+    """One layer of tile groups, each on its own scale set, after `load` makes the feature set full."""
+    segment = Segment()
+    segment.packet(load)
+    weights = offset_weights(edge_weights(), 0, EDGE_OFFSETS)
+    for scales, targets in groups:
+        segment.packet(weights)
+        segment.packet(scale_packet([scales]))
+    for group, (scales, targets) in enumerate(groups):
+        words = builder.tile_group(targets)
+        for n, (offset, rows, valid) in enumerate(words):
+            last = n == len(words) - 1
+            value = index_word(rows + [0, 0], valid, offset, last=last, group=n == 0,
+                               layer_end=last and group == len(groups) - 1)
+            if group == 0 and n == 0:
+                segment.word(value, after_packets=3, gap=16)
+            else:
+                segment.word(value)
+    return segment
+
+
+def requant_edges(engine):
+    """Shift fields of 47 and above, then products on and next to rounding ties and saturation limits."""
+    builder = EdgeBuilder()
+    for groups in (SHIFT_GROUPS, ROUNDING_GROUPS):
+        for scales, targets in groups:
+            builder.tile_group(targets)
+    shift = requant_segment(builder, SHIFT_GROUPS, feature_packet(builder.features, 0, FEATURE_BEATS, set_end=True))
+    shift.run(engine)
+    rounding = requant_segment(builder, ROUNDING_GROUPS, set_end_only())
+    rounding.run(engine)
+    return [shift, rounding]
+
+
 # Runs
 
 def workload():
@@ -334,7 +563,9 @@ def flags():
     third.word(index_word(rows, 0xFF, 0, group=True), after_packets=5, gap=16)
     third.word(index_word([48, 49, 50, 51, 252, 255, 4, 5], 0xFF, 1, last=True, layer_end=True))
     third.run(engine)
-    return [first, second, third]
+
+    # Shift fields of 47 to 63, rounding ties and saturation, on a feature set of their own
+    return [first, second, third] + requant_edges(engine)
 
 
 def swaps():

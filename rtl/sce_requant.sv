@@ -1,8 +1,9 @@
 // Requantization of the shadow registers, one lane a cycle in four channel
-// units. Stage 0 selects the lane, stage 1 reduces the product rows to
-// carry-save form, stage 2 adds them with the rounding term and the writeback
-// register takes the shifted and saturated byte. Rounding half away from zero
-// is done as (p + 2^(s-1) - [p < 0]) >>> s, which needs no absolute value.
+// units. Stage 0 selects the lane, stage 1 reduces the product rows and the
+// rounding row to four, stage 2 reduces them to two and adds their low bits,
+// stage 3 adds the high bits, and the writeback register takes the shifted and
+// saturated byte. Rounding half away from zero is done as
+// (p + 2^(s-1) - [p < 0]) >>> s, which needs no absolute value.
 // The shadow records the scale set of its tile group. The set stays busy
 // while a closing step or the shadow still needs it, and the lanes work from
 // a copy of its scales taken when they start.
@@ -61,10 +62,10 @@ module sce_requant #(
     logic select_last;
     logic run_layer_end;
     logic start;
-    logic [2:0] stage_valid;
-    logic [2:0] stage_lane [3];
-    logic [2:0] stage_last;
-    logic [2:0] stage_layer_end;
+    logic [3:0] stage_valid;
+    logic [2:0] stage_lane [4];
+    logic [3:0] stage_last;
+    logic [3:0] stage_layer_end;
 
     assign select_last = select_lane == 3'(LANES - 1);
     assign start = shadow_full & ~selecting & ~|stage_valid & beat_free;
@@ -92,7 +93,7 @@ module sce_requant #(
                 select_lane <= select_last ? 3'd0 : select_lane + 3'd1;
             end
 
-            stage_valid <= {stage_valid[1:0], selecting};
+            stage_valid <= {stage_valid[2:0], selecting};
         end
     end
 
@@ -105,7 +106,7 @@ module sce_requant #(
         stage_lane[0] <= select_lane;
         stage_last[0] <= select_last;
         stage_layer_end[0] <= run_layer_end;
-        for (int k = 1; k < 3; k++) begin
+        for (int k = 1; k < 4; k++) begin
             stage_lane[k] <= stage_lane[k - 1];
             stage_last[k] <= stage_last[k - 1];
             stage_layer_end[k] <= stage_layer_end[k - 1];
@@ -117,6 +118,7 @@ module sce_requant #(
     assign scale_busy[1] = close_busy[1] | (shadow_full & shadow_set);
 
     logic start_clk;
+    logic [87:0] start_scale;
     logic [87:0] run_scale;
 
     sce_clock_gate u_start_gate (
@@ -127,15 +129,19 @@ module sce_requant #(
         .gated_clk (start_clk)
     );
 
+    assign start_scale = scale_set[shadow_set];
+
+    // Fill has already limited each shift field to 47.
     always_ff @(posedge start_clk) begin
-        run_scale <= scale_set[shadow_set];
+        run_scale <= start_scale;
         run_layer_end <= shadow_layer_end;
     end
 
     // Channel units
     logic select_clk;
-    logic product_clk;
-    logic sum_clk;
+    logic reduce_clk;
+    logic low_clk;
+    logic high_clk;
 
     sce_clock_gate u_select_gate (
         .clk       (clk),
@@ -145,26 +151,36 @@ module sce_requant #(
         .gated_clk (select_clk)
     );
 
-    sce_clock_gate u_product_gate (
+    sce_clock_gate u_reduce_gate (
         .clk       (clk),
         .enable    (stage_valid[0]),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
-        .gated_clk (product_clk)
+        .gated_clk (reduce_clk)
     );
 
-    sce_clock_gate u_sum_gate (
+    sce_clock_gate u_low_gate (
         .clk       (clk),
         .enable    (stage_valid[1]),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
-        .gated_clk (sum_clk)
+        .gated_clk (low_clk)
+    );
+
+    sce_clock_gate u_high_gate (
+        .clk       (clk),
+        .enable    (stage_valid[2]),
+        .reset_n   (reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
     );
 
     // Product rows of a signed 32-bit lane and an unsigned 16-bit multiplier.
     // The sign bit of each row is inverted and one constant row restores the
     // sign extension, so every row stays 32 bits wide.
     localparam logic [48:0] SIGN_CORRECTION = (49'd1 << 48) | (49'd1 << 47) | (49'd1 << 31);
+    localparam int LOW_BITS = 16;
+    localparam int HIGH_BITS = 49 - LOW_BITS;
 
     function automatic logic [97:0] carry_save(input logic [48:0] a, input logic [48:0] b, input logic [48:0] c);
         logic [48:0] sum;
@@ -178,40 +194,50 @@ module sce_requant #(
         logic [31:0] operand;
         logic [15:0] multiplier;
         logic [5:0] shift;
+        logic negative;
+        logic [48:0] rounding;
         logic [48:0] rows [17];
         logic [48:0] level_1 [12];
         logic [48:0] level_2 [8];
         logic [48:0] level_3 [6];
         logic [48:0] level_4 [4];
+        logic [48:0] partial [4];
         logic [48:0] level_5 [3];
         logic [48:0] level_6 [2];
-        logic [48:0] product_sum;
-        logic [48:0] product_carry;
-        logic negative;
-        logic [48:0] rounding;
-        logic [48:0] rounded [2];
+        logic [LOW_BITS-1:0] low_sum;
+        logic low_carry;
+        logic [LOW_BITS-1:0] low_sum_q;
+        logic low_carry_q;
+        logic [HIGH_BITS-1:0] high_rows [2];
+        logic [HIGH_BITS-1:0] high_sum;
         logic signed [48:0] sum;
-        logic signed [48:0] shifted;
-        logic high;
-        logic low;
-        logic [7:0] saturated;
+        logic [47:7] above;
+        logic [7:0] shifted;
+        logic overflow;
+
+        assign multiplier = run_scale[22*c +: 16];
+        assign shift = run_scale[22*c + 16 +: 6];
 
         // Stage 0, lane select
         always_ff @(posedge select_clk) begin
             operand <= shadow[128*select_lane + 32*c +: 32];
         end
 
-        // Stage 1, product in carry-save form
-        assign multiplier = run_scale[22*c +: 16];
-        assign shift = run_scale[22*c + 16 +: 6];
-
+        // Stage 1, product and rounding rows to four
         for (genvar j = 0; j < 16; j++) begin : g_row
             assign rows[j] = 49'({~(operand[31] & multiplier[j]), operand[30:0] & {31{multiplier[j]}}}) << j;
         end
 
         assign rows[16] = SIGN_CORRECTION;
 
-        // Wallace tree, 17 rows to 2
+        // 2^(s-1) - 1 for a negative product, 2^(s-1) otherwise, built bit by bit without a carry chain
+        assign negative = operand[31] & (multiplier != 16'd0);
+
+        for (genvar b = 0; b < 49; b++) begin : g_rounding
+            assign rounding[b] = negative ? (6'(b + 1) < shift) : (6'(b + 1) == shift);
+        end
+
+        // Wallace tree to four rows. The rounding row joins at the third level, after its comparisons.
         always_comb begin
             for (int g = 0; g < 5; g++) begin
                 {level_1[2*g + 1], level_1[2*g]} = carry_save(rows[3*g], rows[3*g + 1], rows[3*g + 2]);
@@ -226,50 +252,54 @@ module sce_requant #(
             for (int g = 0; g < 2; g++) begin
                 {level_3[2*g + 1], level_3[2*g]} = carry_save(level_2[3*g], level_2[3*g + 1], level_2[3*g + 2]);
             end
-            level_3[4] = level_2[6];
-            level_3[5] = level_2[7];
+            {level_3[5], level_3[4]} = carry_save(level_2[6], level_2[7], rounding);
 
             for (int g = 0; g < 2; g++) begin
                 {level_4[2*g + 1], level_4[2*g]} = carry_save(level_3[3*g], level_3[3*g + 1], level_3[3*g + 2]);
             end
+        end
 
-            {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
-            level_5[2] = level_4[3];
+        always_ff @(posedge reduce_clk) begin
+            partial <= level_4;
+        end
 
+        // Stage 2, rows to two and the low bits of their sum
+        always_comb begin
+            {level_5[1], level_5[0]} = carry_save(partial[0], partial[1], partial[2]);
+            level_5[2] = partial[3];
             {level_6[1], level_6[0]} = carry_save(level_5[0], level_5[1], level_5[2]);
         end
 
-        always_ff @(posedge product_clk) begin
-            product_sum <= level_6[0];
-            product_carry <= level_6[1];
-            negative <= operand[31] & (multiplier != 16'd0);
+        assign {low_carry, low_sum} = level_6[0][LOW_BITS-1:0] + level_6[1][LOW_BITS-1:0];
+
+        always_ff @(posedge low_clk) begin
+            low_sum_q <= low_sum;
+            low_carry_q <= low_carry;
+            high_rows[0] <= level_6[0][48:LOW_BITS];
+            high_rows[1] <= level_6[1][48:LOW_BITS];
         end
 
-        // Stage 2, sum and rounding term
-        // 2^(s-1) - 1 for a negative product, 2^(s-1) otherwise, built bit by bit without a carry chain
-        for (genvar b = 0; b < 49; b++) begin : g_rounding
-            assign rounding[b] = negative ? (6'(b + 1) < shift) : (6'(b + 1) == shift);
+        // Stage 3, high bits
+        assign high_sum = high_rows[0] + high_rows[1] + HIGH_BITS'(low_carry_q);
+
+        always_ff @(posedge high_clk) begin
+            sum <= {high_sum, low_sum_q};
         end
 
-        assign {rounded[1], rounded[0]} = carry_save(product_sum, product_carry, rounding);
-
-        always_ff @(posedge sum_clk) begin
-            sum <= rounded[0] + rounded[1];
+        // Shift and saturate. The bits from 7 + s up must all equal the sign.
+        for (genvar b = 7; b < 48; b++) begin : g_above
+            assign above[b] = (sum[b] ^ sum[48]) & (shift <= 6'(b - 7));
         end
 
-        // Shift and saturate
-        assign shifted = sum >>> shift;
+        assign shifted = 8'(sum >>> shift);
+        assign overflow = |above;
 
-        assign high = ~shifted[48] & (shifted[47:7] != 41'd0);
-        assign low = shifted[48] & (shifted[47:7] != {41{1'b1}});
-        assign saturated = high ? 8'h7f : (low ? 8'h80 : shifted[7:0]);
-
-        assign result_data[8*c +: 8] = saturated;
+        assign result_data[8*c +: 8] = overflow ? (sum[48] ? 8'h80 : 8'h7f) : shifted;
     end
 
-    assign result_valid = stage_valid[2];
-    assign result_lane = stage_lane[2];
-    assign result_last = stage_last[2];
-    assign result_layer_end = stage_layer_end[2];
+    assign result_valid = stage_valid[3];
+    assign result_lane = stage_lane[3];
+    assign result_last = stage_last[3];
+    assign result_layer_end = stage_layer_end[3];
 
 endmodule

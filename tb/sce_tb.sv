@@ -4,7 +4,7 @@
 module sce_tb;
 
   localparam int FILL_DEPTH = 4096;
-  localparam int INDEX_DEPTH = 2048;
+  localparam int INDEX_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 256;
   localparam int CASE_DEPTH = 16;
   localparam int PACKET_DEPTH = 64;
