@@ -106,7 +106,8 @@ def main():
     # Reset nets, as (held, released) values, seeded at the pins and the synchronizer outputs
     known = {"rst_n": (0, 1), "ring_rst_n": (0, 1), "scan_mode": (0, 0), "scan_en": (0, 0)}
     for inst in netlist.instances:
-        if re.match(r"u_(ring_)?reset_sync\.stage[12]_q", inst):
+        # repair_tie_fanout names a flop's tie cells after the flop, so the cell must be a flop too
+        if re.match(r"u_(ring_)?reset_sync\.stage[12]_q", inst) and SEQUENTIAL.match(base(inst)):
             known[netlist.pins(inst)["QN"]] = (1, 0)
     pending = list(known)
     while pending:

@@ -361,8 +361,9 @@ otherwise find only after scan insertion. With about 5,900 um2 of cells and
 that is a core of about 152 x 228 um (34,656 um2).
 
 **Why upright.** The weight buffers are 166.6 um tall and a column of four
-banks is 4 x 42 = 168 um. With the long side north to south the core is
-228 um tall and both fit with 60 um to spare. Lying on its side the same core
+banks is 4 x 42 = 168 um, or 171.3 um with the 1.104 um gaps that keep each
+bank's lowest pin clear of the bank below it. With the long side north to
+south the core is 228 um tall and both fit with about 57 um to spare. Lying on its side the same core
 is only 152 um tall, and neither fits unless the macros turn by 90 degrees.
 A turned macro puts its M4 pins and M4 supply stripes across M4's horizontal
 preferred direction, so macros are placed in R0, MX, MY or R180 only

@@ -99,3 +99,45 @@ proc balance_leaves {buffer percentile tolerance rounds} {
     }
   }
 }
+
+# Moves a leaf buffer that stands far from its registers to their centroid
+#
+# Behind a clock gate whose registers are spread over the die, the tree builder left some leaf buffers 40 to
+# 95 um from their sinks, and their register clock pins then broke the clock slew limit (run r05).
+proc place_leaves {distance} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      set name [[$iterm getMTerm] getName]
+      if {([string match "SDFH*" $cell] && $name eq "CLK") || ([string match "fakeram*" $cell] && $name eq "clk")} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    lassign [$inst getLocation] left bottom
+    if {abs($x - $left) + abs($y - $bottom) > $distance * $units} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      incr moved
+    }
+  }
+  puts "leaf buffers moved to their registers: $moved"
+}
+

@@ -79,6 +79,11 @@ HOLD_MARGIN = 10
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_ITERATIONS = 12
 
+# post-route ECO
+# The margins cover the difference between the flow's extraction and sign-off's.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
+
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

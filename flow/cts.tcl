@@ -27,6 +27,9 @@ clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFE
   -repair_clock_nets
 source $::env(FLOW_DIR)/hang_macros.tcl
 hang_macros $macro_clocks
+source $::env(FLOW_DIR)/balance_leaves.tcl
+place_leaves 15
+detailed_placement
 
 # constraints with the built trees
 set ::clock_tree_built 1
@@ -37,8 +40,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # leaf balance
-source $::env(FLOW_DIR)/balance_leaves.tcl
 balance_leaves $::env(CLOCK_DELAY_BUFFER) 95 8 12
+
+# leaf balance net names
+# insert_buffer gives a buffer and its output net the same name (the leaf balance's clock_delayN). A
+# parasitics reader then takes the net's inner node clock_delayN:K for a pin of the buffer, so each
+# such net gets a name of its own.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from their drivers: $renamed"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1

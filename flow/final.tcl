@@ -1,20 +1,6 @@
 # Filler, final database, DEF, netlist and parasitics of sce
 source $::env(FLOW_DIR)/open.tcl
-load_design $::env(RESULTS)/10_detail_route.odb
-
-# net names
-# insert_buffer gives a buffer and its output net the same name (the leaf balance's clock_delayN). A
-# parasitics reader then takes the net's inner node clock_delayN:K for a pin of the buffer, so each
-# such net gets a name of its own.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from their drivers: $renamed"
+load_design $::env(RESULTS)/10_eco.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -122,15 +122,18 @@ if len(banks) != 8 or len(weights) != 2:
 
 # Feature banks stand in two columns of four from the north edge, column A on the west edge with its pins
 # facing east (MY), column B with its pins facing west (R0), across one shared channel.
+# Banks in a column stand one halo apart. A bank's first read-data pin lies 24 nm above its lower edge, and
+# abutted banks left M4 spacing markers between that pin's wire and the bank below (run r05).
 bank_width = banks[0].getMaster().getWidth()
 bank_height = banks[0].getMaster().getHeight()
+bank_pitch = bank_height + up(halo, grid_y)
 top = down(core.yMax() - bank_height, grid_y)
 column_a = core.xMin()
 column_b = up(column_a + bank_width + dbu(float(env["BANK_CHANNEL"])), grid_x)
 for row, inst in enumerate(banks[:4]):
-    place(inst, column_a, top - row * bank_height, "MY")
+    place(inst, column_a, top - row * bank_pitch, "MY")
 for row, inst in enumerate(banks[4:]):
-    place(inst, column_b, top - row * bank_height, "R0")
+    place(inst, column_b, top - row * bank_pitch, "R0")
 
 # Weight buffers stand in the east band from the north edge, pins facing west, so their read data, in the
 # lower 68 um of the pin edge, lies near the mid height of the lanes. The strip east of them holds the

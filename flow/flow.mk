@@ -18,7 +18,7 @@ export RTL_FILES DFF_LIB ABC_DRIVER_CELL ABC_LOAD ABC_DELAY TIEHI_CELL TIELO_CEL
 export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS
 export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
 export PLACE_DENSITY TAP_CELL TAP_DISTANCE
-export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
+export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS PHYSICAL_CELLS
 export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
@@ -26,10 +26,10 @@ export TERM ?= dumb
 
 SYNTH_ENV = DESIGN LANES DONT_USE_CELLS ABC_DELAY ABC_LOAD ABC_DRIVER_CELL TIEHI_CELL TIELO_CELL MIN_BUFFER
 FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
-PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
-COMMON = flow/stage.py flow/open.tcl
+PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS TIEHI_CELL TIELO_CELL
+COMMON = flow/stage.py flow/open.tcl flow/eco_reserve.tcl
 
-.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts global_route detail_route final gds power_sources
+.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts global_route detail_route eco final gds power_sources
 
 kit:
 	@$(STAGE) --name kit --inputs flow/kit.py --outputs $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) -- \
@@ -118,9 +118,17 @@ detail_route: global_route
 	  --outputs $(RESULTS)/10_detail_route.odb -- \
 	  env $(CORNERED) $(OPENROAD) flow/detail_route.tcl
 
-final: detail_route
+# The last violations are repaired on the routed database, from its own extraction.
+eco: detail_route
+	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/10_eco.odb -- \
+	  sh -c 'env EXTRACT_DB=$(RESULTS)/10_detail_route.odb EXTRACT_SPEF=$(OBJECTS)/10_detail_route.spef $(OPENROAD) flow/extract.tcl \
+	    && env $(CORNERED) $(OPENROAD) flow/eco.tcl'
+
+final: eco
 	@$(STAGE) --name 11_final --env FILL_CELLS PHYSICAL_CELLS \
-	  --inputs $(RESULTS)/10_detail_route.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
+	  --inputs $(RESULTS)/10_eco.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
 	  --outputs $(RESULTS)/11_final.odb $(RESULTS)/11_final.def $(RESULTS)/11_final.v $(RESULTS)/11_final.spef \
 	    $(REPORTS)/11_timing_func.txt $(REPORTS)/11_timing_shift.txt -- \
 	  sh -c '$(OPENROAD) flow/final.tcl \

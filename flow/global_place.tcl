@@ -9,8 +9,18 @@ check_supply_pins
 # replace four-input AOI and OAI cells by pairs in place.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# electrical repair
+# port buffers and tie cells
+# Every port gets a buffer of its own. The constant writeback bits shared one tie cell, whose net reached 79
+# loads over 100 um, and repair_design leaves constant nets alone (run r05), so each load gets its own tie.
+# buffer_ports passes over inputs under case analysis, so the scan controls are freed for it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
+repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
+
+# electrical repair
 repair_design
 
 # scan enable tree

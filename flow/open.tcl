@@ -36,6 +36,7 @@ proc load_constraints {} {
     puts $findings
     error "timing setup is incomplete, see $unconstrained"
   }
+  source $::env(FLOW_DIR)/eco_reserve.tcl
 }
 
 proc check_supply_pins {} {

@@ -291,6 +291,16 @@ def port_load(bterm):
     return None
 
 
+def past_port_buffer(net):
+    """The port buffer's output net where buffer_ports has put one on a scan input, else the net."""
+    loads = [iterm for iterm in signal_iterms(net) if iterm.isInputSignal()]
+    if len(loads) == 1 and BUFFER.match(loads[0].getInst().getMaster().getName()):
+        output = loads[0].getInst().findITerm("Y").getNet()
+        if output is not None:
+            return output
+    return net
+
+
 tie_loads_removed = 0
 for index, (clock, order) in enumerate(ordered):
     scan_in = block.findBTerm(f"scan_in[{index}]")
@@ -298,6 +308,7 @@ for index, (clock, order) in enumerate(ordered):
     if net is None:
         net = odb.dbNet_create(block, f"scan_in[{index}]")
         scan_in.connect(net)
+    net = past_port_buffer(net)
     for flop in order:
         replace_connection(flop["inst"].findITerm("SI"), net)
         net = output_net(flop["inst"])
@@ -353,7 +364,7 @@ def reaches_port(net, port):
 stitched = set()
 clock_roots = {}
 for index, (clock, order) in enumerate(ordered):
-    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    net = past_port_buffer(block.findBTerm(f"scan_in[{index}]").getNet())
     names = []
     while net is not None and len(names) <= len(flops):
         loads = [i for i in signal_iterms(net) if i.getMTerm().getName() == "SI"
