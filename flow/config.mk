@@ -80,9 +80,10 @@ ROUTING_ADJUSTMENT = 0.25
 ROUTE_ITERATIONS = 12
 
 # post-route ECO
-# The margins cover the difference between the flow's extraction and sign-off's.
-ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 10
+# The hold margin covers the difference between the flow's extraction and sign-off's. The setup reserve
+# of flow/eco_reserve.tcl already stands on the paths that the kit update lengthens.
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 5
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.

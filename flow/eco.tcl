@@ -1,13 +1,12 @@
-# Post-route ECO of sce: repair on the extracted parasitics, then incremental routing of what changed
+# Post-route ECO of sce: threshold swaps on the routed database's own extraction
+#
+# A threshold swap keeps a cell's layout and pins, so the routed wires stand and no routing follows. The
+# first ECO of run r07 inserted 107 buffers instead, and the router, which goes over the whole block
+# again, stopped after 40 minutes on a pin that the new cells had left without access (DRT-1231).
 source $::env(FLOW_DIR)/open.tcl
 load_design $::env(RESULTS)/10_detail_route.odb
 set ::clock_tree_built 1
 load_constraints
-
-# parasitics
-# The placement estimate comes first, so that the nets that repair changes get one. The extracted
-# parasitics then stand for every other net.
-estimate_parasitics -placement
 read_spef -corner slow $::env(OBJECTS)/10_detail_route.spef
 read_spef -corner fast $::env(OBJECTS)/10_detail_route.spef
 report_worst_slack -max -digits 1
@@ -15,104 +14,138 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# snapshot
-set block [ord::get_db_block]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# thresholds, fastest first
+set thresholds {SL L R}
+
+proc swapped {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base threshold]} {
+    return ""
   }
-  return [lsort $pins]
-}
-array set master_before {}
-array set location_before {}
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-  set location_before([$inst getName]) [$inst getLocation]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set pins_before([$net getName]) [net_pins $net]
+  set index [expr {[lsearch $::thresholds $threshold] + $step}]
+  if {$index < 0 || $index >= [llength $::thresholds]} {
+    return ""
   }
+  set name $base[lindex $::thresholds $index]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  if {[llength [get_lib_cells -quiet */$name]] == 0} {
+    return ""
+  }
+  return $name
+}
+
+# Data path cells of a path, as {instance output_pin}, the clock tree left out
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[regexp {^(clkbuf|clkload|clock_delay|delaybuf)} [get_full_name $inst]]
+        || [string match "ICG*" [get_property $inst ref_name]]} {
+      continue
+    }
+    lappend cells [list $inst $pin]
+  }
+  return $cells
+}
+
+# Swaps one cell on each failing path a step slower (hold) or faster (setup), where the other check has
+# the room, until no path fails or no cell can move.
+proc swap_paths {kind margin room} {
+  set delay [expr {$kind eq "hold" ? "min" : "max"}]
+  set other [expr {$kind eq "hold" ? "slack_max" : "slack_min"}]
+  set step [expr {$kind eq "hold" ? 1 : -1}]
+  set total 0
+  for {set round 1} {$round <= 30} {incr round} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # The paths are read into names before any slack query or swap, since either can invalidate them.
+    set path_list {}
+    foreach path $paths {
+      set cells {}
+      foreach cell [path_cells $path] {
+        lassign $cell inst pin
+        lappend cells [list [get_full_name $inst] [get_full_name $pin]]
+      }
+      lappend path_list $cells
+    }
+    set count [llength $paths]
+    set done {}
+    foreach cells $path_list {
+      set best ""
+      set best_room $room
+      foreach cell $cells {
+        lassign $cell name pin_name
+        set inst [get_cells $name]
+        set pin [get_pins $pin_name]
+        set master [swapped [get_property $inst ref_name] $step]
+        if {[dict exists $done $name] || $master eq ""} {
+          continue
+        }
+        set slack [get_property $pin $other]
+        if {$slack ne "INF" && $slack > $best_room} {
+          set best $name
+          set best_master $master
+          set best_room $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set done $best $best_master
+      }
+    }
+    dict for {name master} $done {
+      replace_cell [get_cells $name] $master
+    }
+    puts "$kind round $round: $count paths under $margin ps, [dict size $done] swaps"
+    incr total [dict size $done]
+    if {[dict size $done] == 0} {
+      break
+    }
+  }
+  return $total
 }
 
 # repair
-# The scan enable is left free, so that hold repair also covers the shift paths between flops.
-global_route -start_incremental
-repair_design
+# The scan enable is left free, so that the shift paths between flops are repaired too. A cell moves a
+# step slower for hold only where its setup slack, the reserve included, keeps 15 ps.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 75
+set hold_swaps [swap_paths hold $::env(ECO_HOLD_MARGIN) 15]
+set setup_swaps [swap_paths setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 set_case_analysis 0 [get_ports scan_en]
+puts "ECO: $hold_swaps threshold swaps for hold, $setup_swaps for setup"
 
-# placement of new and resized cells
-# Every other cell is locked, so that legalization moves only what the repair touched.
-set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr changed
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "ECO: $changed new or resized instances"
-
-# wires of nets whose pins changed or moved
-# A threshold swap keeps the cell's layout, so its wires stay.
-proc footprint {master} {
-  regsub {_ASAP7_75t_[A-Z]+$} $master "" footprint
-  return $footprint
-}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists location_before($name)] || $location_before($name) ne [$inst getLocation]
-      || [footprint $master_before($name)] ne [footprint [[$inst getMaster] getName]]} {
-    dict set moved $name 1
-  }
-}
-set destroyed 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+# slew
+# A pin over its limit gets a faster driver.
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slew_swaps 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
     continue
   }
-  set name [$net getName]
-  set dirty [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
-      }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set faster [swapped [get_property $inst ref_name] -1]
+    if {$faster ne ""} {
+      replace_cell $inst $faster
+      incr slew_swaps
     }
   }
-  if {$dirty} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
 }
-puts "ECO: wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/10_eco_congestion.rpt
+puts "ECO: $slew_swaps threshold swaps for slew"
 
-# routing
-# The router goes over the whole block again, which takes most of an hour, so it runs only when a net
-# lost its wires.
-if {$destroyed > 0} {
-  detailed_route -output_drc $::env(REPORTS)/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -save_guide_updates -verbose 1
-}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 global_connect
 check_supply_pins
 

@@ -86,8 +86,24 @@ without taps and fill.
      - none
      - not run
      - 8,626 placed
+   * - r07
+     - 024b0de and the ECO of its record (flow), 05ba676 (RTL)
+     - 6
+     - GDS and sign-off
+     - 74,800
+     - +27.4
+     - 0.0
+     - -5.97 at FF
+     - none
+     - clean, 0 router markers
+     - 9,886
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
-``r06_requant_pipeline.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
+
+The RTL is frozen at commit 05ba676 after run r07, with the outline that its
+52.92% starting utilization gave: die 164.70 x 247.05 um, core 160.38 x
+242.73 um. The routed layout of r07 is ``r07_layout.png``, and its worst
+paths are in ``r07_paths.txt``.
