@@ -54,7 +54,7 @@ Routed figures come from run r07 (flow of commit 024b0de with the
 post-route ECO of the commit that records it, RTL of commit 05ba676) and
 its `signoff run signoff/sce.toml --record`. CI (`make ci`) passed 7 of 7
 checks on a clean clone of 024b0de in 17.5 minutes, beside a detailed
-routing run.
+routing run, and on a clean clone of 9ab2f7b in 17.8 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -79,6 +79,18 @@ routing run.
 | DRC, LVS, routing | clean | clean, 0 router violations | sign-off of r07 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
+
+## Known misses
+
+These are listed from the sign-off run of r07 and have no better test yet.
+
+| check | miss |
+|---|---|
+| coverage | branch `rtl/sce_reset_sync.sv:29` (the scan-mode bypass of the reset synchronizer) is never taken by the bench |
+| mutants, all | `rtl/sce_requant.sv:93`, `select_last` stuck at 0 in the lane select survives |
+| mutants, all | `rtl/sce_ring_node.sv:224`, `ring_reset_n` stuck at 1 for `out_frame_q` survives |
+| mutants, control | `rtl/sce_fill.sv:407`, `scale_write_q` inverted survives |
+| mutants, control | `rtl/sce_clock_gate.sv:13`, lane 1's select gate enable stuck at 1 survives |
 
 ## Build and test
 
