@@ -102,3 +102,9 @@ macro_mw = { fakeram_256x64 = 4.0, fakeram7_2048x39 = 6.0 }
 [[goal]]
 figure = "bench_tile_group_cycles"
 max = 1728
+
+# outline fixed at RTL freeze: die 164.70 x 247.05 um, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 40685
+max = 40693
