@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include eco/eco.mk
 
 # The test command: model, bench, mutants, coverage, gather latency, the flow through global
 # placement with its checks, and the early sign-off of the placed database

@@ -526,6 +526,118 @@ The path estimate reads the routed database's SPEF, and before routing both
 run on placement estimates. The ECO has its own sign-off configuration with
 the same limits.
 
+Kit update
+~~~~~~~~~~
+
+``make kit_update`` runs ``flow/kit_update.py``, which reads the installed
+platform in place and writes the updated kit to ``build/eco/kit``: the
+Liberty files of the flow (five libraries in each of LVT, RVT and SLVT at
+SS, TT and FF), ``setRC.tcl`` and ``rcx_patterns.rules``. A banned cell keeps
+its group in the Liberty file with ``dont_use : true;`` added, so the frozen
+netlist still reads and times against the updated kit while the tools place
+no new instance of it.
+
+A cell is below x1 drive when its drive is written ``xp``, that is xp2, xp25,
+xp33, xp5, xp67 and xp75. Drives such as x1p5, x2p67 and x5p33 are above x1
+and stay. The four-input AOI and OAI families are the AND-OR-invert and
+OR-AND-invert families whose function has exactly four inputs. They are
+banned at every drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - function
+     - drives in the kit
+   * - AOI22
+     - !(A1 A2 + B1 B2)
+     - x1, xp33, xp5
+   * - AOI211
+     - !(A1 A2 + B + C)
+     - x1, xp5
+   * - AOI31
+     - !(A1 A2 A3 + B)
+     - xp33, xp67
+   * - OAI22
+     - !((A1 + A2)(B1 + B2))
+     - x1, xp33, xp5
+   * - OAI211
+     - !((A1 + A2) B C)
+     - xp5
+   * - OAI31
+     - !((A1 + A2 + A3) B)
+     - xp33, xp67
+   * - A2O1A1I
+     - !((A1 A2 + B) C)
+     - xp33
+   * - O2A1O1I
+     - !((A1 + A2) B + C)
+     - xp33, xp5
+
+Each threshold and corner then has 64 banned cells: 61 below x1 and AOI22x1,
+AOI211x1 and OAI22x1. Families with five or more inputs (AOI221, AOI32,
+AOI33, AOI222, AOI311 and the like) are not four-input families and stay
+allowed where their drive allows. Of them only AOI221x1 is at x1, and the
+frozen design of run r07 holds 14 instances of it. The script stops with an
+error when a library lacks a cell of the table, when a cell of the table does
+not have four inputs, or when another AOI or OAI cell has four inputs, so the
+ban cannot silently drift from the kit.
+
+Capacitance per unit length rises by 12% on M1 to M7, and resistance stays.
+In ``setRC.tcl`` that is the ``-capacitance`` of each ``set_layer_rc -layer``
+line of M1 to M7 and of the two ``set_wire_rc`` lines, whose averages stand
+for wires on those layers. The extraction rules of OpenRCX hold, for each
+layer, tables of wire patterns (OVER, UNDER, OVERUNDER and DIAGUNDER) whose
+rows give spacing, coupling capacitance, fringe capacitance and resistance,
+and RESOVER tables that give resistance alone. The script raises the
+coupling and fringe columns of every table of a wire on M1 to M7 and keeps
+the resistance column and the RESOVER tables. Tables of M8 and above stay,
+including their capacitance down to M7. Extracted with both sets of rules,
+the routed wires of ``tests/cases/eco/wires.def`` (two neighbours on each of
+M2 to M7) show 1.12 times the capacitance on every net and the same
+resistors. The ECO's sign-off (``signoff/sce_eco.toml``) gives the corners
+the updated Liberty and rules, and the ECO's own sessions source the updated
+``setRC.tcl``.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+The ECO names every instance that it adds by its cause, so that the
+changed-instance report can be read from the database alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - cause
+   * - ``eco_ban_<banned instance>_a``, ``_b``
+     - the pair that replaces a banned instance
+   * - ``eco_setup_*``
+     - setup repair
+   * - ``eco_hold_*``
+     - hold repair
+   * - ``eco_slew_*``
+     - slew, capacitance and fanout repair
+
+A resize or a removal keeps no new name, so the ECO writes each one that is
+not a banned instance to ``build/eco/results/eco_causes.tsv``, one instance
+and its cause (ban, setup, hold, slew or displaced) a line. An instance that
+only moved, with no line there, was displaced by legalization.
+
+``checks/eco_figures.py`` compares the ECO's database with the frozen one by
+instance name, master, location and orientation. Filler, tap and decap cells
+carry no logic and are left out, and fill is removed and inserted again
+around every change anyway. A banned instance counts as replaced in place
+when it is removed and at least one of its ``eco_ban_`` cells stands within
+5 um of its origin, or when it keeps its name, gets an allowed master and
+stays within 5 um. Those cells are listed apart. Every other added, removed, resized or moved
+instance counts once against the 10%, which is taken of the frozen standard
+cells outside the ban. The check also fails on a banned instance left in the
+database, on a changed macro (name, master, location, orientation, status)
+or pin (name, layer and shape), and on a change without a cause.
+``checks/eco_selftest.py`` shows each failure on the layouts in
+``tests/cases/eco``.
+
 Budgets
 -------
 

@@ -60,6 +60,7 @@ PHYSICAL_CELLS=$(make -s --eval='print_physical: ; @echo $(PHYSICAL_CELLS)' prin
 check model python3 model/sce_model.py --self-test
 check gather_latency tb/run_gather_latency.sh
 check layout_checks checks/selftest.sh
+check eco_checks make eco_selftest
 check flow make check_flow
 
 # the netlist simulations run beside the early sign-off
