@@ -8,7 +8,8 @@ module sce_tb;
   localparam int EXPECT_DEPTH = 256;
   localparam int CASE_DEPTH = 16;
   localparam int PACKET_DEPTH = 64;
-  localparam logic [31:0] IDENTITY = 32'h5CE0_0006;
+  localparam int LANES = 6;
+  localparam logic [31:0] IDENTITY = 32'h5CE0_0000 + LANES;
   localparam real RING_PERIOD = 5.0;
   localparam int SETTLE = 68;
 
@@ -458,8 +459,10 @@ module sce_tb;
     return {control, 192'd0, 32'(length), 16'd0, 13'd0, set_end, kind};
   endfunction
 
-  // A tile group of one empty word; a feature header without data sets the feature flag first when it is clear
-  task automatic start_mini_segment(input bit weights_scales, input bit tile_group, input bit idle_full);
+  // Tile groups of one empty word each, the first with group set; a feature header without data sets the
+  // feature flag first when it is clear
+  task automatic start_mini_segment(input bit weights_scales, input bit tile_group, input bit idle_full,
+                                    input int tile_groups = 1);
     int packets;
     int wait_packets;
     @(negedge clk);
@@ -485,9 +488,12 @@ module sce_tb;
     if (tile_group) begin
       index_memory[1] = {16'd0, 16'd0, 16'(wait_packets), wait_packets != 0 ? 16'd16 : 16'd0, 1'b0, 1'b1, 1'b1, 5'd0,
                          8'h00, 64'd0};
-      index_count = 1;
-      expect_memory[1] = {32'd0, 256'd0};
-      expect_count = 1;
+      for (int k = 1; k < tile_groups; k++)
+        index_memory[k + 1] = {64'd0, 1'b0, 1'b0, 1'b1, 5'd0, 8'h00, 64'd0};
+      for (int k = 0; k < tile_groups; k++)
+        expect_memory[k + 1] = {32'd0, 256'd0};
+      index_count = tile_groups;
+      expect_count = tile_groups;
     end
     prompt_beats = 0;
     segment_requests = segment_requests + 1;
@@ -517,6 +523,8 @@ module sce_tb;
   // Ring driver and monitor
   logic [8:0] ring_queue [$];
   int ring_live = 0;
+  bit ring_feed_in_reset = 1'b0;
+  bit node_dropping = 1'b0;
   int node_position = 0;
   int node_mode = NODE_PASS;
   bit node_write = 1'b0;
@@ -551,14 +559,19 @@ module sce_tb;
     capture_byte = 0;
     check = 1'b1;
     out = data;
-    if (ring_live < 4) begin
-      node_position = 0;
+    // The node takes its first byte at the third edge after the reset, or the first with the synchronizer
+    // bypassed in test mode, and a frame that began before a gap there is dropped up to the next gap
+    if (ring_live < (scan_mode ? 1 : 3)) begin
+      node_dropping = 1'b1;
       return {1'b0, 1'b0, 8'd0};
     end
     if (!frame) begin
+      node_dropping = 1'b0;
       node_position = 0;
       return {1'b1, 1'b0, data};
     end
+    if (node_dropping)
+      return {1'b0, 1'b0, 8'd0};
     case (node_position)
       0: begin
         if (data[7]) begin
@@ -610,7 +623,7 @@ module sce_tb;
     logic [9:0] expected;
     bit capture;
     int capture_byte;
-    if (!ring_rst_n || ring_queue.size() == 0) begin
+    if ((!ring_rst_n && !ring_feed_in_reset) || ring_queue.size() == 0) begin
       ring_in_frame <= 1'b0;
       ring_in_data <= 8'd0;
     end else begin
@@ -841,6 +854,26 @@ module sce_tb;
       expect_register(ADDRESS_STATUS, 32'd0, "status after clear");
       expect_register(ADDRESS_TILE_GROUPS, 32'd0, "tile groups after clear");
     end
+    empty_group_rate();
+  endtask
+
+  // A closing step waits for a free shadow and takes seven pipeline stages to reach it, and the requantizer
+  // frees the shadow after taking its LANES lanes one a cycle. With one cycle for the issue and one for the
+  // requantizer's start, tile groups of empty words follow each other every LANES + 9 cycles.
+  task automatic empty_group_rate();
+    longint interval;
+    @(negedge clk);
+    start_mini_segment(1'b1, 1'b1, 1'b0, 12);
+    wait_segment("empty tile groups");
+    for (int k = 1; k < expect_count; k++) begin
+      interval = beat_cycle[k] - beat_cycle[k - 1];
+      if (interval != LANES + 9) begin
+        fail($sformatf("empty tile group %0d written back %0d cycles after the previous one, want %0d", k, interval,
+                       LANES + 9));
+        return;
+      end
+    end
+    $display("empty tile groups: one every %0d cycles", interval);
   endtask
 
   task automatic test_swaps();
@@ -1135,6 +1168,78 @@ module sce_tb;
                       "writeback stalls after a ring reset");
       expect_register(ADDRESS_STATUS, 32'd0, "status after a ring reset");
     end
+    ring_traffic_reset();
+    test_mode_resets();
+  endtask
+
+  // The previous node keeps sending through a ring reset. ring_out_frame stays low in reset, and the node model
+  // drops the frame that runs across the node's first live edge up to the next gap.
+  task automatic ring_traffic_reset();
+    logic [7:0] frame [0:15];
+    for (int k = 0; k < 16; k++)
+      frame[k] = 8'd0;
+    frame[1] = {1'b0, ADDRESS_ID};
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      ring_idle();
+      ring_feed_in_reset = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        frame[0] = n % 3 == 1 ? 8'h02 : 8'h00;
+        ring_send(frame, 6);
+      end
+      repeat (6 + test_below(24)) @(posedge ring_clk);
+      #(0.01 + 0.001 * test_below(4900));
+      away_from_edges();
+      ring_rst_n = 1'b0;
+      repeat (4 + test_below(2)) @(posedge ring_clk);
+      #(0.05 + 0.001 * test_below(4900));
+      away_from_edges();
+      ring_rst_n = 1'b1;
+      read_bytes = 0;
+      ring_idle();
+      ring_feed_in_reset = 1'b0;
+      $display("ring reset with traffic at ring cycle %0d: %0d bytes answered after it", ring_cycle, read_bytes);
+      if (read_bytes < 4)
+        fail("no frame answered after a ring reset with traffic on the ring");
+    end
+  endtask
+
+  // scan_mode bypasses both reset synchronizers, so each domain leaves reset two edges sooner than the four
+  // edges of functional mode. The core then works as in functional mode.
+  task automatic test_mode_resets();
+    logic [7:0] frame [0:15];
+    int edges;
+    for (int k = 0; k < 16; k++)
+      frame[k] = 8'd0;
+    ring_idle();
+    scan_mode = 1'b1;
+
+    short_core_reset();
+    edges = 0;
+    while (!(idx_ready && fill_tready) && edges < 4) begin
+      @(posedge clk);
+      #0.001;
+      edges = edges + 1;
+    end
+    $display("test mode: idx_ready and fill_tready up %0d clk edges after rst_n", edges);
+    if (edges > 2)
+      fail($sformatf("in test mode idx_ready and fill_tready rose %0d clk edges after rst_n, want at most 2", edges));
+
+    // A frame whose byte 0 arrives at the second ring_clk edge after the reset
+    short_ring_reset();
+    read_bytes = 0;
+    read_value = '0;
+    frame[1] = {1'b0, ADDRESS_ID};
+    ring_send(frame, 6);
+    ring_idle();
+    if (read_bytes != 4 || read_value !== IDENTITY)
+      fail($sformatf("in test mode a frame from the second edge after the ring reset answered %0d bytes, %h",
+                     read_bytes, read_value));
+
+    zero_tile_group(1'b0, 2);
+    settle();
+    expect_register(ADDRESS_TILE_GROUPS, 32'd1, "tile groups in test mode");
+    expect_register(ADDRESS_STATUS, 32'd0, "status in test mode");
+    scan_mode = 1'b0;
   endtask
 
   task automatic test_both_resets();
