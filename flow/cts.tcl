@@ -1,4 +1,4 @@
-# Clock trees of sce, and setup and hold repair at SS and FF
+# Clock trees of sce and their leaf balance
 source $::env(FLOW_DIR)/open.tcl
 load_design $::env(RESULTS)/7_detail_place.odb
 load_constraints
@@ -63,22 +63,4 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end
 
-# setup and hold repair
-# The scan enable is left free, so that the hold repair also covers the shift paths between flops.
-unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 72
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
-global_connect
-check_supply_pins
-
-write_db $::env(RESULTS)/8_cts.odb
-
-estimate_parasitics -placement
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_design_area
+write_db $::env(RESULTS)/8_1_tree.odb

@@ -9,26 +9,17 @@ and their order goes to a file that the shift simulation reads.
 
 import argparse
 import os
-import re
 import sys
-from collections import Counter
 from pathlib import Path
 
 import odb
 from openroad import Design, Tech
 
-CHAINS = 16
-CORE_CHAINS = 15
-CORE_CLOCK = "clk"
-RING_CLOCK = "ring_clk"
-SCAN_FLOP = re.compile(r"^SDFH")
-SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
-CLOCK_GATE = re.compile(r"^ICG")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
-TIE = re.compile(r"^TIE")
-FIRST_STAGE = "stage1_q"
-RESET_SYNCHRONIZER = "reset_sync"
+from scan_common import (BUFFER, CHAINS, CORE_CHAINS, CORE_CLOCK, INVERTER, RING_CLOCK, TIE, chain_lines, chain_wire,
+                         check_chains, connect_scan_out, driver, keep_first_stage_off_tail, missing_port,
+                         netlist_name, output_net, past_port_buffer, path_length, port_point, remove_unloaded,
+                         replace_connection, scan_flops, untangle)
+
 BAND_HEIGHTS = (0.54, 0.81, 1.08, 1.62, 2.16, 3.24, 4.32, 6.48, 8.64)
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -44,80 +35,7 @@ tech = Tech()
 design = Design(tech)
 design.readDb(str(results / args.input))
 block = design.getBlock()
-units = block.getDbUnitsPerMicron()
 errors = []
-
-
-def signal_iterms(net):
-    return [iterm for iterm in net.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
-
-
-def driver(net):
-    """The output pin or input port that drives a net."""
-    drivers = [iterm for iterm in signal_iterms(net) if iterm.isOutputSignal()]
-    ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-    if len(drivers) + len(ports) != 1:
-        return None
-    return drivers[0] if drivers else ports[0]
-
-
-def single_input(inst):
-    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
-    return inputs[0] if len(inputs) == 1 else None
-
-
-def trace_to_port(net, through):
-    """Port name and inversion count behind a net, through the cells that `through` accepts."""
-    inversions = 0
-    for _ in range(64):
-        source = driver(net)
-        if source is None:
-            return None, inversions
-        if isinstance(source, odb.dbBTerm):
-            return source.getName(), inversions
-        inst = source.getInst()
-        master = inst.getMaster().getName()
-        upstream = through(inst, master)
-        if upstream is None:
-            return None, inversions
-        if INVERTER.match(master):
-            inversions += 1
-        net = upstream.getNet()
-        if net is None:
-            return None, inversions
-    return None, inversions
-
-
-def clock_path(inst, master):
-    if CLOCK_GATE.match(master):
-        return inst.findITerm("CLK")
-    if BUFFER.match(master) or INVERTER.match(master):
-        return single_input(inst)
-    return None
-
-
-def buffer_path(inst, master):
-    if BUFFER.match(master) or INVERTER.match(master):
-        return single_input(inst)
-    return None
-
-
-def centre(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units)
-
-
-def port_point(name):
-    box = block.findBTerm(name).getBPins()[0].getBBox()
-    return ((box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units)
-
-
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-
-def path_length(points):
-    return sum(distance(a, b) for a, b in zip(points, points[1:]))
 
 
 def split_counts(total, parts):
@@ -163,69 +81,11 @@ def order_strip(flops, scan_in, scan_out):
     return min(candidates, key=lambda candidate: candidate[0])[1]
 
 
-def untangle(points, window=60):
-    """Two-opt moves within a window of positions, the ends held in place."""
-    order = list(range(len(points)))
-    improved = True
-    while improved:
-        improved = False
-        for first in range(len(order) - 2):
-            head, head_next = points[order[first]], points[order[first + 1]]
-            for last in range(first + 2, min(first + window, len(order) - 1)):
-                tail, tail_next = points[order[last]], points[order[last + 1]]
-                change = distance(head, tail) + distance(head_next, tail_next) \
-                    - distance(head, head_next) - distance(tail, tail_next)
-                if change < -1e-9:
-                    order[first + 1:last + 1] = order[first + 1:last + 1][::-1]
-                    head_next = points[order[first + 1]]
-                    improved = True
-    return order
-
-
-def keep_first_stage_off_tail(order):
-    """Move the last flop that is no synchronizer first stage to the end of the chain."""
-    if FIRST_STAGE not in order[-1]["name"]:
-        return order, None
-    for index in range(len(order) - 1, -1, -1):
-        if FIRST_STAGE not in order[index]["name"]:
-            moved = order.pop(index)
-            return order + [moved], moved["name"]
-    return order, None
-
-
 # flops and their clocks
-scan_enable = block.findBTerm("scan_en")
-if scan_enable is None or scan_enable.getNet() is None:
-    sys.exit("the design has no scan_en net")
-for index in range(CHAINS):
-    for port in (f"scan_in[{index}]", f"scan_out[{index}]"):
-        if block.findBTerm(port) is None or not block.findBTerm(port).getBPins():
-            sys.exit(f"the design has no placed port {port}")
-flops = []
-unscanned = []
-for inst in block.getInsts():
-    master = inst.getMaster().getName()
-    if not SEQUENTIAL.match(master):
-        continue
-    if not SCAN_FLOP.match(master):
-        unscanned.append(inst)
-        continue
-    clock_net = inst.findITerm("CLK").getNet()
-    clock, inversions = trace_to_port(clock_net, clock_path) if clock_net else (None, 0)
-    if clock not in (CORE_CLOCK, RING_CLOCK):
-        errors.append(f"{inst.getName()}: clock traces to {clock}, not to {CORE_CLOCK} or {RING_CLOCK}")
-    elif inversions % 2:
-        errors.append(f"{inst.getName()}: clock {clock} arrives inverted")
-    enable_net = inst.findITerm("SE").getNet()
-    enable, inversions = trace_to_port(enable_net, buffer_path) if enable_net else (None, 0)
-    if enable != "scan_en" or inversions % 2:
-        errors.append(f"{inst.getName()}: SE traces to {enable} with {inversions} inversions, not to scan_en")
-    x, y = centre(inst)
-    flops.append({"inst": inst, "name": inst.getName(), "clock": clock, "x": x, "y": y})
-
-for inst in unscanned:
-    if RESET_SYNCHRONIZER not in inst.getName():
-        errors.append(f"{inst.getName()} ({inst.getMaster().getName()}) is a flop outside scan")
+problem = missing_port(block)
+if problem:
+    sys.exit(problem)
+flops, unscanned, errors = scan_flops(block)
 if errors:
     print("\n".join(errors[:50]))
     sys.exit(f"{len(errors)} flops cannot be stitched")
@@ -248,8 +108,8 @@ assert len(chains) == CHAINS
 ordered = []
 moved_tails = []
 for index, (clock, members) in enumerate(chains):
-    scan_in = port_point(f"scan_in[{index}]")
-    scan_out = port_point(f"scan_out[{index}]")
+    scan_in = port_point(block, f"scan_in[{index}]")
+    scan_out = port_point(block, f"scan_out[{index}]")
     order = order_strip(members, scan_in, scan_out)
     points = [scan_in] + [(flop["x"], flop["y"]) for flop in order] + [scan_out]
     order = [order[position - 1] for position in untangle(points)[1:-1]]
@@ -260,47 +120,6 @@ for index, (clock, members) in enumerate(chains):
 
 # stitching
 touched = set()
-
-
-def replace_connection(iterm, net):
-    old = iterm.getNet()
-    if old is not None:
-        iterm.disconnect()
-        touched.add(old.getName())
-    iterm.connect(net)
-
-
-def output_net(inst):
-    qn = inst.findITerm("QN")
-    net = qn.getNet()
-    if net is None:
-        net = odb.dbNet_create(block, f"scan_{inst.getName()}")
-        qn.connect(net)
-    return net
-
-
-def port_load(bterm):
-    """The input pin that should take the chain's last output: the port buffer's, or none."""
-    net = bterm.getNet()
-    if net is None:
-        return None
-    source = driver(net)
-    if isinstance(source, odb.dbITerm) and BUFFER.match(source.getInst().getMaster().getName()):
-        if len([iterm for iterm in signal_iterms(net) if iterm.isInputSignal()]) == 0:
-            return single_input(source.getInst())
-    return None
-
-
-def past_port_buffer(net):
-    """The port buffer's output net where buffer_ports has put one on a scan input, else the net."""
-    loads = [iterm for iterm in signal_iterms(net) if iterm.isInputSignal()]
-    if len(loads) == 1 and BUFFER.match(loads[0].getInst().getMaster().getName()):
-        output = loads[0].getInst().findITerm("Y").getNet()
-        if output is not None:
-            return output
-    return net
-
-
 tie_loads_removed = 0
 for index, (clock, order) in enumerate(ordered):
     scan_in = block.findBTerm(f"scan_in[{index}]")
@@ -310,95 +129,17 @@ for index, (clock, order) in enumerate(ordered):
         scan_in.connect(net)
     net = past_port_buffer(net)
     for flop in order:
-        replace_connection(flop["inst"].findITerm("SI"), net)
-        net = output_net(flop["inst"])
-    scan_out = block.findBTerm(f"scan_out[{index}]")
-    buffer_input = port_load(scan_out)
-    if buffer_input is not None:
-        old = buffer_input.getNet()
-        if old is not None and driver(old) is not None and isinstance(driver(old), odb.dbITerm) \
-                and TIE.match(driver(old).getInst().getMaster().getName()):
-            tie_loads_removed += 1
-        replace_connection(buffer_input, net)
-    else:
-        old = scan_out.getNet()
-        if old is not None:
-            scan_out.disconnect()
-            touched.add(old.getName())
-        scan_out.connect(net)
+        replace_connection(flop["inst"].findITerm("SI"), net, touched)
+        net = output_net(block, flop["inst"])
+    old = connect_scan_out(block, index, net, touched)
+    if old is not None and driver(old) is not None and isinstance(driver(old), odb.dbITerm) \
+            and TIE.match(driver(old).getInst().getMaster().getName()):
+        tie_loads_removed += 1
 
 # cells left without loads: ties, and buffers of the old scan_en and scan_out nets
-removed = Counter()
-pending = list(touched)
-while pending:
-    net = block.findNet(pending.pop())
-    if net is None or net.getBTerms() or [i for i in signal_iterms(net) if i.isInputSignal()]:
-        continue
-    source = driver(net)
-    if not isinstance(source, odb.dbITerm):
-        continue
-    inst = source.getInst()
-    master = inst.getMaster().getName()
-    if not (TIE.match(master) or BUFFER.match(master) or INVERTER.match(master)):
-        continue
-    inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
-    odb.dbInst_destroy(inst)
-    odb.dbNet_destroy(net)
-    removed[master] += 1
-    pending += [input_net.getName() for input_net in inputs]
+removed = remove_unloaded(block, touched, (TIE, BUFFER, INVERTER))
 
-def reaches_port(net, port):
-    """The net drives the port, straight or through the port buffer alone."""
-    if net.getBTerms():
-        return [bterm.getName() for bterm in net.getBTerms()] == [port]
-    for iterm in signal_iterms(net):
-        inst = iterm.getInst()
-        if iterm.isInputSignal() and BUFFER.match(inst.getMaster().getName()):
-            output = inst.findITerm("Y").getNet()
-            if output is not None and [bterm.getName() for bterm in output.getBTerms()] == [port]:
-                return True
-    return False
-
-
-# Trace every chain back out of the database and compare it with the plan.
-stitched = set()
-clock_roots = {}
-for index, (clock, order) in enumerate(ordered):
-    net = past_port_buffer(block.findBTerm(f"scan_in[{index}]").getNet())
-    names = []
-    while net is not None and len(names) <= len(flops):
-        loads = [i for i in signal_iterms(net) if i.getMTerm().getName() == "SI"
-                 and SCAN_FLOP.match(i.getInst().getMaster().getName())]
-        if len(loads) != 1:
-            if loads:
-                errors.append(f"chain {index}: net {net.getName()} feeds {len(loads)} scan inputs")
-            break
-        inst = loads[0].getInst()
-        names.append(inst.getName())
-        net = inst.findITerm("QN").getNet()
-    port = f"scan_out[{index}]"
-    if net is None or not reaches_port(net, port):
-        errors.append(f"chain {index}: does not end at {port}")
-    if names != [flop["name"] for flop in order]:
-        errors.append(f"chain {index}: traced order differs from the plan")
-    clocks = set()
-    for name in names:
-        clock_net = block.findInst(name).findITerm("CLK").getNet()
-        if clock_net.getName() not in clock_roots:
-            clock_roots[clock_net.getName()] = trace_to_port(clock_net, clock_path)
-        clocks.add(clock_roots[clock_net.getName()])
-    if clocks != {(clock, 0)}:
-        errors.append(f"chain {index}: clocks {sorted(clocks, key=str)}, not {clock} alone")
-    if names and FIRST_STAGE in names[-1]:
-        errors.append(f"chain {index}: ends on synchronizer first stage {names[-1]}")
-    stitched.update(names)
-
-missing = [flop["name"] for flop in flops if flop["name"] not in stitched]
-if missing:
-    errors.append(f"{len(missing)} scan flops are on no chain, first {missing[:5]}")
-core_lengths = [len(order) for clock, order in ordered[:CORE_CHAINS]]
-if max(core_lengths) - min(core_lengths) > 1:
-    errors.append(f"core chains differ in length by {max(core_lengths) - min(core_lengths)}")
+errors += check_chains(block, ordered, flops)
 
 # report
 print(f"scan flops: {len(flops)} ({len(core)} on {CORE_CLOCK}, {len(ring)} on {RING_CLOCK})")
@@ -408,16 +149,11 @@ for inst in unscanned:
 print()
 print(f"{'chain':>5} {'clock':<8} {'length':>6} {'wire um':>8}  first / last")
 total_wire = 0.0
-lines = ["# Scan chain order of sce, written by flow/scan_stitch.py",
-         "# chain position clock instance (position 0 takes scan_in, names as in the Verilog netlist)"]
 for index, (clock, order) in enumerate(ordered):
-    points = [port_point(f"scan_in[{index}]")] + [(flop["x"], flop["y"]) for flop in order] \
-        + [port_point(f"scan_out[{index}]")]
-    wire = path_length(points)
+    wire = chain_wire(block, index, order)
     total_wire += wire
-    names = [flop["name"].replace("\\", "") for flop in order]
-    print(f"{index:>5} {clock:<8} {len(order):>6} {wire:>8.0f}  {names[0]} / {names[-1]}")
-    lines += [f"{index} {position} {clock} {name}" for position, name in enumerate(names)]
+    print(f"{index:>5} {clock:<8} {len(order):>6} {wire:>8.0f}  {netlist_name(order[0]['name'])} / "
+          f"{netlist_name(order[-1]['name'])}")
 print(f"total {sum(len(order) for _, order in ordered)} flops, {total_wire:.0f} um of scan wire (Manhattan, "
       "from port to port)")
 for index, name in moved_tails:
@@ -428,6 +164,6 @@ print(f"cells removed without loads: {sum(removed.values())} {dict(removed)}")
 if errors:
     print("\n".join(errors))
     sys.exit(f"scan stitching failed with {len(errors)} errors")
-chain_file.write_text("\n".join(lines) + "\n")
+chain_file.write_text("\n".join(chain_lines(ordered, "flow/scan_stitch.py")) + "\n")
 print(f"chain order: {chain_file}")
 design.writeDb(str(results / args.output))
