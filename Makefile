@@ -19,7 +19,7 @@ export CHECKS_BUILD = build/checks
 checks: gds
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	checks/scan_shift.sh $(RESULTS)/11_final.v $(REPORTS)/scan_chains.txt > $(CHECKS_OUT)/scan_shift.txt 2>&1 || status=1; \
+	checks/scan_shift.sh $(RESULTS)/11_final.v $(REPORTS)/scan_chains_reordered.txt > $(CHECKS_OUT)/scan_shift.txt 2>&1 || status=1; \
 	checks/reset_xprop.sh $(RESULTS)/11_final.v > $(CHECKS_OUT)/reset_xprop.txt 2>&1 || status=1; \
 	$(OPENROAD_PYTHON) checks/layout_figures.py all --odb $(RESULTS)/11_final.odb --spef $(RESULTS)/11_final.spef \
 	  --clock-tree --report $(CHECKS_OUT)/layout_figures_detail.txt > $(CHECKS_OUT)/layout_figures.txt 2>&1 || status=1; \

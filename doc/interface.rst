@@ -143,13 +143,13 @@ Ports
      - 1
      - 
      - south
-     - scan shift enable
+     - scan shift enable: every scan flop takes its scan input and every clock gate is open
    * - ``scan_mode``
      - in
      - 1
      - 
      - south
-     - test mode: reset synchronizers bypassed, clock gates open
+     - test mode: reset synchronizers bypassed
    * - ``scan_in``
      - in
      - 16

@@ -84,6 +84,8 @@ ROUTE_ITERATIONS = 12
 # of flow/eco_reserve.tcl already stands on the paths that the kit update lengthens.
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 5
+# about 11 ps at FF
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.

@@ -1,14 +1,19 @@
-# Post-route ECO of sce: threshold swaps on the routed database's own extraction
+# Post-route ECO of sce on the routed database's own extraction
 #
-# A threshold swap keeps a cell's layout and pins, so the routed wires stand and no routing follows. The
-# first ECO of run r07 inserted 107 buffers instead, and the router, which goes over the whole block
-# again, stopped after 40 minutes on a pin that the new cells had left without access (DRT-1231).
+# Threshold swaps come first, since a swap keeps a cell's layout and pins and the wires stand. Hold misses
+# that swaps leave get a buffer at their endpoint. The new buffers are placed with the other cells locked
+# and a free site on each side, so that no neighbour's pin loses its access, and only their nets are
+# routed again. The first ECO of run r07 legalized its 107 buffers among movable cells without that room,
+# and the router stopped on a neighbour's pin that had no access point (DRT-1231).
 source $::env(FLOW_DIR)/open.tcl
 load_design $::env(RESULTS)/10_detail_route.odb
 set ::clock_tree_built 1
 load_constraints
-read_spef -corner slow $::env(OBJECTS)/10_detail_route.spef
-read_spef -corner fast $::env(OBJECTS)/10_detail_route.spef
+read_routed_parasitics $::env(OBJECTS)/10_detail_route.spef
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -114,15 +119,72 @@ proc swap_paths {kind margin room} {
   return $total
 }
 
+# Hold buffers at an endpoint, {pin needed} in ps, where the pin's setup slack keeps the room
+set hold_buffers {}
+proc buffer_endpoints {needs room} {
+  set added 0
+  foreach need $needs {
+    lassign $need name delay
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $room + $delay} {
+      puts "ECO: no setup room at $name ($setup ps) for $delay ps of hold"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set index [llength $::hold_buffers]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold_$index \
+      -net_name eco_hold_${index}_net -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]]
+    # insert_buffer makes the names unique with a number of its own, so the buffer is found as the pin's driver
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    lappend ::hold_buffers [get_full_name $buffer]
+    incr added
+  }
+  return $added
+}
+
 # repair
 # The scan enable is left free, so that the shift paths between flops are repaired too. A cell moves a
 # step slower for hold only where its setup slack, the reserve included, keeps 15 ps.
 unset_case_analysis [get_ports scan_en]
 set hold_swaps [swap_paths hold $::env(ECO_HOLD_MARGIN) 15]
+
+# hold buffers for what the swaps left, a buffer a round at each endpoint under the margin
+for {set round 1} {$round <= 4} {incr round} {
+  set needs {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[llength [get_pins -quiet $name]]} {
+      lappend needs [list $name [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]]
+    }
+  }
+  set added [buffer_endpoints $needs 15]
+  puts "hold round $round: [llength $needs] endpoints under $::env(ECO_HOLD_MARGIN) ps, $added buffers"
+  if {$added == 0} {
+    break
+  }
+}
+
+# shift misses, from flow/eco_views.tcl
+# A buffer adds about 11 ps at FF, so a miss of up to that gets one buffer, and more as needed.
+set needs {}
+set handle [open $::env(ECO_VIEW_LIST)]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+    set delay [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+    for {set step 0} {$step < $delay} {set step [expr {$step + 11}]} {
+      lappend needs [list $name $delay]
+    }
+  }
+}
+close $handle
+puts "shift: [buffer_endpoints $needs 15] buffers for [llength $needs] steps"
+
 set setup_swaps [swap_paths setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 set_case_analysis 0 [get_ports scan_en]
-puts "ECO: $hold_swaps threshold swaps for hold, $setup_swaps for setup"
-
+puts "ECO: $hold_swaps threshold swaps for hold, [llength $hold_buffers] hold buffers, $setup_swaps swaps for setup"
 # slew
 # A pin over its limit gets a faster driver.
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
@@ -146,6 +208,41 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+
+# placement of the new buffers, every other cell locked
+set locked {}
+set added [lmap name $hold_buffers {$block findInst $name}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $hold_buffers [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $hold_buffers]} {
+  set_placement_padding -instances [get_cells $hold_buffers] -left 1 -right 1
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# routing of the new buffers' nets
+set rerouted 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "ECO: wires of $rerouted nets destroyed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/10_eco_congestion.rpt
+if {[llength $hold_buffers]} {
+  detailed_route -output_drc $::env(REPORTS)/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
 global_connect
 check_supply_pins
 

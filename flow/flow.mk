@@ -18,7 +18,7 @@ export RTL_FILES DFF_LIB ABC_DRIVER_CELL ABC_LOAD ABC_DELAY TIEHI_CELL TIELO_CEL
 export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS
 export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
 export PLACE_DENSITY TAP_CELL TAP_DISTANCE
-export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS PHYSICAL_CELLS
+export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER FILL_CELLS PHYSICAL_CELLS
 export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
@@ -29,7 +29,7 @@ FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGH
 PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 COMMON = flow/stage.py flow/open.tcl flow/eco_reserve.tcl
 
-.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts global_route detail_route eco final gds power_sources
+.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts_tree scan_reorder cts global_route detail_route eco final gds power_sources
 
 kit:
 	@$(STAGE) --name kit --inputs flow/kit.py --outputs $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) -- \
@@ -75,19 +75,21 @@ global_place: taps
 # Scan chains are stitched by location once the flops have their global places.
 scan_chains: global_place
 	@$(STAGE) --name 6_scan_chains \
-	  --inputs $(RESULTS)/6_global_place.odb flow/scan_stitch.py $(COMMON) \
+	  --inputs $(RESULTS)/6_global_place.odb flow/scan_stitch.py flow/scan_common.py $(COMMON) \
 	  --outputs $(RESULTS)/6_scan_chains.odb $(REPORTS)/scan_chains.txt -- \
 	  $(OPENROAD_PYTHON) flow/scan_stitch.py 6_global_place.odb 6_scan_chains.odb
 
 detail_place: scan_chains
 	@$(STAGE) --name 7_detail_place --env $(PLACE_ENV) \
 	  --inputs $(RESULTS)/6_scan_chains.odb flow/detail_place.tcl flow/report_place.tcl flow/cell_report.py flow/check_floorplan.py flow/place_picture.py $(FUNC_SDC) $(COMMON) \
-	  --outputs $(RESULTS)/7_detail_place.odb $(REPORTS)/7_place.txt $(REPORTS)/place.png -- \
+	  --outputs $(RESULTS)/7_detail_place.odb $(REPORTS)/7_place.txt $(REPORTS)/place.png $(REPORTS)/place_units.png -- \
 	  sh -c '$(OPENROAD) flow/detail_place.tcl \
 	    && $(OPENROAD_PYTHON) flow/cell_report.py --odb $(RESULTS)/7_detail_place.odb --libs $(SS_LIBS) >> $(REPORTS)/7_place.txt \
 	    && $(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb >> $(REPORTS)/7_place.txt \
 	    && $(OPENROAD_PYTHON) flow/place_picture.py --dump $(RESULTS)/7_detail_place.odb $(OBJECTS)/place.json \
-	    && $(PYTHON_EXE) flow/place_picture.py --render $(OBJECTS)/place.json $(REPORTS)/place.png'
+	    && $(PYTHON_EXE) flow/place_picture.py --render $(OBJECTS)/place.json $(REPORTS)/place.png \
+	    && $(OPENROAD_PYTHON) flow/place_picture.py --by-unit --dump $(RESULTS)/7_detail_place.odb $(OBJECTS)/place_units.json \
+	    && $(PYTHON_EXE) flow/place_picture.py --render $(OBJECTS)/place_units.json $(REPORTS)/place_units.png'
 
 place: detail_place
 
@@ -100,11 +102,26 @@ check_flow: detail_place
 ROUTE_ENV = CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
 CORNERED = CORNERS="slow fast"
 
-cts: detail_place
-	@$(STAGE) --name 8_cts --env $(ROUTE_ENV) \
+cts_tree: detail_place
+	@$(STAGE) --name 8_1_tree --env $(ROUTE_ENV) \
 	  --inputs $(RESULTS)/7_detail_place.odb flow/cts.tcl flow/hang_macros.tcl flow/balance_leaves.tcl $(FUNC_SDC) $(COMMON) \
-	  --outputs $(RESULTS)/8_cts.odb -- \
+	  --outputs $(RESULTS)/8_1_tree.odb -- \
 	  env $(CORNERED) $(OPENROAD) flow/cts.tcl
+
+# Each chain is ordered again so that neighbours share a clock leaf where the placement allows: a hop
+# between leaves carries their skew, and in run r07 every scan hop that needed a hold buffer crossed leaves.
+scan_reorder: cts_tree
+	@$(STAGE) --name 8_2_scan_reorder \
+	  --inputs $(RESULTS)/8_1_tree.odb $(REPORTS)/scan_chains.txt flow/scan_reorder.py flow/scan_common.py $(COMMON) \
+	  --outputs $(RESULTS)/8_2_scan_reorder.odb $(REPORTS)/scan_chains_reordered.txt $(REPORTS)/8_scan_reorder.txt -- \
+	  $(OPENROAD_PYTHON) flow/scan_reorder.py $(RESULTS)/8_1_tree.odb $(RESULTS)/8_2_scan_reorder.odb \
+	    --chains-in $(REPORTS)/scan_chains.txt --chains-out $(REPORTS)/scan_chains_reordered.txt --report $(REPORTS)/8_scan_reorder.txt
+
+cts: scan_reorder
+	@$(STAGE) --name 8_cts --env $(ROUTE_ENV) \
+	  --inputs $(RESULTS)/8_2_scan_reorder.odb flow/cts_repair.tcl $(FUNC_SDC) $(COMMON) \
+	  --outputs $(RESULTS)/8_cts.odb -- \
+	  env $(CORNERED) $(OPENROAD) flow/cts_repair.tcl
 
 global_route: cts
 	@$(STAGE) --name 9_global_route --env $(ROUTE_ENV) \
@@ -118,13 +135,18 @@ detail_route: global_route
 	  --outputs $(RESULTS)/10_detail_route.odb -- \
 	  env $(CORNERED) $(OPENROAD) flow/detail_route.tcl
 
-# The last violations are repaired on the routed database, from its own extraction.
+# The last violations are repaired on the routed database, from its own extraction, at SS, TT and FF, in
+# func with the scan enable free and with the hold misses of shift listed by a session of their own.
+ECO_CORNERS = CORNERS="slow typical fast"
+ECO_VIEW_LIST = $(OBJECTS)/10_eco_shift_hold.txt
+
 eco: detail_route
-	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(COMMON) \
+	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER \
+	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.tcl flow/eco.tcl constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
 	  --outputs $(RESULTS)/10_eco.odb -- \
 	  sh -c 'env EXTRACT_DB=$(RESULTS)/10_detail_route.odb EXTRACT_SPEF=$(OBJECTS)/10_detail_route.spef $(OPENROAD) flow/extract.tcl \
-	    && env $(CORNERED) $(OPENROAD) flow/eco.tcl'
+	    && env $(ECO_CORNERS) MODE=shift MODE_SDC=constraints/shift.sdc ECO_VIEW_LIST=$(ECO_VIEW_LIST) $(OPENROAD) flow/eco_views.tcl \
+	    && env $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_VIEW_LIST) $(OPENROAD) flow/eco.tcl'
 
 final: eco
 	@$(STAGE) --name 11_final --env FILL_CELLS PHYSICAL_CELLS \

@@ -2,15 +2,15 @@
 set_thread_count $::env(THREADS)
 
 # corners
-# The stages from the clock tree on repair setup at SS and hold at FF in one session. The SRAM macros have
-# one view, which serves both.
-if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
-  define_corners slow fast
-  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $lib
+# The stages from the clock tree on time the corners that CORNERS names (slow, typical, fast) in one session.
+# The SRAM macros have one view, which serves every corner.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set libs [dict get {slow SS_LIBS typical TT_LIBS fast FF_LIBS} $corner]
+    foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 } else {
   foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
@@ -50,5 +50,11 @@ proc check_supply_pins {} {
   }
   if {[llength $open]} {
     error "[llength $open] supply pins are unconnected, first [lrange $open 0 9]"
+  }
+}
+
+proc read_routed_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }

@@ -1,0 +1,25 @@
+# Hold endpoints of one mode under the ECO margin, for the ECO session that times the other mode
+# Shift holds scan_en and scan_mode at 1, which moves the mean clock arrival that the port budgets count
+# from. Its misses are listed here, with their worst slack over the corners, and the ECO mends them too.
+source $::env(FLOW_DIR)/open.tcl
+load_design $::env(RESULTS)/10_detail_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+read_routed_parasitics $::env(OBJECTS)/10_detail_route.spef
+report_worst_slack -min -digits 1
+
+set handle [open $::env(ECO_VIEW_LIST) w]
+puts $handle "# hold endpoints of mode $::env(MODE) under $::env(ECO_HOLD_MARGIN) ps, written by flow/eco_views.tcl"
+set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $::env(ECO_HOLD_MARGIN)]
+set count 0
+foreach path $paths {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[llength [get_pins -quiet $name]] == 0} {
+    continue
+  }
+  puts $handle "$name [format %.2f [get_property $path slack]]"
+  incr count
+}
+close $handle
+puts "mode $::env(MODE): $count hold endpoints under $::env(ECO_HOLD_MARGIN) ps"
