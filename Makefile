@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include eco/eco.mk
+include handoff/handoff.mk
 
 # The test command: model, bench, mutants, coverage, gather latency, the flow through global
 # placement with its checks, and the early sign-off of the placed database

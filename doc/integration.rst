@@ -1,64 +1,191 @@
 Integration of the sparse convolution engine
 ============================================
 
-The block ``sce`` is placed four times in the NPU as a hard macro with a 3:2
-outline, long side north to south. Its ports are listed in "Interface of the
-sparse convolution engine". Its sizes and timing plan are in "Specification
-of the sparse convolution engine".
+The block ``sce`` is placed four times in the NPU as a hard macro. Its
+outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
+south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
+convolution engine", and the floorplan and timing plan in "Specification of
+the sparse convolution engine". Figures on this page come from run r07, the
+routed run on the main branch, and its sign-off run, unless a line says
+otherwise. Run r07 is not signed off: hold misses by 5.97 ps at FF and by
+2.50 ps at TT on scan-input hops inside the block (see the README).
 
 Edges and pins
 --------------
+
+Every signal pin is a single shape on the edge that its interface faces, and
+each edge uses one layer. The counts below are read from the routed database
+by ``handoff/pins.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - interface
-     - pin layers
+     - layer
+     - pins
+     - span along the edge (um)
    * - north
      - neighbour index from the kernel-map unit
-     - M5 or M7
+     - M5
+     - 82
+     - x = 52.2 to 94.1
    * - west
      - fill stream from the NPU DMA
-     - M4 or M6
+     - M6
+     - 259
+     - y = 2.6 to 244.4
    * - east
      - writeback stream to the NPU output buffer
-     - M4 or M6
+     - M4
+     - 259
+     - y = 2.6 to 244.4
    * - south
-     - register ring, scan, ``clk``, ``rst_n``
-     - M5 or M7
+     - resets, clocks, scan and the register ring
+     - M5
+     - 56
+     - x = 6.1 to 157.8
 
-The block uses M1 to M7. The NPU routes nothing over it below M8.
+The handshake pins of the two streams sit at mid height (``fill_tlast``,
+``fill_tready`` and ``fill_tvalid`` at y = 122.6 to 124.5, the writeback's
+at y = 122.6 to 124.5), and the data bits spread over the full height.
+The south edge carries, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - x (um)
+   * - ``rst_n``
+     - 1
+     - 6.1
+   * - ``scan_en``
+     - 1
+     - 8.2
+   * - ``scan_in[15:0]``
+     - 16
+     - 10.4 to 42.7
+   * - ``scan_mode``
+     - 1
+     - 44.8
+   * - ``scan_out[15:0]``
+     - 16
+     - 47.0 to 79.3
+   * - ``clk``
+     - 1
+     - 82.4
+   * - ``ring_clk``
+     - 1
+     - 86.3
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - 9
+     - 90.0 to 120.2
+   * - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - 9
+     - 123.9 to 154.0
+   * - ``ring_rst_n``
+     - 1
+     - 157.8
+
+The block routes on M1 to M7, and the NPU routes nothing over it below M8.
+The abstract therefore blocks M1 to M7 over the whole outline.
 
 Power
 -----
 
-The block's supply pins are its vertical M7 straps for VDD and VSS. The NPU's
-horizontal M8 straps cross them, and the block is fed only at those
-crossings. The block's IR analysis assumes M8 straps of VDD and VSS
-alternating, each net every 20 um, so a VDD strap every 20 um with a VSS strap
-10 um from it. An NPU grid with a wider M8 pitch feeds fewer points and is
-not covered by the block's analysis.
+The supply pins are the block's vertical M7 straps, 15 for VDD and 15 for
+VSS, each 0.544 um wide at a pitch of 10.8 um from y = 2.151 to 244.899 um.
+The VDD straps are centred at x = 5.312 + 10.8 k um and each VSS strap lies
+0.992 um west of its VDD strap (k = 0 to 14). The NPU's horizontal M8 straps
+cross them, and the block is fed only at those crossings.
 
-The block's 3% static drop is counted from those feed points. The drop in the
-NPU's grid above M8 belongs to the NPU's budget (Design review of the plan,
-finding B1). The block's current map comes with the routed design.
+The block's IR analysis assumes M8 straps of VDD at y = 5 + 20 k um and of
+VSS at y = 15 + 20 k um (k = 0 to 11), so each net has a strap every 20 um
+and the two alternate 10 um apart. That gives 180 feed points a net, which
+``flow/power_sources.py`` writes to ``signoff/sce.sources.toml`` from the
+power grid. An NPU grid with a wider M8 pitch feeds fewer points and is not
+covered by this analysis.
+
+The block's 3% static drop is counted from those feed points, and the drop
+in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
+plan, finding B1). Sign-off of run r07 reads 1.21% (8.5 mV) on VDD and 0.91%
+on VSS at TT, with 95.9 mW in the block. Both drops are estimates, since the
+macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
+buffer.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge. Its period is 938 ps. The
-block's constraints set no source latency, and its port budgets count from
-the mean arrival of ``clk`` at the block's port registers. The NPU must
-therefore time its side of each interface against that arrival, which is the
-block's insertion delay from the ``clk`` pin and is stated in the block's
-timing views. ``ring_clk`` has a period of 5 ns and is asynchronous to
-``clk``. In shift mode both run at 10 ns from the same ports. Setup and hold
-uncertainty of 28 ps and 8 ps are assumed on every clock, and the NPU's clock
-must fit in them.
+.. list-table::
+   :header-rows: 1
 
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` or stronger, and
-every output to drive at most 10 fF.
+   * - clock
+     - period, ``func``
+     - period, ``shift``
+     - insertion at SS (ps)
+     - insertion at TT (ps)
+     - insertion at FF (ps)
+   * - ``clk``
+     - 938 ps
+     - 10 ns
+     - 328.3 / 354.0 / 386.5
+     - 249.7 / 270.3 / 296.7
+     - 204.5 / 222.6 / 245.7
+   * - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - 85.5 / 89.5 / 93.5
+     - 65.0 / 68.4 / 71.8
+     - 53.2 / 56.3 / 59.4
+
+The insertion delay is given as least, mean and greatest arrival from the
+clock pin at the registers, with no driving cell on the pin and no derate,
+each corner read in a session of its own (``build/handoff/frozen/reports``).
+``clk`` reaches 8,543 registers and the ten SRAM clock pins, which hang on
+the register tree at 344.6 to 379.4 ps at SS, 264.4 to 291.6 ps at TT and
+219.0 to 241.2 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
+carry the least and greatest figure as the clock pins' minimum and maximum
+clock tree paths.
+
+``clk`` enters at x = 82.4 um on the south edge and ``ring_clk`` 3.9 um east
+of it. ``ring_clk`` is asynchronous to ``clk``. In shift mode both run at
+10 ns from the same ports. Setup and hold uncertainty of 28 ps and 8 ps are
+assumed on every clock, and the NPU's clock must fit in them. Every input,
+``clk`` included, was timed with a ``BUFx4_ASAP7_75t_R`` driver or stronger,
+and every output with at most 10 fF of load.
+
+The port budgets count from the mean arrival of each clock at all of its
+registers, as sign-off measures it with that driver on the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, ``func``
+     - 376.2 ps
+     - 282.9 ps
+     - 230.8 ps
+   * - ``clk``, ``shift``
+     - 375.5 ps
+     - 282.5 ps
+     - 230.1 ps
+   * - ``ring_clk``, both modes
+     - 109.0 ps
+     - 79.7 ps
+     - 63.7 ps
+
+Seen from the NPU, against the clock edge at the block's pin, an input must
+therefore arrive by its budget plus that arrival, and must hold until the
+arrival itself. The index input's 610 ps thus reads 986.2 ps at SS, and its
+data must stay valid for 230.8 ps after the edge at FF. An output is valid by
+the period less its budget after the mean arrival (939.2 ps after the edge at
+the pin for the writeback at SS), which leaves the budget to the NPU if its
+capturing registers see the edge as late as the block's do. The registers on
+port paths lie within 25.2 ps of the mean (sign-off of r07).
 
 Resets
 ------
@@ -69,39 +196,224 @@ Each must stay low for at least four rising edges of ``clk`` and four of
 ``ring_clk``, which is 20 ns in functional mode. What each reset does alone
 is specified in "Interface of the sparse convolution engine", section Reset.
 
-``scan_mode`` bypasses the reset synchronizers. ``scan_en`` selects the scan
-inputs and opens every clock gate.
-``scan_mode`` and ``scan_en`` must be 0 in functional mode.
+Each reset gates its domain's handshake outputs (``idx_ready``,
+``fill_tready``, ``wb_tvalid``, ``ring_out_frame``) without a register, so
+they fall as the reset pin falls. The block bounds the delay from each reset
+pin to its synchronizer and to those outputs to 938 ps. The timing views
+give each reset pin only a setup arc to its clock, for the release, and no
+arc to the outputs, so the NPU must treat the assertion as asynchronous.
 
-Deliverables
-------------
+``scan_mode`` bypasses the reset synchronizers. ``scan_en`` selects the scan
+inputs and opens every clock gate. ``scan_mode`` and ``scan_en`` must be 0 in
+functional mode, and both resets must be held high during shift.
+
+Scan
+----
+
+There are 16 chains, each between ``scan_in[k]`` and ``scan_out[k]`` on the
+south edge. Chains 0 to 14 hold the core flops, and chain 15 holds the ring
+flops, so no chain crosses clocks. The scan flops (``SDFHx1``) have only an
+inverted output, so every flop inverts, and a chain of odd length returns
+its input inverted. The order of each chain is in
+``build/flow/reports/scan_chains.txt`` (position 0 takes ``scan_in``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 5
+     - ``clk``
+     - 570
+     - same polarity
+   * - 6 to 14
+     - ``clk``
+     - 569
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 205
+     - inverted
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
+and the scan ports take half the period, 5 ns, in and out. The four
+reset-synchronizer flops have no scan version and stay out of the chains.
+Every chain flushed on the final netlist of r07 (``checks/scan_shift.sh``).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of one routed level into
+``build/handoff/LEVEL/views`` and checks them. ``LEVEL`` is ``frozen`` by
+default, which takes ``build/flow/results/11_final.odb`` with its GDS and
+netlist, so ``make gds`` must have run first. ``LEVEL=eco`` names the
+kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
+``.v``) with the updated kit's Liberty files and extraction rules in
+``build/eco/kit``. The ECO level has not been built yet. The routed database
+itself stays in the flow's results. Each view is a stage that reruns only when
+the content of its inputs changes. The times are those of the frozen level
+at two threads.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - status
+     - file
+     - target
+     - built from
+     - time
    * - GDS
-     - full layout
-     - not built
-   * - LEF
-     - abstract with pins and obstructions
-     - not built
-   * - Liberty
-     - timing views at SS, TT and FF
-     - not built
+     - ``sce.gds``
+     - ``handoff_gds``
+     - a copy of the level's GDS
+     - 0.0 min
    * - netlist
-     - final Verilog netlist
-     - not built
-   * - SPEF
-     - extracted parasitics
-     - not built
-   * - SDC
-     - constraints for ``func`` and ``shift``
-     - not built
+     - ``sce.v``
+     - ``handoff_netlist``
+     - a copy of the level's netlist, without filler, decap and taps
+     - 0.0 min
+   * - abstract
+     - ``sce.lef``
+     - ``handoff_lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - 0.1 min
+   * - parasitics
+     - ``sce.spef``
+     - ``handoff_spef``
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+     - 0.4 min
+   * - constraints
+     - ``sce_func_ss.sdc`` and so on, one for each mode and corner
+     - ``handoff_sdc``
+     - ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - 0.7 to 0.8 min each
+   * - timing views
+     - ``sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
+     - ``handoff_liberty``
+     - ``write_timing_model``, completed by ``handoff/liberty.py``
+     - 0.7 min each
+   * - checks
+     - ``build/handoff/LEVEL/reports``
+     - ``handoff_check``
+     - ``handoff/check_timing.tcl`` for each mode and corner, ``handoff/check_views.py``
+     - 0.6 min each
 
-None of the hand-off views are built yet. They come with the routed design,
-and the ECO's views follow with the ECO database. The macros have only
-typical timing views, so the block's Liberty views at SS and FF carry their
-derated figures and are estimates on the macro paths.
+The whole set took 10.9 minutes from a clean build folder. ``make
+handoff_selftest`` shows each check passing on a small good case and failing
+on a broken one (``tests/cases/handoff``).
+
+**Abstract.** We block every occupied layer whole rather than writing the
+block's own shapes as obstructions. The NPU must not route over the block
+below M8, the block's extraction and sign-off assume no wire above it on
+those layers, and a solid obstruction keeps the top's router from threading
+wires between the block's own. The LEF is 103 kB against 3.9 MB with the
+shapes. The SRAM macros' LEFs are written the same way.
+
+**Parasitics.** ASAP7's extraction rules hold one process model, and there
+are no minimum or maximum RC rules, so one extraction serves SS, TT and FF.
+``sce.spef`` is the same as the flow's final extraction apart from its date.
+It annotates every net with a load. The 853 drivers without parasitics drive
+nothing: the clock tree builder's 795 dummy loads, 26 inverters on register
+outputs that nothing reads, 14 weight-buffer outputs of the bits that are not
+used, and the 18 index inputs that six lanes do not read. The ECO level
+takes the copy of the rules with raised capacitance.
+
+**Constraints.** Each SDC stands alone: it sets no variable, sources no file
+and gives every port delay as a number. ``handoff/sdc.py`` takes the mode's
+own SDC, adds the mean clock arrival of the table above to each input delay
+and subtracts it from each output delay. The arrival is read with the mode's
+own SDC in a timing session of the routed database and its extraction, at
+each corner, and the file header says so. There is therefore one SDC for
+each mode and corner. Read on the netlist and parasitics, every SDC leaves no
+clock, loop or generated-clock finding. In ``func`` no endpoint is
+unconstrained. In ``shift`` 9,539 endpoints are, exactly as with the mode's
+own SDC, because OpenSTA passes no edge through a clock gate whose test
+enable is held at 1.
+
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r07
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, hand-off
+     - setup, sign-off
+     - hold, hand-off
+     - hold, sign-off
+   * - ``func``, SS
+     - +1.5
+     - +27.4
+     - +2.3
+     - +2.3
+   * - ``func``, TT
+     - +60.1
+     - +79.7
+     - -2.5
+     - -2.50
+   * - ``func``, FF
+     - +92.4
+     - +108.0
+     - -6.0
+     - -5.97
+   * - ``shift``, SS
+     - +758.7
+     - +758.7
+     - +21.8
+     - +2.3
+   * - ``shift``, TT
+     - +817.7
+     - +817.7
+     - +10.3
+     - -2.50
+   * - ``shift``, FF
+     - +849.5
+     - +849.5
+     - +1.3
+     - -5.97
+
+Setup in ``func`` reads up to 26 ps worse with the hand-off SDC. Sign-off
+times the port delays from one register near the mean, whose arrival takes
+the late derate, while the hand-off SDC counts from the mean itself. The
+worst port is ``idx_ready``, at +1.5 ps at SS. Hold in ``shift`` reads better
+with the hand-off SDC only because of the endpoints that OpenSTA leaves
+untimed behind the clock gates. Sign-off times those.
+
+**Timing views.** Each corner's view is written in an OpenROAD session that
+holds that corner alone, from the ``func`` SDC without the driving cell,
+since ``write_timing_model`` counts the clock pin's driver into every arc.
+The SDC also leaves out the derates. ``write_timing_model`` ignores them (the
+TT view came out the same with and without them), so the views are nominal
+and the NPU's own derates apply to them. ``handoff/liberty.py`` then sets the
+cell area to the outline (40,689 um2), states the corner's process, voltage
+and temperature from the kit's Liberty files (SS 0.63 V and 100 C, TT 0.7 V
+and 25 C, FF 0.77 V and 0 C), and turns VDD and VSS, which the model writes
+as signal inputs, into supply pins.
+
+Every port has an arc to its clock, except these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - why
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 by case analysis in ``func``
+   * - ``wb_tdata[255:192]``
+     - constant 0 at six lanes
+   * - ``idx_data[63:48]``, ``idx_data[71:70]``
+     - not read at six lanes
+   * - ``clk``, ``ring_clk``
+     - the clocks, with their clock tree paths
+
+The views model ``func`` only, so the scan ports' shift timing at the top
+comes from the netlist, the SPEF and the ``shift`` SDC. No path runs from an
+input to an SRAM pin or from an SRAM to an output, so no arc of the views
+rests on the SRAMs' typical-only models. Those models do set the SRAMs' clock
+pin load, so the SRAM clock arrivals above are estimates at SS and FF.
+
+**Checks.** ``handoff_check`` reads each view back: the Liberty files open in
+``sta`` and have the netlist's 656 ports with 886 arcs to ``clk``, the LEF
+has the outline, the 656 signal pins, VDD and VSS on M7 and M1 to M7
+obstructed, the netlist holds no filler, decap or tap, and the SPEF and each
+SDC read cleanly on the netlist as described above. All of them pass on the
+frozen level of r07.

@@ -61,6 +61,7 @@ check model python3 model/sce_model.py --self-test
 check gather_latency tb/run_gather_latency.sh
 check layout_checks checks/selftest.sh
 check eco_checks make eco_selftest
+check handoff_checks make handoff_selftest
 check flow make check_flow
 
 # the netlist simulations run beside the early sign-off

@@ -1,0 +1,14 @@
+# Parasitics of one hand-off level
+
+# The rules must hold exactly one process model, which then serves every corner.
+set handle [open $::env(HANDOFF_RULES)]
+set models [regexp -all -line {^DensityModel\s+\d+} [read $handle]]
+close $handle
+if {$models != 1} {
+  error "$::env(HANDOFF_RULES) holds $models process models, one extraction can't stand for every corner"
+}
+
+read_db $::env(HANDOFF_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+write_spef $::env(HANDOFF_SPEF)

@@ -1,0 +1,17 @@
+// Small stand-in of sce with a filler cell left in the netlist
+module sce (clk,
+    y,
+    a);
+ input clk;
+ output y;
+ input [1:0] a;
+
+ wire q;
+
+ DFFHQNx1_ASAP7_75t_L capture (.CLK(clk),
+    .D(a[0]),
+    .QN(q));
+ INVx1_ASAP7_75t_L drive (.A(q),
+    .Y(y));
+ FILLER_ASAP7_75t_L fill ();
+endmodule

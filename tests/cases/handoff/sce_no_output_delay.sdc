@@ -1,0 +1,6 @@
+# Constraints of the small stand-in of sce without output delays, in ps and fF
+create_clock -name clk -period 938 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay -clock clk -max 400 [get_ports {a[*]}]
+set_input_delay -clock clk -min 0 [get_ports {a[*]}]
+set_load 10 [all_outputs]
