@@ -126,3 +126,42 @@ Clocks, resets and modes, and the runs ``test=wb_backpressure`` and
 
 A row's "covered by" becomes a result only when the named run passes. The
 results are listed in the README.
+
+Review of run r07
+-----------------
+
+A review of run r07 read its records, its worst paths, both layout pictures,
+the constraints and the flow scripts, and found six points. Each row names
+the run or the test that covers it and where it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - fix
+     - covered by
+     - status
+   * - 1. Hold margin spent by routing: +3.3 ps after the tree, -6.5 ps on the routed database, and TT never repaired.
+     - The post-route ECO times SS, TT and FF and both modes and inserts hold buffers that the router takes. Repair before routing at TT and with a margin from the measured loss is not yet in a run.
+     - run r08
+     - ECO in r08; repair before routing open
+   * - 2. Scan hops between clock leaves.
+     - ``flow/scan_reorder.py`` orders each chain by clock leaf after the tree (stage 8_2_scan_reorder). On r07's tree it takes cross-leaf hops from 5,206 to 1,597 and removes 3,339 hop buffers; the shift simulation passes 16 of 16 on the reordered netlist.
+     - ``tests/cases/scan_reorder/selftest.py`` on r07's 8_cts.odb; no routed run yet
+     - script and stage in place, routed run open
+   * - 3. Clock tree: 430 ps insertion, 1,919 leaf delay buffers, 8,408 hold buffers after the tree.
+     - The breakdown by cause is in ``runs/r07_hold_buffers.txt``: 2,677 hold buffers at SRAM pins, 3,754 on scan hops, 922 functional. Every buffered scan hop crosses leaves. A tree with lower insertion and gated branches balanced where they split is not designed yet.
+     - ``flow/hold_buffers.py`` on r07
+     - breakdown done, tree open
+   * - 4. Post-route ECO stopped the router on DRT-1231.
+     - New buffers are legalized with every other cell locked and a free site on each side, and only their nets are routed again.
+     - run r08
+     - see the r08 record
+   * - 5. Four surviving mutants and one uncovered branch.
+     - Directed tests kill ``sce_requant.sv:93`` and cover the scan bypass of the reset synchronizer. The other three are equivalent under every input the interface allows; the README gives each argument.
+     - ``signoff --only bench,coverage,mutants``: 29 of 30, 18 of 20, 100% lines and branches
+     - closed
+   * - 6. The routed picture shows the macros and units poorly.
+     - ``flow/place_picture.py --by-unit`` colours cells by unit and names the macros; the README opens with it.
+     - ``runs/r07_units.png``
+     - closed

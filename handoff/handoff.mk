@@ -146,5 +146,5 @@ handoff_check: handoff_netlist handoff_lef handoff_liberty
 	    status=$$?; cat $(HANDOFF_REPORTS)/views.txt; exit $$status'
 
 # The checks above, each seen to pass on a small good case and to fail on a broken one
-handoff_selftest:
+handoff_selftest: kit
 	@env HANDOFF_LIBS="$(TT_LIBS) $(MACRO_LIBS)" handoff/selftest.sh

@@ -97,13 +97,30 @@ without taps and fill.
      - none
      - clean, 0 router markers
      - 9,886
+   * - r08
+     - r07's routed database with the ECO of cd82277
+     - 6
+     - post-route ECO, stopped in detailed routing
+     - r07's 74,800 and 67 hold buffers
+     - +4.8 with the flow's 40 ps reserve (flow)
+     - 0.0
+     - +5.0 (flow, SS, TT and FF) before routing
+     - none
+     - 2,828 markers after the first pass
+     - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
-``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
+``r08_post_route_hold_buffers.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its
 52.92% starting utilization gave: die 164.70 x 247.05 um, core 160.38 x
 242.73 um. The routed layout of r07 is ``r07_layout.png``, and its worst
 paths are in ``r07_paths.txt``.
+
+Run r07 is also the subject of two studies that have no run of their own:
+``r07_hold_buffers.txt`` (``flow/hold_buffers.py``) breaks its hold buffers
+down by what their chains drive, and ``r07_units.png`` (``flow/place_picture.py
+--by-unit``) is its final placement coloured by unit.

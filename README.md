@@ -8,7 +8,9 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-![routed layout, M2 to M7, run r07](runs/r07_layout.png)
+![final placement of run r07 by unit, macros named](runs/r07_units.png)
+
+The routed layout of the same run, M2 to M7, is [runs/r07_layout.png](runs/r07_layout.png).
 
 The specification is in `doc/` ([spec](doc/spec.rst),
 [interface](doc/interface.rst), [integration](doc/integration.rst),
@@ -39,22 +41,47 @@ four-state reset, SLVT share, utilization and outline, banned instances,
 ECO penalty, gather latency) pass on the same layout, and each fails on a
 bad input in CI.
 
+Also closed since r07: directed tests that kill one more mutant and take
+the reset synchronizer's scan bypass (the three survivors are equivalent,
+see Known misses); the hold-buffer breakdown of r07 by cause
+([runs/r07_hold_buffers.txt](runs/r07_hold_buffers.txt)); the scan chains
+ordered by clock leaf after the tree (`flow/scan_reorder.py`, on r07's tree
+5,206 cross-leaf hops down to 1,597 and 3,339 hop buffers removed, shift
+simulation 16 of 16); the post-route ECO at SS, TT and FF in both modes with
+hold buffers that the router takes; the kit update built by script
+(`make kit_update`) with the ECO's own checks and its sign-off
+configuration `signoff/sce_eco.toml`; and the hand-off views of the frozen
+level (`make handoff`: GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF,
+standalone SDC per mode and corner), checked on r07.
+
 Open, with its row in `signoff/pending`: hold is 5.97 ps short at FF on 65
-endpoints and 2.50 ps at TT on 10, in both modes. Every miss is a scan-input
-hop from one register's output straight into the next register's scan input,
-in the MAC accumulators and the requantizer. The post-route ECO swaps
-thresholds only, and found no more cells on those paths to slow. Its first
-form inserted hold buffers, and the router that followed went over the whole
-block and stopped on a pin without access (DRT-1231). The design is
+endpoints and 2.50 ps at TT on 10, in both modes, in the sign-off of r07.
+Every miss is a scan-input hop from one register's output straight into the
+next register's scan input, in the MAC accumulators and the requantizer.
+Run r08 put 27 threshold swaps and 67 hold buffers on r07's routed database
+and took the flow's hold to +5.0 ps at all three corners; the router took
+the buffers without DRT-1231 but went over the whole block, and the run was
+stopped in detailed routing, so it has no sign-off
+([record](runs/r08_post_route_hold_buffers.rst)). The leaf-ordered chains and
+the flow stages split for them have not had a routed run. The design is
 therefore not signed off.
+
+Open for the kit-update ECO: the ECO stage itself (replacing the 2,051
+banned instances at their place and repairing on the updated kit), its
+database, its sign-off and own checks, its hand-off views, and release 1.0.
+The kit update, the checks, the sign-off configuration and the hand-off
+make targets are in place and have run only on r07 and edited copies of it.
+Timed on the updated kit before any ECO (sign-off's slack check with the corners
+of `signoff/sce_eco.toml` on r07's database), r07 reads +19.0 ps of setup at SS
+and -7.0 ps of hold at FF.
 
 ## Targets and results
 
 Routed figures come from run r07 (flow of commit 024b0de with the
-post-route ECO of the commit that records it, RTL of commit 05ba676) and
-its `signoff run signoff/sce.toml --record`. CI (`make ci`) passed 7 of 7
-checks on a clean clone of 024b0de in 17.5 minutes, beside a detailed
-routing run, and on a clean clone of 9ab2f7b in 17.8 minutes.
+post-route ECO of commit 9ab2f7b, RTL of commit 05ba676) and its `signoff run
+signoff/sce.toml --record`; the bench, coverage and mutant figures from
+commit 56f8828. CI (`make ci`) passed 8 of 8 checks on a clean clone of
+cd82277 in 19.6 minutes, beside a detailed routing run.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -77,20 +104,20 @@ routing run, and on a clean clone of 9ab2f7b in 17.8 minutes.
 | power at TT | for IR | 95.9 mW, 74.0 mW of it in the macros | sign-off of r07 |
 | IR drop | 3% per rail | 1.21% (8.5 mV) VDD, 0.91% VSS | sign-off of r07 |
 | DRC, LVS, routing | clean | clean, 0 router violations | sign-off of r07 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
 
 ## Known misses
 
-These are listed from the sign-off run of r07 and have no better test yet.
+Three mutants survive the bench of commit 56f8828 (`signoff run
+signoff/sce.toml --only bench,coverage,mutants`). Each is equivalent under
+every input that the interface allows, for the reason given.
 
-| check | miss |
-|---|---|
-| coverage | branch `rtl/sce_reset_sync.sv:29` (the scan-mode bypass of the reset synchronizer) is never taken by the bench |
-| mutants, all | `rtl/sce_requant.sv:93`, `select_last` stuck at 0 in the lane select survives |
-| mutants, all | `rtl/sce_ring_node.sv:224`, `ring_reset_n` stuck at 1 for `out_frame_q` survives |
-| mutants, control | `rtl/sce_fill.sv:407`, `scale_write_q` inverted survives |
-| mutants, control | `rtl/sce_clock_gate.sv:13`, lane 1's select gate enable stuck at 1 survives |
+| check | mutant | why no test can kill it |
+|---|---|---|
+| mutants, all | `rtl/sce_ring_node.sv:224`, `ring_reset_n` stuck at 1 for `out_frame_q` | `out_frame_q` loads `in_live_q` at every edge, and the ring reset clears `in_live_q`, so two reset edges clear `out_frame_q` as well, and `ring_out_frame` is held low through the reset. Every allowed ring reset gives at least two edges: four `ring_clk` edges low, and two more through the synchronizer in functional mode. The mutant differs only after a one-edge reset in test mode, which the interface does not allow. |
+| mutants, control | `rtl/sce_fill.sv:407`, `scale_write_q` inverted | The mutant writes the last scale beat again into the set that already holds it, and the real write comes a cycle late. A scale set is read only after its packet's full flag, a swap and a closing step of seven stages, so no read can see the late write. Both readings of the inversion pass the whole bench. |
+| mutants, control | `rtl/sce_clock_gate.sv:13`, lane 1's select gate always open | The only reader of `feature_q` is the product register, whose gate opens one cycle after the select gate, so it always reads a value taken under the select gate. During reset both gates are forced open. The open gate costs power only. |
 
 ## Build and test
 
@@ -100,7 +127,8 @@ Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, all read in place.
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's self
-test, the gather latency bench, the self-test of the layout checks, the flow
+test, the gather latency bench, the self-tests of the layout checks and of the
+kit-update ECO's checks (`make eco_selftest`), the flow
 through detailed placement with its floorplan check, the scan shift and reset
 simulations on the placed netlist and on broken copies of it, `signoff run
 signoff/sce.toml --early` on the placed database, and `signoff run
@@ -109,9 +137,18 @@ a count of passed and failed checks.
 
 `make place` builds the placed database under `build/flow/`, and `make gds`
 the routed database and GDS. Each stage saves its database and reruns only
-when the content of its inputs changes. After detailed routing, the stage
-`make eco` repairs setup, hold and slew on the routed database's own
-extraction and routes again when a net lost its wires. The flow gives the
+when the content of its inputs changes. The clock-tree stage is split in
+three: the tree and its leaf balance (`8_1_tree`), the scan chains ordered
+again by clock leaf (`8_2_scan_reorder`), and setup and hold repair
+(`8_cts`). After detailed routing, the stage `make eco` times SS, TT and FF
+on the routed database's own extraction, in func with the scan enable free
+and with shift's hold misses listed by a session of their own; it swaps
+thresholds, puts a buffer at each hold endpoint still short, legalizes the
+new buffers with every other cell locked, and routes their nets again.
+`make kit_update` builds the updated kit of the kit-update ECO under
+`build/eco/kit` from the installed platform (`flow/kit_update.py`), and
+`make eco_checks` holds an ECO database to the frozen one
+(`checks/eco_figures.py`). The flow gives the
 registers whose paths hold cells that the kit update bans 40 ps of setup
 reserve (`flow/eco_reserve.tcl`); sign-off's constraints don't carry it. `make checks` runs the project's own
 checks on the final layout, and `make signoff` builds everything from a clean
