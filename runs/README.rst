@@ -100,13 +100,13 @@ without taps and fill.
    * - r08
      - r07's routed database with the ECO of cd82277
      - 6
-     - post-route ECO, stopped in detailed routing
+     - post-route ECO, stopped in detailed routing (not converging)
      - r07's 74,800 and 67 hold buffers
      - +4.8 with the flow's 40 ps reserve (flow)
      - 0.0
      - +5.0 (flow, SS, TT and FF) before routing
      - none
-     - 2,828 markers after the first pass
+     - 2,828 markers after the first pass, 2,747 at 80% of the second
      - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,

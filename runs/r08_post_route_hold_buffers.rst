@@ -71,17 +71,25 @@ over the whole block again::
   Short                0     26     26      1     10      0      2
   [INFO DRT-0267] cpu time = 02:37:52, elapsed time = 00:20:52, memory = 26474.32 (MB), peak = 28567.46 (MB)
 
-The first repair iteration took about 26 minutes. The run was still in
-detailed routing when the commit that records it was made, so it has no
-routed result, GDS or sign-off, and r07 remains the routed run of record.
+The first repair iteration then took the markers only from 2,828 to 2,747
+by 80% of the block, in 23 minutes::
+
+    Completing 70% with 2766 violations.
+    Completing 80% with 2747 violations.
+
+At that rate the router would not have converged in the hours left, so the
+run was stopped there. It has no routed result, GDS or sign-off, and r07
+remains the routed run of record.
 
 Diagnosis and next step
 -----------------------
 
-Hold buffers no longer stop the router, but 67 buffers on 52 nets cost a
-whole detailed routing of about an hour, since the router's first pass
-covers the block and leaves M1 and M2 spacing markers around the cells
-everywhere. The cause of those markers is not found yet. The next run
+Hold buffers no longer stop the router on a pin without access, but 67
+buffers on 52 nets made it route the whole block again, and its first pass
+left 2,687 M1 and M2 spacing markers that its repair iterations hardly
+reduce. r07's own routing had 0 markers, so the markers come from the ECO's
+changes or from routing a routed database again; their cause is not found
+yet. The next run
 judges whether r07's hold, at -6.5 ps in the flow, needs a post-route ECO at
 all: with the chains ordered by clock leaf (stage ``8_2_scan_reorder``), the
 scan hops that every r07 miss sits on share their leaf, and in r07 no

@@ -61,7 +61,7 @@ next register's scan input, in the MAC accumulators and the requantizer.
 Run r08 put 27 threshold swaps and 67 hold buffers on r07's routed database
 and took the flow's hold to +5.0 ps at all three corners; the router took
 the buffers without DRT-1231 but went over the whole block, and the run was
-stopped in detailed routing, so it has no sign-off
+stopped in detailed routing, which was not converging, so it has no sign-off
 ([record](runs/r08_post_route_hold_buffers.rst)). The leaf-ordered chains and
 the flow stages split for them have not had a routed run. The design is
 therefore not signed off.
