@@ -148,7 +148,10 @@ new buffers with every other cell locked, and routes their nets again.
 `make kit_update` builds the updated kit of the kit-update ECO under
 `build/eco/kit` from the installed platform (`flow/kit_update.py`), and
 `make eco_checks` holds an ECO database to the frozen one
-(`checks/eco_figures.py`). The flow gives the
+(`checks/eco_figures.py`). `make handoff` builds the hand-off views of a routed level
+(`LEVEL=frozen`, the default, or `LEVEL=eco`) under `build/handoff/`, and
+`make handoff_check` opens each view and times the netlist with it; the
+integration notes give the conditions of each view. The flow gives the
 registers whose paths hold cells that the kit update bans 40 ps of setup
 reserve (`flow/eco_reserve.tcl`); sign-off's constraints don't carry it. `make checks` runs the project's own
 checks on the final layout, and `make signoff` builds everything from a clean
