@@ -80,8 +80,9 @@ and -7.0 ps of hold at FF.
 Routed figures come from run r07 (flow of commit 024b0de with the
 post-route ECO of commit 9ab2f7b, RTL of commit 05ba676) and its `signoff run
 signoff/sce.toml --record`; the bench, coverage and mutant figures from
-commit 56f8828. CI (`make ci`) passed 8 of 8 checks on a clean clone of
-cd82277 in 19.6 minutes, beside a detailed routing run.
+commit 56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of
+7551e9f in 21.9 minutes, over its 20-minute aim; the hand-off self-test and
+the flow's placed-picture step are new in it.
 
 | target | limit | measured | where |
 |---|---|---|---|
