@@ -1,8 +1,7 @@
-# Routed timing of sce in one mode, at SS and FF, on the extracted parasitics
+# Routed timing of sce in one mode, at the corners that CORNERS names, on the extracted parasitics
 source $::env(FLOW_DIR)/open.tcl
 read_db $::env(RESULTS)/11_final.odb
-read_spef -corner slow $::env(RESULTS)/11_final.spef
-read_spef -corner fast $::env(RESULTS)/11_final.spef
+read_routed_parasitics $::env(RESULTS)/11_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
@@ -10,7 +9,7 @@ set report [file join $::env(REPORTS) 11_timing_$::env(MODE).txt]
 set handle [open $report w]
 puts $handle "routed timing, mode $::env(MODE), extracted parasitics"
 close $handle
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set handle [open $report a]
   puts $handle "\n== corner $corner"
   close $handle
@@ -21,7 +20,7 @@ foreach corner {slow fast} {
   report_clock_skew -scenes $corner -digits 1 >> $report
 }
 set handle [open $report a]
-puts $handle "\n== both corners"
+puts $handle "\n== all corners"
 close $handle
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

@@ -98,9 +98,10 @@ place: detail_place
 check_flow: detail_place
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb
 
-# Stages from the clock tree on time SS and FF together.
+# Stages from the clock tree on time SS, TT and FF together. Sign-off of run r07 missed hold at TT as well as
+# at FF, and the flow had never repaired TT.
 ROUTE_ENV = CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
-CORNERED = CORNERS="slow fast"
+CORNERED = CORNERS="slow typical fast"
 
 cts_tree: detail_place
 	@$(STAGE) --name 8_1_tree --env $(ROUTE_ENV) \
