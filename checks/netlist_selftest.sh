@@ -39,10 +39,27 @@ python3 checks/break_chain.py "$netlist" "$chains" $cases/scan_chain_broken.txt 
 python3 checks/cut_reset.py "$netlist" $cases/reset_cut.txt "$work/reset_cut.v" --platform "$FLOW_HOME/platforms/asap7" > "$work/cut.log" 2>&1 \
     || { echo "FAIL cut_reset.py"; cat "$work/cut.log"; exit 1; }
 
-run scan_shift pass "" checks/scan_shift.sh "$netlist" "$chains"
-run scan_shift_broken fail "scan_chains_passed 15/16" checks/scan_shift.sh "$work/chain_broken.v" "$chains"
-run reset_xprop pass "" checks/reset_xprop.sh "$netlist"
-run reset_xprop_cut fail "control outputs unknown" checks/reset_xprop.sh "$work/reset_cut.v"
+# The four simulations run side by side, each in a build folder of its own, and each writes its verdict
+# line to a file that is counted once all have ended.
+run scan_shift pass "" checks/scan_shift.sh "$netlist" "$chains" > "$work/scan_shift.result" &
+run scan_shift_broken fail "scan_chains_passed 15/16" checks/scan_shift.sh "$work/chain_broken.v" "$chains" \
+    > "$work/scan_shift_broken.result" &
+run reset_xprop pass "" checks/reset_xprop.sh "$netlist" > "$work/reset_xprop.result" &
+run reset_xprop_cut fail "control outputs unknown" checks/reset_xprop.sh "$work/reset_cut.v" > "$work/reset_xprop_cut.result" &
+wait
+for name in scan_shift scan_shift_broken reset_xprop reset_xprop_cut; do
+    if [ ! -s "$work/$name.result" ]; then
+        failed=$((failed + 1))
+        echo "FAIL $name: no verdict"
+        continue
+    fi
+    cat "$work/$name.result"
+    if grep -q '^PASS ' "$work/$name.result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

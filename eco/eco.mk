@@ -1,6 +1,6 @@
 # Kit-update ECO: the updated kit and the ECO's own checks
 
-ECO_BUILD = build/eco
+ECO_BUILD ?= build/eco
 ECO_KIT = $(ECO_BUILD)/kit
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_REPORTS = $(ECO_BUILD)/reports
@@ -8,7 +8,7 @@ ECO_LIB_NAMES = $(notdir $(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
 ECO_LIB_SOURCES = $(foreach name,$(ECO_LIB_NAMES),$(wildcard $(LIB_SOURCE)/$(name) $(LIB_SOURCE)/$(name).gz))
 ECO_KIT_FILES = $(addprefix $(ECO_KIT)/,$(ECO_LIB_NAMES) setRC.tcl rcx_patterns.rules)
 
-.PHONY: kit_update eco_checks eco_selftest
+.PHONY: kit_update eco_replace eco_repair eco_kit eco_gds eco_checks eco_selftest
 
 kit_update:
 	@mkdir -p $(ECO_REPORTS)
@@ -18,6 +18,58 @@ kit_update:
 	  sh -c 'python3 flow/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_KIT) $(ECO_LIB_NAMES) > $(ECO_REPORTS)/kit_update.txt; \
 	    status=$$?; cat $(ECO_REPORTS)/kit_update.txt; exit $$status'
 	@cat $(ECO_REPORTS)/kit_update.txt
+
+# The ECO on the frozen database (build/flow/results/11_final.odb), on the updated kit: banned instances
+# replaced at their place, then setup, hold and slew repaired at SS, TT and FF on the updated Liberty and
+# extraction, then filler, database and GDS. Each step saves its database.
+ECO_OBJECTS = $(ECO_BUILD)/objects
+ECO_STAGE = python3 flow/stage.py --build $(ECO_BUILD)
+ECO_KIT_LIBS = SS_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(SS_LIBS)))" TT_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(TT_LIBS)))" \
+  FF_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(FF_LIBS)))"
+ECO_KIT_ENV = $(ECO_KIT_LIBS) KIT_RC=$(ECO_KIT)/setRC.tcl EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules REPORTS=$(ECO_REPORTS)
+ECO_SHIFT_LIST = $(ECO_OBJECTS)/eco_shift_hold.txt
+
+eco_replace: kit_update gds
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)
+	@$(ECO_STAGE) --name eco_1_replace --env ROUTE_ITERATIONS FILL_CELLS \
+	  --inputs $(RESULTS)/11_final.odb eco/kit_replace.tcl flow/eco_common.tcl flow/eco_route.tcl $(ECO_KIT_FILES) $(COMMON) \
+	  --outputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv -- \
+	  sh -c 'env $(ECO_KIT_ENV) ECO_IN=$(RESULTS)/11_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_replace.odb \
+	      ECO_CAUSES=$(ECO_OBJECTS)/eco_causes_replace.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_1_route $(OPENROAD) eco/kit_replace.tcl \
+	    && env ROUTE_DEF=$(ECO_OBJECTS)/eco_1_route.def ROUTE_CELLS=$(ECO_OBJECTS)/eco_1_route_cells.txt \
+	      ROUTE_OUT=$(ECO_RESULTS)/eco_1_replace.odb ROUTE_DRC=$(ECO_REPORTS)/eco_1_route_drc.rpt $(OPENROAD) flow/eco_route.tcl'
+
+# The repair is the flow's post-route ECO (flow/eco.tcl), on the updated kit and without the flow's setup
+# reserve for the update.
+eco_repair: eco_replace
+	@$(ECO_STAGE) --name eco_2_repair --env ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER \
+	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.tcl \
+	    flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
+	  --outputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_causes.tsv -- \
+	  sh -c 'env $(ECO_KIT_ENV) EXTRACT_DB=$(ECO_RESULTS)/eco_1_replace.odb EXTRACT_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
+	      $(OPENROAD) flow/extract.tcl \
+	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) MODE=shift MODE_SDC=constraints/shift.sdc ECO_VIEW_LIST=$(ECO_SHIFT_LIST) \
+	      ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef $(OPENROAD) flow/eco_views.tcl \
+	    && cp $(ECO_OBJECTS)/eco_causes_replace.tsv $(ECO_RESULTS)/eco_causes.tsv \
+	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_SHIFT_LIST) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb \
+	      ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef ECO_OUT=$(ECO_RESULTS)/eco_2_repair.odb ECO_RESERVE=0 \
+	      ECO_CAUSES=$(ECO_RESULTS)/eco_causes.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_2_route $(OPENROAD) flow/eco.tcl \
+	    && env ROUTE_DEF=$(ECO_OBJECTS)/eco_2_route.def ROUTE_CELLS=$(ECO_OBJECTS)/eco_2_route_cells.txt \
+	      ROUTE_OUT=$(ECO_RESULTS)/eco_2_repair.odb ROUTE_DRC=$(ECO_REPORTS)/eco_2_route_drc.rpt $(OPENROAD) flow/eco_route.tcl'
+
+eco_kit: eco_repair
+	@$(ECO_STAGE) --name eco_3_final --env FILL_CELLS PHYSICAL_CELLS \
+	  --inputs $(ECO_RESULTS)/eco_2_repair.odb eco/kit_final.tcl $(ECO_KIT_FILES) $(COMMON) \
+	  --outputs $(ECO_RESULTS)/eco_final.odb $(ECO_RESULTS)/eco_final.def $(ECO_RESULTS)/eco_final.v $(ECO_RESULTS)/eco_final.spef -- \
+	  env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_2_repair.odb ECO_FINAL=$(ECO_RESULTS)/eco_final $(OPENROAD) eco/kit_final.tcl
+
+eco_gds: eco_kit
+	@$(ECO_STAGE) --name eco_4_gds \
+	  --inputs $(ECO_RESULTS)/eco_final.def flow/gds.sh flow/layout_picture.py $(COMMON) \
+	  --outputs $(ECO_RESULTS)/eco_final.gds $(ECO_REPORTS)/layout.png -- \
+	  sh -c 'env OBJECTS=$(ECO_OBJECTS) flow/gds.sh $(ECO_RESULTS)/eco_final.def $(ECO_RESULTS)/eco_final.gds \
+	    && klayout -zz -rd gds=$(ECO_RESULTS)/eco_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	      -rd png=$(ECO_REPORTS)/layout.png -r flow/layout_picture.py'
 
 # The ECO's database against the frozen one, with the changed-instance report
 eco_checks:

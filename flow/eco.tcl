@@ -3,17 +3,42 @@
 # Threshold swaps come first, since a swap keeps a cell's layout and pins and the wires stand. Hold misses
 # that swaps leave get a buffer at their endpoint. The new buffers are placed with the other cells locked
 # and a free site on each side, so that no neighbour's pin loses its access, and only their nets are
-# routed again. The first ECO of run r07 legalized its 107 buffers among movable cells without that room,
-# and the router stopped on a neighbour's pin that had no access point (DRT-1231).
+# routed again, with every other wire held (flow/eco_route.tcl). The first ECO of run r07 legalized its
+# 107 buffers among movable cells without that room, and the router stopped on a neighbour's pin that had
+# no access point (DRT-1231); in run r08 the router went over the whole block again and did not converge.
+#
+# The kit-update ECO runs the same repair on its own database, with the updated kit. The environment can
+# then name ECO_IN, ECO_SPEF, ECO_OUT, KIT_RC (the updated layer RC set-up), ECO_RESERVE (0 leaves out
+# the flow's setup reserve for the kit update, which the update has spent), ECO_CAUSES (file to which
+# each threshold swap is added with its cause) and ECO_ROUTE (path and stem of the routing session's DEF
+# and cell list).
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_in [eco_setting ECO_IN $::env(RESULTS)/10_detail_route.odb]
+set eco_spef [eco_setting ECO_SPEF $::env(OBJECTS)/10_detail_route.spef]
+set eco_out [eco_setting ECO_OUT $::env(RESULTS)/10_eco.odb]
+set eco_route [eco_setting ECO_ROUTE $::env(OBJECTS)/10_eco_route]
 source $::env(FLOW_DIR)/open.tcl
-load_design $::env(RESULTS)/10_detail_route.odb
+source $::env(FLOW_DIR)/eco_common.tcl
+load_design $eco_in
+if {[eco_setting KIT_RC ""] ne ""} {
+  source $::env(KIT_RC)
+}
 set ::clock_tree_built 1
-load_constraints
-read_routed_parasitics $::env(OBJECTS)/10_detail_route.spef
+if {[eco_setting ECO_RESERVE 1]} {
+  load_constraints
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
+read_routed_parasitics $eco_spef
+set swap_causes {}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)
-global_route -start_incremental
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -109,6 +134,7 @@ proc swap_paths {kind margin room} {
     }
     dict for {name master} $done {
       replace_cell [get_cells $name] $master
+      lappend ::swap_causes [list $name $kind]
     }
     puts "$kind round $round: $count paths under $margin ps, [dict size $done] swaps"
     incr total [dict size $done]
@@ -198,6 +224,7 @@ foreach line [split $slew_report "\n"] {
     set faster [swapped [get_property $inst ref_name] -1]
     if {$faster ne ""} {
       replace_cell $inst $faster
+      lappend swap_causes [list [get_full_name $inst] slew]
       incr slew_swaps
     }
   }
@@ -209,41 +236,27 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# placement of the new buffers, every other cell locked
-set locked {}
+# placement of the new buffers, every other cell locked, and their nets' wires destroyed
 set added [lmap name $hold_buffers {$block findInst $name}]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $hold_buffers [$inst getName]] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-if {[llength $hold_buffers]} {
-  set_placement_padding -instances [get_cells $hold_buffers] -left 1 -right 1
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# routing of the new buffers' nets
-set rerouted 0
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
+legalize_only $added
+set rerouted [destroy_cell_wires $added]
 puts "ECO: wires of $rerouted nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/10_eco_congestion.rpt
-if {[llength $hold_buffers]} {
-  detailed_route -output_drc $::env(REPORTS)/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-}
 global_connect
 check_supply_pins
 
-write_db $::env(RESULTS)/10_eco.odb
+if {[eco_setting ECO_CAUSES ""] ne ""} {
+  set handle [open $::env(ECO_CAUSES) a]
+  foreach cause $swap_causes {
+    puts $handle [join $cause "\t"]
+  }
+  close $handle
+}
+write_db $eco_out
+
+# The new buffers' nets are routed in a session of its own, from this DEF (flow/eco_route.tcl).
+set handle [open ${eco_route}_cells.txt w]
+puts $handle [join $hold_buffers "\n"]
+close $handle
+if {[llength $hold_buffers]} {
+  write_def ${eco_route}.def
+}

@@ -1,11 +1,19 @@
 # Hold endpoints of one mode under the ECO margin, for the ECO session that times the other mode
 # Shift holds scan_en and scan_mode at 1, which moves the mean clock arrival that the port budgets count
 # from. Its misses are listed here, with their worst slack over the corners, and the ECO mends them too.
+# The kit-update ECO names its own database, parasitics and layer RC set-up in ECO_IN, ECO_SPEF and KIT_RC.
 source $::env(FLOW_DIR)/open.tcl
-load_design $::env(RESULTS)/10_detail_route.odb
+if {[info exists ::env(ECO_IN)]} {
+  load_design $::env(ECO_IN)
+  source $::env(KIT_RC)
+  set spef $::env(ECO_SPEF)
+} else {
+  load_design $::env(RESULTS)/10_detail_route.odb
+  set spef $::env(OBJECTS)/10_detail_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-read_routed_parasitics $::env(OBJECTS)/10_detail_route.spef
+read_routed_parasitics $spef
 report_worst_slack -min -digits 1
 
 set handle [open $::env(ECO_VIEW_LIST) w]

@@ -22,6 +22,19 @@ check() {
     fi
 }
 
+# Counts a check that runs in the background, once it has ended.
+collect() {
+    local name=$1 pid=$2 log=$3
+    echo "== $name"
+    if wait "$pid"; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name (log $log)"
+    fi
+}
+
 verdict() {
     # signoff exits 0 on PARTIAL too, so the verdict line is read as well
     local log=$1
@@ -57,36 +70,29 @@ netlist_checks() {
 # The physical cells' names come from the flow settings.
 PHYSICAL_CELLS=$(make -s --eval='print_physical: ; @echo $(PHYSICAL_CELLS)' print_physical)
 
+# The flow through detailed placement is the longest check: it starts first, once the kit that the
+# self-tests read too is built, and the short checks run beside it.
+make kit > "$out/kit.log" 2>&1 || { echo "FAIL kit (log $out/kit.log)"; tail -20 "$out/kit.log"; }
+make check_flow > "$out/flow.log" 2>&1 &
+flow_pid=$!
+
 check model python3 model/sce_model.py --self-test
 check gather_latency tb/run_gather_latency.sh
 check layout_checks checks/selftest.sh
 check eco_checks make eco_selftest
 check handoff_checks make handoff_selftest
-check flow make check_flow
+
+collect flow $flow_pid "$out/flow.log"
 
 # the netlist simulations run beside the early sign-off
 netlist_checks > "$out/netlist_checks.log" 2>&1 &
 netlist_pid=$!
 check early early_checks
 
-echo "== netlist_checks"
-if wait $netlist_pid; then
-    passed=$((passed + 1))
-    echo "PASS netlist_checks"
-else
-    failed=$((failed + 1))
-    echo "FAIL netlist_checks (log $out/netlist_checks.log)"
-fi
+collect netlist_checks $netlist_pid "$out/netlist_checks.log"
 grep -E '^(PASS|FAIL)' "$out/netlist_checks.log" || true
 
-echo "== function"
-if wait $function_pid; then
-    passed=$((passed + 1))
-    echo "PASS function"
-else
-    failed=$((failed + 1))
-    echo "FAIL function (log $out/function.log)"
-fi
+collect function $function_pid "$out/function.log"
 grep -E '^(PASS|FAIL|SIGNOFF|figures)' "$out/function.log" || true
 
 echo "$passed passed, $failed failed"
