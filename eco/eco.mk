@@ -27,7 +27,7 @@ ECO_STAGE = python3 flow/stage.py --build $(ECO_BUILD)
 ECO_KIT_LIBS = SS_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(SS_LIBS)))" TT_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(TT_LIBS)))" \
   FF_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(FF_LIBS)))"
 ECO_KIT_ENV = $(ECO_KIT_LIBS) KIT_RC=$(ECO_KIT)/setRC.tcl EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules REPORTS=$(ECO_REPORTS)
-ECO_SHIFT_LIST = $(ECO_OBJECTS)/eco_shift_hold.txt
+ECO_SHIFT_LIST = $(ECO_OBJECTS)/eco_hold.txt
 
 eco_replace: kit_update gds
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)
@@ -43,13 +43,13 @@ eco_replace: kit_update gds
 # reserve for the update.
 eco_repair: eco_replace
 	@$(ECO_STAGE) --name eco_2_repair --env ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER \
-	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.tcl \
+	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl \
 	    flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_causes.tsv -- \
 	  sh -c 'env $(ECO_KIT_ENV) EXTRACT_DB=$(ECO_RESULTS)/eco_1_replace.odb EXTRACT_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
 	      $(OPENROAD) flow/extract.tcl \
-	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) MODE=shift MODE_SDC=constraints/shift.sdc ECO_VIEW_LIST=$(ECO_SHIFT_LIST) \
-	      ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef $(OPENROAD) flow/eco_views.tcl \
+	    && env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
+	      flow/eco_views.sh $(ECO_SHIFT_LIST) \
 	    && cp $(ECO_OBJECTS)/eco_causes_replace.tsv $(ECO_RESULTS)/eco_causes.tsv \
 	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_SHIFT_LIST) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef ECO_OUT=$(ECO_RESULTS)/eco_2_repair.odb ECO_RESERVE=0 \

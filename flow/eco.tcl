@@ -72,7 +72,8 @@ proc path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
+    # An output port ends a path as an output too, and has no cell.
+    if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
       continue
     }
     set inst [get_cells -of_objects $pin]
@@ -193,7 +194,9 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# shift misses, from flow/eco_views.tcl
+# Hold misses of func and shift, each timed at SS, TT and FF in a session of its own (flow/eco_views.sh):
+# a port's budget counts from the mean clock arrival of the corner timed, which this three-corner session
+# does not give each corner.
 # A buffer adds about 11 ps at FF, so a miss of up to that gets one buffer, and more as needed.
 set needs {}
 set handle [open $::env(ECO_VIEW_LIST)]
@@ -206,7 +209,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-puts "shift: [buffer_endpoints $needs 15] buffers for [llength $needs] steps"
+puts "single-corner views: [buffer_endpoints $needs 15] buffers for [llength $needs] steps"
 
 set setup_swaps [swap_paths setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 set_case_analysis 0 [get_ports scan_en]

@@ -32,6 +32,10 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(ROUTE_DEF)
+# A design read from DEF has no global connection rules, and the later stages connect new cells' supply
+# pins by them: they are set as the power grid stage sets them (flow/pdn.tcl).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -230,9 +234,11 @@ set held [eco_hold_wires]
 puts "ECO route: nets held in [expr {[clock seconds] - $started}] s"
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)
+# Markers left after six passes mostly stand against held wires, which only a release can clear. A round
+# that releases nothing gives the router its whole count of passes on the nets that it has routed.
+set released 1
 for {set round 1} {$round <= 3} {incr round} {
-  # Markers left after six passes stand against held wires, which only a release can clear.
-  set iterations [expr {$round < 3 ? min(6, $::env(ROUTE_ITERATIONS)) : $::env(ROUTE_ITERATIONS)}]
+  set iterations [expr {$round < 3 && $released ? min(6, $::env(ROUTE_ITERATIONS)) : $::env(ROUTE_ITERATIONS)}]
   if {$round == 1} {
     global_route -allow_congestion -verbose
   } else {
@@ -241,15 +247,12 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $iterations -verbose 1
   set count [markers $::env(ROUTE_DRC)]
   puts "ECO route: round $round left $count markers"
-  if {$count == 0 || $round == 3} {
+  if {$count == 0 || $round == 3 || !$released} {
     break
   }
   # The incremental global route routes the nets that change from here on, those released.
   global_route -start_incremental
-  if {[eco_release_marked held $::env(ROUTE_DRC)] == 0} {
-    global_route -end_incremental
-    break
-  }
+  set released [eco_release_marked held $::env(ROUTE_DRC)]
 }
 eco_release_wires $held
 puts "ECO route: done in [expr {[clock seconds] - $started}] s, $count markers"

@@ -1,4 +1,4 @@
-# Hold endpoints of one mode under the ECO margin, for the ECO session that times the other mode
+# Hold endpoints of one mode under the ECO margin, at the corners that CORNERS names, for the ECO session
 # Shift holds scan_en and scan_mode at 1, which moves the mean clock arrival that the port budgets count
 # from. Its misses are listed here, with their worst slack over the corners, and the ECO mends them too.
 # The kit-update ECO names its own database, parasitics and layer RC set-up in ECO_IN, ECO_SPEF and KIT_RC.

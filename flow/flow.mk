@@ -139,14 +139,14 @@ detail_route: global_route
 # The last violations are repaired on the routed database, from its own extraction, at SS, TT and FF, in
 # func with the scan enable free and with the hold misses of shift listed by a session of their own.
 ECO_CORNERS = CORNERS="slow typical fast"
-ECO_VIEW_LIST = $(OBJECTS)/10_eco_shift_hold.txt
+ECO_VIEW_LIST = $(OBJECTS)/10_eco_hold.txt
 
 eco: detail_route
 	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER \
-	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
+	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
 	  --outputs $(RESULTS)/10_eco.odb -- \
 	  sh -c 'env EXTRACT_DB=$(RESULTS)/10_detail_route.odb EXTRACT_SPEF=$(OBJECTS)/10_detail_route.spef $(OPENROAD) flow/extract.tcl \
-	    && env $(ECO_CORNERS) MODE=shift MODE_SDC=constraints/shift.sdc ECO_VIEW_LIST=$(ECO_VIEW_LIST) $(OPENROAD) flow/eco_views.tcl \
+	    && flow/eco_views.sh $(ECO_VIEW_LIST) \
 	    && env $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_VIEW_LIST) $(OPENROAD) flow/eco.tcl \
 	    && env ROUTE_DEF=$(OBJECTS)/10_eco_route.def ROUTE_CELLS=$(OBJECTS)/10_eco_route_cells.txt \
 	      ROUTE_OUT=$(RESULTS)/10_eco.odb ROUTE_DRC=$(REPORTS)/10_eco_drc.rpt $(OPENROAD) flow/eco_route.tcl'
