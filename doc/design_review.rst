@@ -142,21 +142,21 @@ the run or the test that covers it and where it stands.
      - covered by
      - status
    * - 1. Hold margin spent by routing: +3.3 ps after the tree, -6.5 ps on the routed database, and TT never repaired.
-     - The post-route ECO times SS, TT and FF and both modes and inserts hold buffers that the router takes. Repair before routing at TT and with a margin from the measured loss is not yet in a run.
-     - run r08
-     - ECO in r08; repair before routing open
+     - The stages from the tree on repair SS, TT and FF; global routing repairs hold again on the legalized placement (+4.0, then +9.0 ps). The post-route ECO takes each mode's and corner's hold misses from a session of its own, since one session with three corners mistimed the port budgets.
+     - runs r09a and r09b
+     - hold closed in r09b (sign-off slack 39 of 39); r09b has one open net and routing markers from the ECO's routing
    * - 2. Scan hops between clock leaves.
-     - ``flow/scan_reorder.py`` orders each chain by clock leaf after the tree (stage 8_2_scan_reorder). On r07's tree it takes cross-leaf hops from 5,206 to 1,597 and removes 3,339 hop buffers; the shift simulation passes 16 of 16 on the reordered netlist.
-     - ``tests/cases/scan_reorder/selftest.py`` on r07's 8_cts.odb; no routed run yet
-     - script and stage in place, routed run open
+     - ``flow/scan_reorder.py`` orders each chain by clock leaf after the tree (stage 8_2_scan_reorder): cross-leaf hops 5,206 to 1,597.
+     - run r09 (first routed run with it); shift simulation 16 of 16 on the final netlist of r09a
+     - closed
    * - 3. Clock tree: 430 ps insertion, 1,919 leaf delay buffers, 8,408 hold buffers after the tree.
      - The breakdown by cause is in ``runs/r07_hold_buffers.txt``: 2,677 hold buffers at SRAM pins, 3,754 on scan hops, 922 functional. Every buffered scan hop crosses leaves. A tree with lower insertion and gated branches balanced where they split is not designed yet.
      - ``flow/hold_buffers.py`` on r07
      - breakdown done, tree open
    * - 4. Post-route ECO stopped the router on DRT-1231.
-     - New buffers are legalized with every other cell locked and a free site on each side, and only their nets are routed again.
-     - run r08
-     - see the r08 record
+     - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too.
+     - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets)
+     - routes without DRT-1231; open: corner-spacing and end-of-line markers beside held wires that the router does not report, and one net left open by a second routing round (r09b)
    * - 5. Four surviving mutants and one uncovered branch.
      - Directed tests kill ``sce_requant.sv:93`` and cover the scan bypass of the reset synchronizer. The other three are equivalent under every input the interface allows; the README gives each argument.
      - ``signoff --only bench,coverage,mutants``: 29 of 30, 18 of 20, 100% lines and branches

@@ -108,11 +108,44 @@ without taps and fill.
      - none
      - 2,828 markers after the first pass, 2,747 at 80% of the second
      - 
+   * - r09a
+     - ad53a89 (flow to routing), ECO of c19b6ce with the fixes of 35c47a3, 05ba676 (RTL)
+     - 6
+     - GDS and sign-off
+     - 73,625
+     - +8.3
+     - 0.0
+     - -4.99 at FF (26 endpoints), -0.36 at TT (1)
+     - none
+     - 9 sign-off routing markers, DRC 2
+     - 9,790
+   * - r09b
+     - ad53a89 (flow to routing), 35c47a3 (ECO), 05ba676 (RTL)
+     - 6
+     - GDS and sign-off
+     - 73,837
+     - +9.3
+     - 0.0
+     - +1.1, every corner and mode
+     - none
+     - 1 open net, 119 sign-off routing markers, DRC 48 on the sampled windows
+     - 9,805
+   * - r10
+     - 35c47a3 (kit-update ECO stages as committed in c19b6ce), on r09a's database
+     - 6
+     - kit-update ECO: replacement and repair, stopped before sign-off
+     - r09a's cells, 2,051 banned replaced by 4,102, 79 hold buffers
+     - +20.4 on the updated kit (flow)
+     - 0.0
+     - -1.8 before repair, +5.1 after (flow)
+     - none
+     - 20 router markers after the replacement
+     - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

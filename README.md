@@ -10,7 +10,7 @@ with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
 ![final placement of run r07 by unit, macros named](runs/r07_units.png)
 
-The routed layout of the same run, M2 to M7, is [runs/r07_layout.png](runs/r07_layout.png).
+The routed layout of run r09b, M2 to M7, is [runs/r09b_layout.png](runs/r09b_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
 
 The specification is in `doc/` ([spec](doc/spec.rst),
 [interface](doc/interface.rst), [integration](doc/integration.rst),
@@ -29,17 +29,16 @@ RTL, the self-checking testbench (twelve runs, all passing, with directed
 runs for every case of both plan reviews), mutants and coverage, the
 constraints of both modes, and the flow from synthesis to GDS: scan chains
 stitched by location, port buffers, clock trees with the SRAM clocks on the
-register tree and a leaf balance, repair at SS and FF with a setup reserve
-for the kit update, global and detailed routing, a post-route ECO, filler,
-database, DEF, netlist, parasitics and GDS. The whole `signoff run
-signoff/sce.toml --record` on run r07 passed 27 checks: bench, coverage,
-mutants, gate-level simulation, size, equivalence, RTL, structure,
-crossings, placement, macros, grid, power, IR drop, DRC, LVS, routing,
-clocks, electrical, corners, parasitics, SDC, constraints, exceptions,
-goals, design and lock. The project's own checks in `checks/` (scan shift,
-four-state reset, SLVT share, utilization and outline, banned instances,
-ECO penalty, gather latency) pass on the same layout, and each fails on a
-bad input in CI.
+register tree and a leaf balance, scan chains ordered again by clock leaf,
+repair at SS, TT and FF with a setup reserve for the kit update, global and
+detailed routing, a post-route ECO, filler, database, DEF, netlist,
+parasitics and GDS. The last whole sign-off of the frozen design, on run
+r09b, passed 23 checks, slack among them (setup and hold at SS, TT and FF in
+both modes), and failed routing, drc, lvs, parasitics, electrical and record
+(see Open below). Run r07's sign-off had passed 27, with hold open. The
+project's own checks in `checks/` (scan shift, four-state reset, SLVT share,
+utilization and outline, banned instances, ECO penalty, gather latency) each
+fail on a bad input in CI; their results on r09 are in the table below.
 
 Also closed since r07: directed tests that kill one more mutant and take
 the reset synchronizer's scan bypass (the three survivors are equivalent,
@@ -48,63 +47,74 @@ see Known misses); the hold-buffer breakdown of r07 by cause
 ordered by clock leaf after the tree (`flow/scan_reorder.py`, on r07's tree
 5,206 cross-leaf hops down to 1,597 and 3,339 hop buffers removed, shift
 simulation 16 of 16); the post-route ECO at SS, TT and FF in both modes with
-hold buffers that the router takes; the kit update built by script
+hold buffers that the router takes, routed with every untouched wire held; the kit update built by script
 (`make kit_update`) with the ECO's own checks and its sign-off
 configuration `signoff/sce_eco.toml`; and the hand-off views of the frozen
 level (`make handoff`: GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF,
 standalone SDC per mode and corner), checked on r07.
 
-Open, with its row in `signoff/pending`: hold is 5.97 ps short at FF on 65
-endpoints and 2.50 ps at TT on 10, in both modes, in the sign-off of r07.
-Every miss is a scan-input hop from one register's output straight into the
-next register's scan input, in the MAC accumulators and the requantizer.
-Run r08 put 27 threshold swaps and 67 hold buffers on r07's routed database
-and took the flow's hold to +5.0 ps at all three corners; the router took
-the buffers without DRT-1231 but went over the whole block, and the run was
-stopped in detailed routing, which was not converging, so it has no sign-off
-([record](runs/r08_post_route_hold_buffers.rst)). The leaf-ordered chains and
-the flow stages split for them have not had a routed run. The design is
-therefore not signed off.
+Since r07, run r09 rebuilt the design from synthesis with repair at SS, TT
+and FF from the clock tree on, hold repaired again on the legalized placement
+at global routing, and the leaf-ordered scan chains; the post-route ECO now
+routes only the nets of its new cells, with every other wire held as special
+wiring (`flow/eco_route.tcl`), and takes the hold misses of each mode and
+corner from a session of its own. Its second ECO and sign-off, r09b, meet
+timing at every corner in both modes for the first time: setup +9.3 ps at SS,
+hold +1.1 ps ([record](runs/r09_closure.rst)).
 
-Open for the kit-update ECO: the ECO stage itself (replacing the 2,051
-banned instances at their place and repairing on the updated kit), its
-database, its sign-off and own checks, its hand-off views, and release 1.0.
-The kit update, the checks, the sign-off configuration and the hand-off
-make targets are in place and have run only on r07 and edited copies of it.
-Timed on the updated kit before any ECO (sign-off's slack check with the corners
-of `signoff/sce_eco.toml` on r07's database), r07 reads +19.0 ps of setup at SS
-and -7.0 ps of hold at FF.
+Open, with their rows in `signoff/pending`, all on r09b: the ECO's routing
+left one net open (`_035387_`, which fails lvs, parasitics and routing) and
+119 corner-spacing and end-of-line markers beside held wires, which the router
+does not report (routing; drc 48 on its sampled windows); two fill-port input
+nets are over the 320 ps slew limit (413 and 374 ps at SS), since the ECO only
+swaps thresholds for slew and their buffer is already SLVT. The design is
+therefore not signed off. The lower-insertion clock tree of the r07 review is
+not designed yet. Setup at SS fell from +27.4 to +9.3 ps, and the ECO-penalty
+check of the frozen design fails on r09a and r09b: 6 endpoints have less setup slack
+than their estimated kit-update penalty, worst by 6.3 ps.
+
+Open for the kit-update ECO: its stages (`make eco_gds`: replacement in
+place, repair on the updated kit, filler, database, GDS) ran as a trial on
+r09a's database, run r10 ([record](runs/r10_kit_eco_trial.rst)): all 2,051
+banned instances replaced by 4,102 cells within 4.1 um of their place, with
+no other cell moved, 8,526 nets routed again, and on the updated kit setup
++20.4 ps and hold +5.1 ps after 79 hold buffers, in the flow's own timing.
+Its sign-off, own checks and hand-off views have not run, and release 1.0 is
+not made, because the frozen database is not signed off.
 
 ## Targets and results
 
-Routed figures come from run r07 (flow of commit 024b0de with the
-post-route ECO of commit 9ab2f7b, RTL of commit 05ba676) and its `signoff run
-signoff/sce.toml --record`; the bench, coverage and mutant figures from
-commit 56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of
-7551e9f in 21.9 minutes, over its 20-minute aim; the hand-off self-test and
-the flow's placed-picture step are new in it.
+Routed figures come from run r09b (flow of commit ad53a89 to detailed
+routing, post-route ECO of commit 35c47a3, RTL of commit 05ba676) and its
+`signoff run` with a copy of `signoff/sce.toml` that names the r09b files,
+and the own checks from `make checks` on the same build; the bench, coverage
+and mutant figures from commit 56f8828. CI (`make ci`) passed 9 of 9 checks
+on a clean clone of 35c47a3 in 24.0 minutes, over its 20-minute aim, while
+the kit-update ECO trial and a sign-off ran beside it on the same machine;
+it now starts the flow first and runs the short checks and the four netlist
+simulations side by side.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock at SS | 938 ps | setup WNS +27.4 ps, TNS 0 | sign-off of r07 |
-| hold at SS, TT and FF | no negative slack | +2.3 ps at SS, -2.50 ps at TT (10 endpoints), -5.97 ps at FF (65) | sign-off of r07 |
-| shift mode | no negative slack | setup +758.7 ps, hold -5.97 ps at FF | sign-off of r07 |
-| port registers | within 46.9 ps of the mean arrival | 25.2 ps | sign-off of r07 |
-| clock pin slew at TT | at most 60 ps | 42.4 ps | sign-off of r07 |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst 309 ps against 320 at SS); every port buffered | sign-off of r07 |
-| placed cells | about 50,000, at most 100,000 | 74,800 (53,892 logic cells) | sign-off of r07 |
+| clock at SS | 938 ps | setup WNS +9.3 ps, TNS 0 | sign-off of r09b |
+| hold at SS, TT and FF | no negative slack | +13.3 ps at SS, +6.3 ps at TT, +1.1 ps at FF | sign-off of r09b |
+| shift mode | no negative slack | setup +761.8 ps, hold +1.1 ps at FF | sign-off of r09b |
+| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r09b |
+| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r09b |
+| slew, capacitance, port buffers | Liberty and SDC limits | 2 pins over: 413 and 374 ps against 320 at SS, fill-port inputs (open) | sign-off of r09b |
+| placed cells | about 50,000, at most 100,000 | 73,837 (53,892 logic cells) | sign-off of r09b |
 | tile group cycles | at most 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 11.8% | `checks/layout_figures.py slvt`, r07 |
-| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r07 |
-| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r07 |
-| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r07 |
-| ECO penalty per endpoint | covered by setup slack | 0 endpoints short, worst margin +9.5 ps, largest penalty 68.3 ps | `checks/layout_figures.py penalty`, r07 |
-| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r07 |
-| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r07 |
-| power at TT | for IR | 95.9 mW, 74.0 mW of it in the macros | sign-off of r07 |
-| IR drop | 3% per rail | 1.21% (8.5 mV) VDD, 0.91% VSS | sign-off of r07 |
-| DRC, LVS, routing | clean | clean, 0 router violations | sign-off of r07 |
+| SLVT share | at most 32% | 12.1% | `checks/layout_figures.py slvt`, r09b |
+| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r09b |
+| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r09b |
+| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r09b |
+| ECO penalty per endpoint | covered by setup slack | 6 endpoints short, worst margin -6.3 ps, largest penalty 78.8 ps (fails) | `checks/layout_figures.py penalty`, r09b |
+| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r09b |
+| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r09b |
+| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r09b |
+| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r09b |
+| DRC, LVS, routing | clean | 1 open net; 119 routing markers; DRC 48 on the 85 windows the deck ran (open) | sign-off of r09b |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
 
@@ -142,20 +152,29 @@ when the content of its inputs changes. The clock-tree stage is split in
 three: the tree and its leaf balance (`8_1_tree`), the scan chains ordered
 again by clock leaf (`8_2_scan_reorder`), and setup and hold repair
 (`8_cts`). After detailed routing, the stage `make eco` times SS, TT and FF
-on the routed database's own extraction, in func with the scan enable free
-and with shift's hold misses listed by a session of their own; it swaps
-thresholds, puts a buffer at each hold endpoint still short, legalizes the
-new buffers with every other cell locked, and routes their nets again.
+on the routed database's own extraction, in func with the scan enable free,
+and lists the hold misses of func and shift at each corner from a session of
+its own (`flow/eco_views.sh`); it swaps thresholds, puts a buffer at each hold
+endpoint still short, legalizes the new buffers with every other cell locked,
+and routes their nets in a session of its own from the ECO's DEF, with every
+other wire held as special wiring (`flow/eco_route.tcl`).
 `make kit_update` builds the updated kit of the kit-update ECO under
 `build/eco/kit` from the installed platform (`flow/kit_update.py`), and
-`make eco_checks` holds an ECO database to the frozen one
-(`checks/eco_figures.py`). `make handoff` builds the hand-off views of a routed level
+`make eco_gds` runs the kit-update ECO on the frozen database in four
+stages under `build/eco/`: `eco_1_replace` (`eco/kit_replace.tcl`: each
+banned instance becomes an AND-OR or OR-AND cell and an inverter at its place,
+legalized with every other cell locked, and routed as above), `eco_2_repair`
+(`flow/eco.tcl` on the updated Liberty and extraction, without the flow's
+setup reserve), `eco_3_final` (`eco/kit_final.tcl`: filler, database, netlist
+and parasitics) and `eco_4_gds`. `make eco_checks` holds the ECO database to
+the frozen one (`checks/eco_figures.py`), and `make eco_own_checks` adds
+every own check of the frozen design on the ECO database. `make handoff` builds the hand-off views of a routed level
 (`LEVEL=frozen`, the default, or `LEVEL=eco`) under `build/handoff/`, and
 `make handoff_check` opens each view and times the netlist with it; the
 integration notes give the conditions of each view. The flow gives the
 registers whose paths hold cells that the kit update bans 40 ps of setup
 reserve (`flow/eco_reserve.tcl`); sign-off's constraints don't carry it. `make checks` runs the project's own
-checks on the final layout, and `make signoff` builds everything from a clean
-checkout, runs those checks and then the whole `signoff run
-signoff/sce.toml`. The design is flat, so there is no timing across a
+checks on the final layout, and `make signoff` builds both levels from a clean
+checkout, runs the own checks of each and then the whole `signoff run
+signoff/sce.toml` and `signoff run signoff/sce_eco.toml`. The design is flat, so there is no timing across a
 hierarchy to sign off.
