@@ -131,15 +131,15 @@ without taps and fill.
      - 1 open net, 119 sign-off routing markers, DRC 48 on the sampled windows
      - 9,805
    * - r10
-     - 35c47a3 (kit-update ECO stages as committed in c19b6ce), on r09a's database
+     - c19b6ce (kit-update ECO stages) with the routing session of 35c47a3, on r09a's database
      - 6
-     - kit-update ECO: replacement and repair, stopped before sign-off
-     - r09a's cells, 2,051 banned replaced by 4,102, 79 hold buffers
-     - +20.4 on the updated kit (flow)
-     - 0.0
-     - -1.8 before repair, +5.1 after (flow)
+     - kit-update ECO to GDS and sign-off
+     - 75,755 (2,051 banned replaced by 4,102, 79 hold buffers)
+     - -4.9 on the updated kit (6 endpoints)
+     - -19.4
+     - -0.77 at FF (1 endpoint)
      - none
-     - 20 router markers after the replacement
+     - 1 open net, 851 sign-off routing markers, DRC 308 on the sampled windows
      - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,

@@ -74,13 +74,15 @@ check of the frozen design fails on r09a and r09b: 6 endpoints have less setup s
 than their estimated kit-update penalty, worst by 6.3 ps.
 
 Open for the kit-update ECO: its stages (`make eco_gds`: replacement in
-place, repair on the updated kit, filler, database, GDS) ran as a trial on
-r09a's database, run r10 ([record](runs/r10_kit_eco_trial.rst)): all 2,051
-banned instances replaced by 4,102 cells within 4.1 um of their place, with
-no other cell moved, 8,526 nets routed again, and on the updated kit setup
-+20.4 ps and hold +5.1 ps after 79 hold buffers, in the flow's own timing.
-Its sign-off, own checks and hand-off views have not run, and release 1.0 is
-not made, because the frozen database is not signed off.
+place, repair on the updated kit, filler, database, GDS) ran to GDS as a
+trial on r09a's database, run r10 ([record](runs/r10_kit_eco_trial.rst)):
+all 2,051 banned instances replaced by 4,102 cells within 4.1 um of their
+place, with no other cell moved, 8,526 nets routed again, 79 hold buffers and
+3 threshold swaps after it, so 82 changes outside the ban (about 0.1%). On
+its database no banned instance is left, scan shift passes 16 of 16 chains,
+reset 5 of 5, and SLVT is 11.96%. Its `signoff run signoff/sce_eco.toml` passed 23 checks, frozen among them (pins, outline and clock tree kept), and failed setup by 4.9 ps at SS on a writeback port path and hold by 0.8 ps at FF on a scan input, one open net, slew on the fill-port nets, and 851 routing markers beside held wires. The changed-instance
+check against the frozen database, the hand-off views of the ECO level and
+release 1.0 have not run, because the frozen database is not signed off.
 
 ## Targets and results
 
