@@ -157,6 +157,71 @@ def eco_cases(run):
                "eco_good.def:2: expected an instance and one of ban setup hold slew displaced")
 
 
+def penalty_cases(run):
+    """The slack sessions and the comparison of checks/eco_endpoint_slacks.tcl and checks/penalty_compare.py."""
+    cases = CASES / "penalty"
+    database = run.work / "penalty.odb"
+    status, _ = run.command("penalty_database", OPENROAD + [str(CASES / "eco_database.tcl")],
+                            env={"CASE_DEF": str(cases / "design.def"), "CASE_ODB": str(database)})
+    if status:
+        run.verdict("penalty_database", False, f"exit status {status}")
+    libraries = run.platform / "lib" / "NLDM"
+    session = {"FLOW_DIR": "flow", "THREADS": "1", "CORNERS": "slow", "MACRO_LIBS": "", "SIGNAL_LAYERS": "M2-M7",
+               "CLOCK_LAYERS": "M4-M7", "DONT_USE_CELLS": "DFFHQNx3_ASAP7_75t_R",
+               "SS_LIBS": f"{libraries / 'asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz'} "
+                          f"{libraries / 'asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib'}",
+               "FUNC_SDC": str(cases / "design.sdc"), "SLACK_DB": str(database),
+               "SLACK_SPEF": str(cases / "design.spef"), "SLACK_OUT": str(run.work / "penalty_slacks.tsv")}
+    slacks = OPENROAD + ["checks/eco_endpoint_slacks.tcl"]
+
+    table = run.work / "penalty_slacks.tsv"
+    run.expect("slacks_good", slacks, env=session, shows=[f"3 setup endpoints written to {table}"])
+    written = table.read_text().splitlines() if table.exists() else []
+    names = {line.split("\t")[0] for line in written[1:]}
+    expected = {"dout", "u_core.u_gather_xbar.lane_q[3]$_DFF_P_/D", "u_core.u_bank_arbiter.grant_q[0]$_DFF_P_/D"}
+    run.verdict("slacks_good_names", written[:1] == ["endpoint\tslack_ps"] and names == expected,
+                f"endpoints {sorted(names)}")
+    run.expect("slacks_missing_spef", slacks, "missing.spef is missing",
+               env={**session, "SLACK_SPEF": str(run.work / "missing.spef")})
+    run.expect("slacks_two_corners", slacks, "port budgets count from the clock arrival of one corner",
+               env={**session, "CORNERS": "slow fast"})
+    run.expect("slacks_not_a_spef", slacks, "[ERROR STA-", env={**session, "SLACK_SPEF": str(cases / "design.def")})
+    run.expect("slacks_no_endpoint", slacks, "STA found no constrained setup endpoint",
+               env={**session, "FUNC_SDC": str(cases / "unclocked.sdc")})
+
+    def compare(**files):
+        paths = {"frozen": cases / "frozen_slacks.tsv", "eco": cases / "eco_slacks.tsv", "detail": cases / "detail.txt",
+                 "logs": cases / "session.log", **files}
+        return [sys.executable, "checks/penalty_compare.py", "--frozen", str(paths["frozen"]),
+                "--eco", str(paths["eco"]), "--detail", str(paths["detail"]), "--logs", str(paths["logs"]),
+                "--report", str(run.work / "penalty_compare.txt")]
+
+    run.expect("penalty_good", compare(), shows=[
+        "FIGURE endpoints_compared 4", "FIGURE endpoints_only_eco 1", "FIGURE frozen_slack_against_detail_max_ps 0.000",
+        "FIGURE loss_median_ps 8.5", "FIGURE endpoints_loss_above_estimate 2", "FIGURE under_estimate_worst_ps 10.0",
+        "FIGURE under_estimate_worst_endpoint u_core.g_lane[2].u_mac_lane.product[3][10]$_DFF_P_/D",
+        "FIGURE loss_over_estimate_median 1.200", "FIGURE endpoints_loss_above_trial 2",
+        "FIGURE trial_under_estimate_worst_ps 2.0", "FIGURE loss_over_trial_median 0.833",
+        "FIGURE endpoints_loss_above_check_penalty 1", "FIGURE loss_over_check_penalty_median 0.800"])
+    report = run.work / "penalty_compare.txt"
+    units = re.findall(r"^(u_core\.\S+|ports)\s+\d+ ", report.read_text() if report.exists() else "", re.MULTILINE)
+    run.verdict("penalty_good_units",
+                units == ["u_core.u_gather_xbar", "u_core.u_bank_arbiter", "u_core.g_lane", "ports"],
+                f"units in the order {units}")
+    run.expect("penalty_missing_file", compare(eco=run.work / "missing.tsv"), "missing.tsv is missing")
+    run.expect("penalty_missing_column", compare(detail=cases / "detail_no_trial.txt"),
+               "detail_no_trial.txt does not start with the columns")
+    run.expect("penalty_unparsed_line", compare(frozen=cases / "frozen_unparsed.tsv"),
+               "frozen_unparsed.tsv line 3 is not understood")
+    run.expect("penalty_empty", compare(eco=cases / "eco_empty.tsv"), "eco_empty.tsv lists no endpoint")
+    run.expect("penalty_session_error", compare(logs=cases / "session_error.log"),
+               "session_error.log reports an error")
+    run.expect("penalty_unmatched", compare(logs=cases / "session_unmatched.log"),
+               "session_unmatched.log reports an error")
+    run.expect("penalty_other_database", compare(detail=cases / "detail_other_database.txt"),
+               "they are not of one database")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/eco/selftest")
@@ -178,6 +243,7 @@ def main():
     kit_cases(run)
     extraction_case(run)
     eco_cases(run)
+    penalty_cases(run)
     print(f"{len(run.passed)} passed, {len(run.failed)} failed")
     return 1 if run.failed else 0
 

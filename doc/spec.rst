@@ -526,6 +526,11 @@ The path estimate reads the routed database's SPEF, and before routing both
 run on placement estimates. The ECO has its own sign-off configuration with
 the same limits.
 
+``make eco_penalty`` measures what the estimates predict. It times the frozen
+database and the ECO's database after replacement, before repair, each at SS
+alone in a session of its own, and lists each endpoint's loss of setup slack
+against both estimates, by unit, in ``build/eco/reports/penalty_compare.txt``.
+
 Kit update
 ~~~~~~~~~~
 

@@ -8,7 +8,7 @@ ECO_LIB_NAMES = $(notdir $(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
 ECO_LIB_SOURCES = $(foreach name,$(ECO_LIB_NAMES),$(wildcard $(LIB_SOURCE)/$(name) $(LIB_SOURCE)/$(name).gz))
 ECO_KIT_FILES = $(addprefix $(ECO_KIT)/,$(ECO_LIB_NAMES) setRC.tcl rcx_patterns.rules)
 
-.PHONY: kit_update eco_replace eco_repair eco_kit eco_gds eco_checks eco_selftest
+.PHONY: kit_update eco_replace eco_repair eco_kit eco_gds eco_checks eco_penalty eco_selftest
 
 kit_update:
 	@mkdir -p $(ECO_REPORTS)
@@ -31,20 +31,20 @@ ECO_SHIFT_LIST = $(ECO_OBJECTS)/eco_hold.txt
 
 eco_replace: kit_update gds
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)
-	@$(ECO_STAGE) --name eco_1_replace --env ROUTE_ITERATIONS FILL_CELLS \
-	  --inputs $(RESULTS)/11_final.odb eco/kit_replace.tcl flow/eco_common.tcl flow/eco_route.tcl $(ECO_KIT_FILES) $(COMMON) \
+	@$(ECO_STAGE) --name eco_1_replace --env $(ROUTE_ENV) $(ECO_ENV) FILL_CELLS \
+	  --inputs $(RESULTS)/11_final.odb eco/kit_replace.tcl flow/eco_common.tcl $(ECO_ROUTE_FILES) $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv -- \
 	  sh -c 'env $(ECO_KIT_ENV) ECO_IN=$(RESULTS)/11_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_CAUSES=$(ECO_OBJECTS)/eco_causes_replace.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_1_route $(OPENROAD) eco/kit_replace.tcl \
-	    && env ROUTE_DEF=$(ECO_OBJECTS)/eco_1_route.def ROUTE_CELLS=$(ECO_OBJECTS)/eco_1_route_cells.txt \
-	      ROUTE_OUT=$(ECO_RESULTS)/eco_1_replace.odb ROUTE_DRC=$(ECO_REPORTS)/eco_1_route_drc.rpt $(OPENROAD) flow/eco_route.tcl'
+	    && env ECO_ROUTE_ROUNDS=$(ECO_KIT_ROUTE_ROUNDS) flow/eco_route.sh $(ECO_OBJECTS)/eco_1_route.def $(ECO_OBJECTS)/eco_1_route_cells.txt $(ECO_RESULTS)/eco_1_replace.odb \
+	      $(ECO_REPORTS)/eco_1_route_markers.txt'
 
 # The repair is the flow's post-route ECO (flow/eco.tcl), on the updated kit and without the flow's setup
 # reserve for the update.
 eco_repair: eco_replace
-	@$(ECO_STAGE) --name eco_2_repair --env ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER \
+	@$(ECO_STAGE) --name eco_2_repair --env $(ROUTE_ENV) $(ECO_ENV) \
 	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl \
-	    flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
+	    flow/eco.tcl flow/eco_common.tcl $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_causes.tsv -- \
 	  sh -c 'env $(ECO_KIT_ENV) EXTRACT_DB=$(ECO_RESULTS)/eco_1_replace.odb EXTRACT_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
 	      $(OPENROAD) flow/extract.tcl \
@@ -54,8 +54,8 @@ eco_repair: eco_replace
 	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_SHIFT_LIST) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef ECO_OUT=$(ECO_RESULTS)/eco_2_repair.odb ECO_RESERVE=0 \
 	      ECO_CAUSES=$(ECO_RESULTS)/eco_causes.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_2_route $(OPENROAD) flow/eco.tcl \
-	    && env ROUTE_DEF=$(ECO_OBJECTS)/eco_2_route.def ROUTE_CELLS=$(ECO_OBJECTS)/eco_2_route_cells.txt \
-	      ROUTE_OUT=$(ECO_RESULTS)/eco_2_repair.odb ROUTE_DRC=$(ECO_REPORTS)/eco_2_route_drc.rpt $(OPENROAD) flow/eco_route.tcl'
+	    && env ECO_ROUTE_ROUNDS=$(ECO_KIT_ROUTE_ROUNDS) flow/eco_route.sh $(ECO_OBJECTS)/eco_2_route.def $(ECO_OBJECTS)/eco_2_route_cells.txt $(ECO_RESULTS)/eco_2_repair.odb \
+	      $(ECO_REPORTS)/eco_2_route_markers.txt'
 
 eco_kit: eco_repair
 	@$(ECO_STAGE) --name eco_3_final --env FILL_CELLS PHYSICAL_CELLS \
@@ -76,6 +76,32 @@ eco_checks:
 	@mkdir -p $(ECO_REPORTS)
 	$(OPENROAD_PYTHON) checks/eco_figures.py all --frozen $(RESULTS)/11_final.odb --eco $(ECO_RESULTS)/eco_final.odb \
 	  --causes $(ECO_RESULTS)/eco_causes.tsv --report $(ECO_REPORTS)/changed_instances.txt
+
+# Setup slack that the kit update costs each endpoint at SS, measured on the ECO's database after
+# replacement and before repair, against the frozen design's estimate (checks/layout_figures.py penalty).
+# Each database is timed in a session of its own, at SS alone.
+PENALTY_WORK = $(ECO_OBJECTS)/penalty
+PENALTY_DETAIL = $(REPORTS)/checks/layout_figures_detail.txt
+PENALTY_INPUTS = $(RESULTS)/11_final.odb $(RESULTS)/11_final.spef $(ECO_RESULTS)/eco_1_replace.odb \
+  $(ECO_OBJECTS)/eco_1_replace.spef $(ECO_KIT)/setRC.tcl $(PENALTY_DETAIL)
+PENALTY_OPENROAD = openroad -no_splash -no_init -threads 4 -exit
+# flow/open.tcl sets the thread count from THREADS
+PENALTY_ENV = THREADS=4 CORNERS=slow
+
+eco_penalty:
+	@for file in $(PENALTY_INPUTS); do test -f $$file || { echo "ERROR: $$file is missing"; exit 1; }; done
+	@mkdir -p $(PENALTY_WORK) $(ECO_REPORTS)
+	@rm -f $(PENALTY_WORK)/frozen_slacks.tsv $(PENALTY_WORK)/eco_slacks.tsv $(ECO_REPORTS)/penalty_compare.txt
+	env $(PENALTY_ENV) SLACK_DB=$(RESULTS)/11_final.odb SLACK_SPEF=$(RESULTS)/11_final.spef \
+	  SLACK_OUT=$(PENALTY_WORK)/frozen_slacks.tsv $(PENALTY_OPENROAD) checks/eco_endpoint_slacks.tcl \
+	  > $(PENALTY_WORK)/frozen_slacks.log 2>&1 || { tail -20 $(PENALTY_WORK)/frozen_slacks.log; exit 1; }
+	env $(PENALTY_ENV) SS_LIBS="$(addprefix $(ECO_KIT)/,$(notdir $(SS_LIBS)))" KIT_RC=$(ECO_KIT)/setRC.tcl \
+	  SLACK_DB=$(ECO_RESULTS)/eco_1_replace.odb SLACK_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
+	  SLACK_OUT=$(PENALTY_WORK)/eco_slacks.tsv $(PENALTY_OPENROAD) checks/eco_endpoint_slacks.tcl \
+	  > $(PENALTY_WORK)/eco_slacks.log 2>&1 || { tail -20 $(PENALTY_WORK)/eco_slacks.log; exit 1; }
+	python3 checks/penalty_compare.py --frozen $(PENALTY_WORK)/frozen_slacks.tsv --eco $(PENALTY_WORK)/eco_slacks.tsv \
+	  --detail $(PENALTY_DETAIL) --logs $(PENALTY_WORK)/frozen_slacks.log $(PENALTY_WORK)/eco_slacks.log \
+	  --report $(ECO_REPORTS)/penalty_compare.txt
 
 eco_selftest:
 	python3 checks/eco_selftest.py --work $(ECO_BUILD)/selftest

@@ -86,6 +86,13 @@ ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 5
 # about 11 ps at FF
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# repeater for a net whose slew an SLVT driver leaves over the limit
+ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_SL
+# The ECO's routing rounds (flow/eco_route.sh) and the vertical strips that check each round
+ECO_ROUTE_ROUNDS = 6
+ECO_CHECK_STRIPS = 6
+# The kit-update ECO routes thousands of nets in its first round, about an hour each
+ECO_KIT_ROUTE_ROUNDS = 2
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.

@@ -212,16 +212,86 @@ close $handle
 puts "single-corner views: [buffer_endpoints $needs 15] buffers for [llength $needs] steps"
 
 set setup_swaps [swap_paths setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+
+# Setup misses of func and shift, each timed at SS, TT and FF in a session of its own (flow/eco_views.sh).
+# A port path's budget counts from the corner's own clock arrival, which this session does not give: in
+# run r10 the kit-update ECO left 6 endpoints from wb_tready at -4.9 ps at SS. Every cell of the worst
+# path to each listed endpoint moves a step faster, where its hold slack keeps ECO_HOLD_MARGIN.
+set handle [open [file rootname $::env(ECO_VIEW_LIST)]_setup.txt]
+set view_endpoints 0
+set view_swaps 0
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+    continue
+  }
+  set target [get_pins -quiet $name]
+  if {[llength $target] == 0} {
+    set target [get_ports -quiet $name]
+  }
+  if {[llength $target] == 0} {
+    error "ECO: setup endpoint $name of the single-corner views is not in the design"
+  }
+  incr view_endpoints
+  set names {}
+  foreach path [find_timing_paths -to $target -path_delay max -group_path_count 1] {
+    foreach cell [path_cells $path] {
+      lassign $cell inst pin
+      lappend names [list [get_full_name $inst] [get_full_name $pin]]
+    }
+  }
+  foreach pair $names {
+    lassign $pair inst_name pin_name
+    set inst [get_cells $inst_name]
+    set faster [swapped [get_property $inst ref_name] -1]
+    set hold [get_property [get_pins $pin_name] slack_min]
+    if {$faster ne "" && ($hold eq "INF" || $hold > $::env(ECO_HOLD_MARGIN))} {
+      replace_cell $inst $faster
+      lappend swap_causes [list $inst_name setup]
+      incr view_swaps
+    }
+  }
+}
+close $handle
+puts "single-corner views: $view_swaps threshold swaps for setup on $view_endpoints endpoints"
+incr setup_swaps $view_swaps
 set_case_analysis 0 [get_ports scan_en]
 puts "ECO: $hold_swaps threshold swaps for hold, [llength $hold_buffers] hold buffers, $setup_swaps swaps for setup"
 # slew
-# A pin over its limit gets a faster driver.
-with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set slew_swaps 0
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
+# A pin over its limit gets a faster driver where there is a faster threshold. Where the pin still misses,
+# the net gets a repeater (ECO_SLEW_BUFFER) halfway between its driver and the pin, which
+# drives the net's loads: in run r09 an SLVT port buffer drove a fill data bit 134 um away, 413 ps slow at
+# SS against 320, most of it in the wire. The repeaters are legalized and routed with the hold buffers.
+set repeaters {}
+proc repeat_net {pin} {
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    puts "ECO: no single driver pin on the net of [get_full_name $pin], no repeater"
+    return 0
   }
+  lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x1 y1
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set index [llength $::repeaters]
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -buffer_name eco_slew_$index \
+    -net_name eco_slew_${index}_net \
+    -location [list [expr {($x1 + $x2) / 2.0 / $::units}] [expr {($y1 + $y2) / 2.0 / $::units}]]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  lappend ::repeaters [get_full_name $buffer]
+  return 1
+}
+proc slew_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set slew_swaps 0
+foreach name [slew_violators] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set faster [swapped [get_property $inst ref_name] -1]
@@ -232,7 +302,16 @@ foreach line [split $slew_report "\n"] {
     }
   }
 }
-puts "ECO: $slew_swaps threshold swaps for slew"
+# what the swaps leave gets a repeater, one a net
+set repeated [dict create]
+foreach name [slew_violators] {
+  set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+  if {![dict exists $repeated $net]} {
+    dict set repeated $net 1
+    repeat_net [get_pins $name]
+  }
+}
+puts "ECO: $slew_swaps threshold swaps for slew, [llength $repeaters] repeaters"
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -240,7 +319,7 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 # placement of the new buffers, every other cell locked, and their nets' wires destroyed
-set added [lmap name $hold_buffers {$block findInst $name}]
+set added [lmap name [concat $hold_buffers $repeaters] {$block findInst $name}]
 legalize_only $added
 set rerouted [destroy_cell_wires $added]
 puts "ECO: wires of $rerouted nets destroyed"
@@ -258,8 +337,8 @@ write_db $eco_out
 
 # The new buffers' nets are routed in a session of its own, from this DEF (flow/eco_route.tcl).
 set handle [open ${eco_route}_cells.txt w]
-puts $handle [join $hold_buffers "\n"]
+puts $handle [join [concat $hold_buffers $repeaters] "\n"]
 close $handle
-if {[llength $hold_buffers]} {
+if {[llength $hold_buffers] + [llength $repeaters]} {
   write_def ${eco_route}.def
 }

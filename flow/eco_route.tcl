@@ -1,32 +1,37 @@
-# Routing of an ECO's nets on a routed design, with every other wire held
+# Routing of an ECO's nets on a routed design, with every other wire held: one round
 #
 # The router of this OpenROAD takes a routed database as a start and goes over the whole block again. In
 # run r08 that left 2,828 markers after its first pass (M1 and M2 spacing) for 67 hold buffers, and its
-# repair passes hardly reduced them. Here the wires of every net that the ECO did not touch become
+# repair passes hardly reduced them. Here the wires of every net that the round does not route become
 # special wiring for the time of the routing: the global and detailed routers leave special nets alone
-# and see their shapes as fixed, so only the ECO's nets are routed. The held wires are then given back
+# and see their shapes as fixed, so only the round's nets are routed. The held wires are then given back
 # to their nets unchanged.
 #
-# The session starts from the ECO's DEF, not its database: on a database that a detailed routing wrote,
-# the router's last step (writing the pin access points back) stopped on a segmentation fault, and from
-# the DEF it did not.
+# The session starts from a DEF, not a database: on a database that a detailed routing wrote, the
+# router's last step (writing the pin access points back) stopped on a segmentation fault, and from the
+# DEF it did not.
 #
-# A held net whose wires on M1 and M2 pass over a changed cell can block that cell's pins, so it is
-# routed with the ECO's nets. Where the router's markers still name a held net after the first round, that
-# net is released and routed in a second round, for up to three rounds.
+# A round routes the nets without wires, the nets whose wires on M1 and M2 pass over a changed cell (they
+# can block that cell's pins), and the nets that ROUTE_RELEASE names. The router's checks against special
+# wiring leave out corner spacing and end-of-line keep-out, so flow/eco_route.sh checks each round's
+# result with every net regular and names the nets of its markers for the next round.
 #
-# Environment: ROUTE_DEF (the ECO's design, its changed nets without wires), ROUTE_CELLS (file with the
-# names of the added, resized and moved cells), ROUTE_OUT (database written), ROUTE_DRC (marker file),
-# ROUTE_ITERATIONS, THREADS, TECH_LEF, CELL_LEFS, MACRO_LEFS, SIGNAL_LAYERS, CLOCK_LAYERS, ROUTING_ADJUSTMENT.
-# With no changed cell it ends at once and leaves ROUTE_OUT as the ECO wrote it.
+# Environment: ROUTE_DEF (the design, its changed nets without wires), ROUTE_CELLS (file with the names of
+# the added, resized and moved cells), ROUTE_RELEASE (file with the names of nets to route again, may be
+# empty), ROUTE_OUT (database written), ROUTE_OUT_DEF (its DEF, for a next round), ROUTE_NETS (file to
+# which the names of the routed nets are written), ROUTE_OPENS (file to which the routed nets that the
+# router left open are written), ROUTE_DRC (the router's marker file), ROUTE_ITERATIONS, THREADS,
+# TECH_LEF, CELL_LEFS, MACRO_LEFS, SIGNAL_LAYERS, CLOCK_LAYERS, ROUTING_ADJUSTMENT.
 set_thread_count $::env(THREADS)
 set started [clock seconds]
 set handle [open $::env(ROUTE_CELLS)]
 set cell_names [split [string trim [read $handle]]]
 close $handle
-if {[llength $cell_names] == 0} {
-  puts "ECO route: no changed cell, nothing to route"
-  exit
+set handle [open $::env(ROUTE_RELEASE)]
+set release_names [split [string trim [read $handle]]]
+close $handle
+if {[llength $cell_names] + [llength $release_names] == 0} {
+  error "ECO route: no changed cell and no net to release"
 }
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -140,7 +145,7 @@ proc eco_hold_wires {} {
         }
       }
     }
-    if {$over} {
+    if {$over || [dict exists $::release [$net getName]]} {
       odb::dbWire_destroy $wire
       incr released
       incr route_nets
@@ -162,51 +167,8 @@ proc eco_hold_wires {} {
     dict set held [$net getName] [list $net $wire]
   }
   puts "ECO route: [dict size $held] nets held as special wiring ($shapes shapes); $route_nets nets to route,\
-    $released of them with wires over a changed cell"
+    $released of them with wires over a changed cell or named to be routed again"
   return $held
-}
-
-# Releases the held nets that the marker file names: their old wires are destroyed, so that they are
-# routed again.
-proc eco_release_marked {held_name drc_report} {
-  upvar 1 $held_name held
-  set handle [open $drc_report]
-  set released 0
-  foreach line [split [read $handle] "\n"] {
-    if {![string match "*srcs:*" $line]} {
-      continue
-    }
-    foreach {match marked} [regexp -all -inline {net:(\S+)} $line] {
-      set found [$::block findNet $marked]
-      if {$found eq "NULL"} {
-        set found [$::block findNet [string map {\\ ""} $marked]]
-      }
-      if {$found eq "NULL"} {
-        puts "ECO route: a marker names net $marked, which is not in the design"
-        continue
-      }
-      set name [$found getName]
-      if {![dict exists $held $name]} {
-        continue
-      }
-      lassign [dict get $held $name] net wire
-      if {$wire eq "NULL"} {
-        continue
-      }
-      foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-      }
-      eco_set_special $net 0
-      # A detached wire is given back to its net before it is destroyed (ODB-0062 otherwise).
-      $wire attach $net
-      odb::dbWire_destroy $wire
-      dict unset held $name
-      incr released
-    }
-  }
-  close $handle
-  puts "ECO route: $released held nets named by markers released to be routed"
-  return $released
 }
 
 proc eco_release_wires {held} {
@@ -223,37 +185,137 @@ proc eco_release_wires {held} {
   puts "ECO route: [dict size $held] held nets given their wires back"
 }
 
-proc markers {drc_report} {
-  set handle [open $drc_report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
+# Routed nets that the router left open: the pins and wire shapes of a net, joined where they touch on a
+# layer (a via joins its two layers), must form one group. Returns the names of the open nets.
+proc touches {a b} {
+  lassign $a la ax1 ay1 ax2 ay2
+  lassign $b lb bx1 by1 bx2 by2
+  return [expr {$la eq $lb && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+proc find_root {parent_name item} {
+  upvar 1 $parent_name parent
+  while {[lindex $parent $item] != $item} {
+    set item [lindex $parent $item]
+  }
+  return $item
+}
+proc open_nets {names} {
+  set open {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    # Each item is a list of boxes {layer x1 y1 x2 y2}: a pin's shapes, a wire segment, or a via on its
+    # two layers. The pins come first.
+    set items {}
+    foreach iterm [$net getITerms] {
+      set boxes {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+      lappend items $boxes
+    }
+    foreach bterm [$net getBTerms] {
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend items $boxes
+    }
+    set pins [llength $items]
+    if {$pins < 2} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend open $name
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend items [list [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]]
+        } else {
+          lappend items [list [list [[$shape getTechLayer] getName] {*}$box]]
+        }
+      }
+    }
+    set count [llength $items]
+    set parent {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend parent $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set joined 0
+        foreach a [lindex $items $i] {
+          foreach b [lindex $items $j] {
+            if {[touches $a $b]} {
+              set joined 1
+              break
+            }
+          }
+          if {$joined} {
+            break
+          }
+        }
+        if {$joined} {
+          lset parent [find_root parent $i] [find_root parent $j]
+        }
+      }
+    }
+    set root [find_root parent 0]
+    for {set i 1} {$i < $pins} {incr i} {
+      if {[find_root parent $i] != $root} {
+        lappend open $name
+        break
+      }
+    }
+  }
+  return $open
 }
 
+set release [dict create]
+foreach name $release_names {
+  dict set release $name 1
+}
 set held [eco_hold_wires]
 puts "ECO route: nets held in [expr {[clock seconds] - $started}] s"
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend routed [$net getName]
+  }
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)
-# Markers left after six passes mostly stand against held wires, which only a release can clear. A round
-# that releases nothing gives the router its whole count of passes on the nets that it has routed.
-set released 1
-for {set round 1} {$round <= 3} {incr round} {
-  set iterations [expr {$round < 3 && $released ? min(6, $::env(ROUTE_ITERATIONS)) : $::env(ROUTE_ITERATIONS)}]
-  if {$round == 1} {
-    global_route -allow_congestion -verbose
-  } else {
-    global_route -end_incremental
-  }
-  detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $iterations -verbose 1
-  set count [markers $::env(ROUTE_DRC)]
-  puts "ECO route: round $round left $count markers"
-  if {$count == 0 || $round == 3 || !$released} {
-    break
-  }
-  # The incremental global route routes the nets that change from here on, those released.
-  global_route -start_incremental
-  set released [eco_release_marked held $::env(ROUTE_DRC)]
+global_route -allow_congestion -verbose
+detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set handle [open $::env(ROUTE_DRC)]
+set count [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set open [open_nets $routed]
+puts "ECO route: [llength $routed] nets routed, $count markers from the router, [llength $open] open nets"
+foreach name [lrange $open 0 19] {
+  puts "ECO route: open net $name"
 }
 eco_release_wires $held
-puts "ECO route: done in [expr {[clock seconds] - $started}] s, $count markers"
 write_db $::env(ROUTE_OUT)
+write_def $::env(ROUTE_OUT_DEF)
+foreach {file names} [list $::env(ROUTE_NETS) $routed $::env(ROUTE_OPENS) $open] {
+  set handle [open $file w]
+  puts -nonewline $handle [join $names "\n"]
+  close $handle
+}
+puts "ECO route: done in [expr {[clock seconds] - $started}] s"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Hold endpoints under the ECO margin, in each mode and corner from a session of its own, merged into
-# one list with each endpoint's worst slack.
+# Hold and setup endpoints under the ECO margins, in each mode and corner from a session of its own,
+# merged into one list for each check (LIST, and LIST's stem with _setup) with each endpoint's worst
+# slack.
 #
 # Port budgets count from the mean clock arrival of the corner being timed. With several corners loaded
 # in one session, an input's budget at FF came from another corner's arrival: in run r09 the ECO's
@@ -26,11 +27,21 @@ for mode in func shift; do
     for corner in slow typical fast; do
         grep -v 'STA-1212\|STA-1111\|STA-1140' "${stem}_${mode}_${corner}.log"
         test -s "${stem}_${mode}_${corner}.txt" || { echo "ERROR: no hold list for $mode at $corner"; status=1; }
+        test -s "${stem}_${mode}_${corner}_setup.txt" || { echo "ERROR: no setup list for $mode at $corner"; status=1; }
     done
 done
 [ $status -eq 0 ] || exit 1
 {
     echo "# hold endpoints under the ECO margin in func and shift at SS, TT and FF, worst slack each, written by flow/eco_views.sh"
-    cat "${stem}"_*_*.txt | grep -v '^#' | sort -k2,2g | awk '!seen[$1]++'
+    for mode in func shift; do
+        for corner in slow typical fast; do
+            grep -v '^#' "${stem}_${mode}_${corner}.txt" || true
+        done
+    done | sort -k2,2g | awk '!seen[$1]++'
 } > "$list"
+{
+    echo "# setup endpoints under the ECO margin in func and shift at SS, TT and FF, worst slack each, written by flow/eco_views.sh"
+    cat "${stem}"_*_*_setup.txt | grep -v '^#' | sort -k2,2g | awk '!seen[$1]++'
+} > "${stem}_setup.txt"
 echo "$(grep -vc '^#' "$list") hold endpoints under the margin in all modes and corners"
+echo "$(grep -vc '^#' "${stem}_setup.txt") setup endpoints under the margin in all modes and corners"

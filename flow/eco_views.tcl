@@ -1,4 +1,5 @@
-# Hold endpoints of one mode under the ECO margin, at the corners that CORNERS names, for the ECO session
+# Hold and setup endpoints of one mode under the ECO margins, at the corners that CORNERS names, for the
+# ECO session
 # Shift holds scan_en and scan_mode at 1, which moves the mean clock arrival that the port budgets count
 # from. Its misses are listed here, with their worst slack over the corners, and the ECO mends them too.
 # The kit-update ECO names its own database, parasitics and layer RC set-up in ECO_IN, ECO_SPEF and KIT_RC.
@@ -31,3 +32,15 @@ foreach path $paths {
 }
 close $handle
 puts "mode $::env(MODE): $count hold endpoints under $::env(ECO_HOLD_MARGIN) ps"
+
+# Setup endpoints under the ECO's setup margin, output ports among them, in a file of their own
+set handle [open [file rootname $::env(ECO_VIEW_LIST)]_setup.txt w]
+puts $handle "# setup endpoints of mode $::env(MODE) under $::env(ECO_SETUP_MARGIN) ps, written by flow/eco_views.tcl"
+set count 0
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  puts $handle "[get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]"
+  incr count
+}
+close $handle
+puts "mode $::env(MODE): $count setup endpoints under $::env(ECO_SETUP_MARGIN) ps"

@@ -18,7 +18,7 @@ export RTL_FILES DFF_LIB ABC_DRIVER_CELL ABC_LOAD ABC_DELAY TIEHI_CELL TIELO_CEL
 export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS
 export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
 export PLACE_DENSITY TAP_CELL TAP_DISTANCE
-export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER FILL_CELLS PHYSICAL_CELLS
+export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER FILL_CELLS PHYSICAL_CELLS ECO_SLEW_BUFFER ECO_ROUTE_ROUNDS ECO_CHECK_STRIPS
 export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
@@ -140,16 +140,19 @@ detail_route: global_route
 # func with the scan enable free and with the hold misses of shift listed by a session of their own.
 ECO_CORNERS = CORNERS="slow typical fast"
 ECO_VIEW_LIST = $(OBJECTS)/10_eco_hold.txt
+ECO_ENV = ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_SLEW_BUFFER ECO_ROUTE_ROUNDS ECO_CHECK_STRIPS
+ECO_ROUTE_FILES = flow/eco_route.sh flow/eco_route.tcl flow/eco_drc.tcl flow/eco_markers.py
 
 eco: detail_route
-	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER \
-	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
+	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) $(ECO_ENV) \
+	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl flow/eco.tcl flow/eco_common.tcl \
+	    $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
 	  --outputs $(RESULTS)/10_eco.odb -- \
 	  sh -c 'env EXTRACT_DB=$(RESULTS)/10_detail_route.odb EXTRACT_SPEF=$(OBJECTS)/10_detail_route.spef $(OPENROAD) flow/extract.tcl \
 	    && flow/eco_views.sh $(ECO_VIEW_LIST) \
 	    && env $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_VIEW_LIST) $(OPENROAD) flow/eco.tcl \
-	    && env ROUTE_DEF=$(OBJECTS)/10_eco_route.def ROUTE_CELLS=$(OBJECTS)/10_eco_route_cells.txt \
-	      ROUTE_OUT=$(RESULTS)/10_eco.odb ROUTE_DRC=$(REPORTS)/10_eco_drc.rpt $(OPENROAD) flow/eco_route.tcl'
+	    && flow/eco_route.sh $(OBJECTS)/10_eco_route.def $(OBJECTS)/10_eco_route_cells.txt $(RESULTS)/10_eco.odb \
+	      $(REPORTS)/10_eco_markers.txt'
 
 final: eco
 	@$(STAGE) --name 11_final --env FILL_CELLS PHYSICAL_CELLS \

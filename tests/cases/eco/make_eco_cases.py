@@ -127,6 +127,109 @@ def layout_def(name, layout):
     return "\n".join(lines) + "\n"
 
 
+# Slack lists and penalty estimates of four endpoints, for checks/penalty_compare.py: endpoint, frozen
+# slack, ECO slack, cells, wires, banned, trial (ps)
+PENALTY_ENDPOINTS = [
+    ("u_core.u_gather_xbar.lane_q[3]$_DFF_P_/D", 100.0, 70.0, 20.0, 5.0, 1, 28.0),
+    ("u_core.u_bank_arbiter.grant_q[0]$_SDFF_PN0_/D", 50.0, 45.0, 0.0, 8.0, 0, 6.0),
+    ("u_core.g_lane[2].u_mac_lane.product[3][10]$_DFF_P_/D", 200.0, 188.0, 0.0, 2.0, 0, 15.0),
+    ("wb_tvalid", 11.6, 11.2, 0.0, 0.5, 0, 0.3),
+]
+ECO_ONLY_ENDPOINT = ("u_core.u_writeback.output_data[2]$_DFFE_PP_/D", 30.0)
+
+
+def slack_list(rows):
+    return "endpoint\tslack_ps\n" + "".join(f"{name}\t{slack:.3f}\n" for name, slack in rows)
+
+
+def detail(rows, columns="margin slack cells wires banned trial"):
+    """The table of checks/layout_figures.py penalty, in its own format."""
+    titles = {"margin": "margin ps", "slack": "slack ps", "cells": "cells ps", "wires": "wires ps", "banned": "banned",
+              "trial": "trial ps"}
+    widths = {"margin": 10, "slack": 9, "cells": 9, "wires": 9, "banned": 6, "trial": 9}
+    names = columns.split()
+    lines = [" ".join(f"{titles[name]:>{widths[name]}}" for name in names) + "  endpoint"]
+    for endpoint, slack, _eco, cells, wires, banned, trial in rows:
+        values = {"margin": min(slack - cells - wires, slack - trial), "slack": slack, "cells": cells,
+                  "wires": wires, "banned": banned, "trial": trial}
+        lines.append(" ".join(f"{values[name]:{widths[name]}{'d' if name == 'banned' else '.1f'}}" for name in names)
+                     + f"  {endpoint}")
+    return "\n".join(lines) + "\n"
+
+
+def penalty_cases():
+    frozen = [(row[0], row[1]) for row in PENALTY_ENDPOINTS]
+    eco = [(row[0], row[2]) for row in PENALTY_ENDPOINTS] + [ECO_ONLY_ENDPOINT]
+    shifted = [(row[0], row[1] + (2.0 if index == 0 else 0.0), *row[2:]) for index, row in enumerate(PENALTY_ENDPOINTS)]
+    unparsed = slack_list(frozen).replace(f"{frozen[1][0]}\t", f"{frozen[1][0]} ")
+    return {
+        "penalty/frozen_slacks.tsv": slack_list(frozen),
+        "penalty/eco_slacks.tsv": slack_list(eco),
+        "penalty/detail.txt": detail(PENALTY_ENDPOINTS),
+        "penalty/detail_no_trial.txt": detail(PENALTY_ENDPOINTS, "margin slack cells wires banned"),
+        "penalty/detail_other_database.txt": detail(shifted),
+        "penalty/frozen_unparsed.tsv": unparsed,
+        "penalty/eco_empty.tsv": slack_list([]),
+        "penalty/session.log": "[INFO ORD-0030] Using 4 thread(s).\n4 setup endpoints written to eco_slacks.tsv\n",
+        "penalty/session_error.log": "[ERROR STA-0164] eco_1_replace.spef line 12, syntax error\n",
+        "penalty/session_unmatched.log": "[WARNING STA-0366] port 'idx_valid' not found.\n",
+    }
+
+
+# A small placed design for checks/eco_endpoint_slacks.tcl, a buffer and two flops between din and dout, and
+# its parasitics, with the flops named as in the flat netlist
+PENALTY_FLOPS = ["u_core.u_gather_xbar.lane_q[3]$_DFF_P_", "u_core.u_bank_arbiter.grant_q[0]$_DFF_P_"]
+
+
+def escaped(name, characters):
+    return "".join(f"\\{character}" if character in characters else character for character in name)
+
+
+def penalty_design():
+    lane, grant = (escaped(name, "[]") for name in PENALTY_FLOPS)
+    cells = [("buffer_0", "BUFx2", 1080), (lane, "DFFHQNx1", 3240), (grant, "DFFHQNx1", 6480)]
+    nets = {"clk": ["( PIN clk )", f"( {lane} CLK )", f"( {grant} CLK )"],
+            "din": ["( PIN din )", "( buffer_0 A )"],
+            "net_0": ["( buffer_0 Y )", f"( {lane} D )"],
+            "net_1": [f"( {lane} QN )", f"( {grant} D )"],
+            "dout": [f"( {grant} QN )", "( PIN dout )"]}
+    pins = {"clk": ("INPUT", 0, 5000), "din": ("INPUT", 0, 10000), "dout": ("OUTPUT", 20000, 10000)}
+    lines = [f"# {HEADER}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN penalty ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 20000 ) ;"]
+    # tracks, which the routing layer set-up asks for
+    lines += [f"TRACKS {axis} 0 DO 250 STEP 80 LAYER M{layer} ;" for layer in range(1, 10) for axis in "XY"]
+    lines += [f"COMPONENTS {len(cells)} ;"]
+    lines += [f"- {name} {family}_ASAP7_75t_R + PLACED ( {x} 1080 ) N ;" for name, family, x in cells]
+    lines += ["END COMPONENTS", f"PINS {len(pins)} ;"]
+    for pin, (direction, x, y) in pins.items():
+        lines.append(f"- {pin} + NET {pin} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"  + LAYER M4 ( -36 -36 ) ( 36 36 ) + PLACED ( {x} {y} ) N ;")
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    lines += [f"- {net} {' '.join(ends)} ;" for net, ends in nets.items()]
+    lines += ["END NETS", "END DESIGN"]
+    spef = ['*SPEF "IEEE 1481-1998"', '*DESIGN "penalty"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""', '*VERSION ""',
+            '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
+            "*R_UNIT 1 KOHM", "*L_UNIT 1 UH", ""]
+    for net, ends in nets.items():
+        # SPEF escapes the hierarchy divider and the bus and dollar characters of a name
+        nodes = [escaped(end.strip("( )").replace("\\", ""), ".[]$").replace(" ", ":").replace("PIN:", "")
+                 for end in ends]
+        spef += [f"*D_NET {net} {0.5 * len(nodes):.1f}", "*CONN"]
+        # the first node drives: an input port or an output pin
+        for index, node in enumerate(nodes):
+            port = ":" not in node
+            spef.append(f"*{'P' if port else 'I'} {node} {'I' if (index == 0) == port else 'O'}")
+        spef += ["*CAP"] + [f"{index + 1} {node} 0.5" for index, node in enumerate(nodes)]
+        spef += ["*RES"] + [f"{index} {nodes[0]} {node} 0.1" for index, node in enumerate(nodes[1:], 1)]
+        spef += ["*END", ""]
+    sdc = [f"# {HEADER}", "create_clock -name clk -period 938 [get_ports clk]",
+           "if {[info exists ::clock_tree_built] && $::clock_tree_built} {", "  set_propagated_clock [all_clocks]", "}",
+           "set_input_delay -clock clk 100 [get_ports din]", "set_output_delay -clock clk 100 [get_ports dout]"]
+    return {"penalty/design.def": "\n".join(lines) + "\n", "penalty/design.spef": "\n".join(spef) + "\n",
+            "penalty/design.sdc": "\n".join(sdc) + "\n",
+            "penalty/unclocked.sdc": f"# {HEADER}\nset_input_delay 100 [get_ports din]\n"}
+
+
 def files():
     named = [cell for cell in KIT_CELLS if cell[0] != "OAI31xp67"]
     wrong = [(name, 5 if name == "AOI31xp33" else inputs) for name, inputs in KIT_CELLS]
@@ -143,6 +246,8 @@ def files():
     }
     for name, layout in variants().items():
         written[f"{name}.def"] = layout_def(name, layout)
+    written.update(penalty_cases())
+    written.update(penalty_design())
     return written
 
 

@@ -1,0 +1,1 @@
+endpoint	slack_ps

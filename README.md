@@ -169,7 +169,9 @@ legalized with every other cell locked, and routed as above), `eco_2_repair`
 (`flow/eco.tcl` on the updated Liberty and extraction, without the flow's
 setup reserve), `eco_3_final` (`eco/kit_final.tcl`: filler, database, netlist
 and parasitics) and `eco_4_gds`. `make eco_checks` holds the ECO database to
-the frozen one (`checks/eco_figures.py`), and `make eco_own_checks` adds
+the frozen one (`checks/eco_figures.py`), `make eco_penalty` holds each
+endpoint's setup loss after replacement to the frozen design's estimate
+(`checks/penalty_compare.py`), and `make eco_own_checks` adds
 every own check of the frozen design on the ECO database. `make handoff` builds the hand-off views of a routed level
 (`LEVEL=frozen`, the default, or `LEVEL=eco`) under `build/handoff/`, and
 `make handoff_check` opens each view and times the netlist with it; the
