@@ -1,0 +1,1 @@
+[WARNING STA-0366] port 'idx_valid' not found.
