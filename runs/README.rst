@@ -141,11 +141,22 @@ without taps and fill.
      - none
      - 1 open net, 851 sign-off routing markers, DRC 308 on the sampled windows
      - 
+   * - r11
+     - ad53a89 (flow to routing, r09's routed database), 520d7b7 (ECO), 05ba676 (RTL)
+     - 6
+     - GDS and sign-off
+     - 73,839
+     - +14.5
+     - 0.0
+     - +1.1, every corner and mode
+     - none
+     - 0 open nets, 52 sign-off routing markers, DRC 28 on the sampled windows
+     - 9,805
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

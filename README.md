@@ -8,9 +8,9 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-![final placement of run r07 by unit, macros named](runs/r07_units.png)
+![final placement of run r11 by unit, macros named](runs/r11_units.png)
 
-The routed layout of run r09b, M2 to M7, is [runs/r09b_layout.png](runs/r09b_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
+The routed layout of run r11, M2 to M7, is [runs/r11_layout.png](runs/r11_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
 
 The specification is in `doc/` ([spec](doc/spec.rst),
 [interface](doc/interface.rst), [integration](doc/integration.rst),
@@ -33,12 +33,11 @@ register tree and a leaf balance, scan chains ordered again by clock leaf,
 repair at SS, TT and FF with a setup reserve for the kit update, global and
 detailed routing, a post-route ECO, filler, database, DEF, netlist,
 parasitics and GDS. The last whole sign-off of the frozen design, on run
-r09b, passed 23 checks, slack among them (setup and hold at SS, TT and FF in
-both modes), and failed routing, drc, lvs, parasitics, electrical and record
-(see Open below). Run r07's sign-off had passed 27, with hold open. The
-project's own checks in `checks/` (scan shift, four-state reset, SLVT share,
-utilization and outline, banned instances, ECO penalty, gather latency) each
-fail on a bad input in CI; their results on r09 are in the table below.
+r11, passes every check but routing, drc and record: slack (setup and hold
+at SS, TT and FF in both modes), electrical, lvs and parasitics among them
+(see Open below). The project's own checks in `checks/` (scan shift,
+four-state reset, SLVT share, utilization and outline, banned instances, ECO
+penalty, gather latency) each fail on a bad input in CI, and all pass on r11.
 
 Also closed since r07: directed tests that kill one more mutant and take
 the reset synchronizer's scan bypass (the three survivors are equivalent,
@@ -55,23 +54,24 @@ standalone SDC per mode and corner), checked on r07.
 
 Since r07, run r09 rebuilt the design from synthesis with repair at SS, TT
 and FF from the clock tree on, hold repaired again on the legalized placement
-at global routing, and the leaf-ordered scan chains; the post-route ECO now
-routes only the nets of its new cells, with every other wire held as special
-wiring (`flow/eco_route.tcl`), and takes the hold misses of each mode and
-corner from a session of its own. Its second ECO and sign-off, r09b, meet
-timing at every corner in both modes for the first time: setup +9.3 ps at SS,
-hold +1.1 ps ([record](runs/r09_closure.rst)).
+at global routing, and the leaf-ordered scan chains. Its post-route ECO takes
+the hold and setup misses of each mode and corner from a session of its own,
+gives a net whose slew a threshold swap can't mend a repeater, and routes
+only the nets of its new cells, with every other wire held as special wiring
+(`flow/eco_route.tcl`). Since the router does not check corner spacing and
+end-of-line keep-out against held wires, each routing round is checked with
+every net regular, and the nets of its markers are routed again in the next
+round (`flow/eco_route.sh`). Run r11 is that ECO on r09's routed database:
+setup +14.5 ps at SS, hold +1.1 ps at FF, no slew or open-net miss, and the
+ECO-penalty check passes ([record](runs/r11_closure.rst)).
 
-Open, with their rows in `signoff/pending`, all on r09b: the ECO's routing
-left one net open (`_035387_`, which fails lvs, parasitics and routing) and
-119 corner-spacing and end-of-line markers beside held wires, which the router
-does not report (routing; drc 48 on its sampled windows); two fill-port input
-nets are over the 320 ps slew limit (413 and 374 ps at SS), since the ECO only
-swaps thresholds for slew and their buffer is already SLVT. The design is
-therefore not signed off. The lower-insertion clock tree of the r07 review is
-not designed yet. Setup at SS fell from +27.4 to +9.3 ps, and the ECO-penalty
-check of the frozen design fails on r09a and r09b: 6 endpoints have less setup slack
-than their estimated kit-update penalty, worst by 6.3 ps.
+Open, with their rows in `signoff/pending`, on r11: 52 corner-spacing and
+end-of-line markers beside the ECO's new wires (routing), and 28 corner
+spacing markers on the windows that the DRC deck ran (drc), from the same
+cause. The checked rounds took the markers on the ECO's nets from 139 to 66
+and then stopped improving; run r09b, without them, had 119 at sign-off. The
+design is therefore not signed off, and record keeps run r07's figures. The
+lower-insertion clock tree of the r07 review is not designed yet.
 
 Open for the kit-update ECO: its stages (`make eco_gds`: replacement in
 place, repair on the updated kit, filler, database, GDS) ran to GDS as a
@@ -86,37 +86,34 @@ release 1.0 have not run, because the frozen database is not signed off.
 
 ## Targets and results
 
-Routed figures come from run r09b (flow of commit ad53a89 to detailed
-routing, post-route ECO of commit 35c47a3, RTL of commit 05ba676) and its
-`signoff run` with a copy of `signoff/sce.toml` that names the r09b files,
-and the own checks from `make checks` on the same build; the bench, coverage
-and mutant figures from commit 56f8828. CI (`make ci`) passed 9 of 9 checks
-on a clean clone of 35c47a3 in 24.0 minutes, over its 20-minute aim, while
-the kit-update ECO trial and a sign-off ran beside it on the same machine;
-it now starts the flow first and runs the short checks and the four netlist
-simulations side by side.
+Routed figures of the frozen design come from run r11 (flow of commit
+ad53a89 to detailed routing, post-route ECO of commit 520d7b7, RTL of commit
+05ba676): its `signoff run signoff/sce.toml`, and the own checks from `make
+checks` on the same build; the bench, coverage and mutant figures from commit
+56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 35c47a3 in
+24.0 minutes, over its 20-minute aim, while other runs shared the machine.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock at SS | 938 ps | setup WNS +9.3 ps, TNS 0 | sign-off of r09b |
-| hold at SS, TT and FF | no negative slack | +13.3 ps at SS, +6.3 ps at TT, +1.1 ps at FF | sign-off of r09b |
-| shift mode | no negative slack | setup +761.8 ps, hold +1.1 ps at FF | sign-off of r09b |
-| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r09b |
-| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r09b |
-| slew, capacitance, port buffers | Liberty and SDC limits | 2 pins over: 413 and 374 ps against 320 at SS, fill-port inputs (open) | sign-off of r09b |
-| placed cells | about 50,000, at most 100,000 | 73,837 (53,892 logic cells) | sign-off of r09b |
+| clock at SS | 938 ps | setup WNS +14.5 ps, TNS 0 | sign-off of r11 |
+| hold at SS, TT and FF | no negative slack | +13.3 ps at SS, +6.1 ps at TT, +1.1 ps at FF | sign-off of r11 |
+| shift mode | no negative slack | setup +761.8 ps, hold +1.1 ps at FF | sign-off of r11 |
+| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r11 |
+| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r11 |
+| slew, capacitance, port buffers | Liberty and SDC limits | none over | sign-off of r11 |
+| placed cells | about 50,000, at most 100,000 | 73,839 (53,892 logic cells) | sign-off of r11 |
 | tile group cycles | at most 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 12.1% | `checks/layout_figures.py slvt`, r09b |
-| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r09b |
-| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r09b |
-| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r09b |
-| ECO penalty per endpoint | covered by setup slack | 6 endpoints short, worst margin -6.3 ps, largest penalty 78.8 ps (fails) | `checks/layout_figures.py penalty`, r09b |
-| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r09b |
-| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r09b |
-| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r09b |
-| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r09b |
-| DRC, LVS, routing | clean | 1 open net; 119 routing markers; DRC 48 on the 85 windows the deck ran (open) | sign-off of r09b |
+| SLVT share | at most 32% | 12.12% | `checks/layout_figures.py slvt`, r11 |
+| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r11 |
+| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r11 |
+| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r11 |
+| ECO penalty per endpoint | covered by setup slack | every endpoint covered, worst margin +1.3 ps, largest penalty 78.8 ps | `checks/layout_figures.py penalty`, r11 |
+| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r11 |
+| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r11 |
+| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r11 |
+| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r11 |
+| DRC, LVS, routing | clean | LVS and opens clean; 52 routing markers; DRC 28 on the windows the deck ran (open) | sign-off of r11 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
 
@@ -158,8 +155,10 @@ on the routed database's own extraction, in func with the scan enable free,
 and lists the hold misses of func and shift at each corner from a session of
 its own (`flow/eco_views.sh`); it swaps thresholds, puts a buffer at each hold
 endpoint still short, legalizes the new buffers with every other cell locked,
-and routes their nets in a session of its own from the ECO's DEF, with every
-other wire held as special wiring (`flow/eco_route.tcl`).
+and routes their nets in rounds, each in a session of its own from a DEF with
+every other wire held as special wiring (`flow/eco_route.tcl`), each checked
+with every net regular in vertical strips, the next routing the nets that the
+markers name (`flow/eco_route.sh`); it fails on an open net.
 `make kit_update` builds the updated kit of the kit-update ECO under
 `build/eco/kit` from the installed platform (`flow/kit_update.py`), and
 `make eco_gds` runs the kit-update ECO on the frozen database in four
