@@ -5,10 +5,14 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r07, the
-routed run on the main branch, and its sign-off run, unless a line says
-otherwise. Run r07 is not signed off: hold misses by 5.97 ps at FF and by
-2.50 ps at TT on scan-input hops inside the block (see the README).
+the sparse convolution engine". Figures on this page come from run r11, the
+routed run of record on the main branch, and its sign-off run, unless a line
+says otherwise. Run r11 is the post-route ECO of commit 520d7b7 on the routed
+database of run r09 (RTL 05ba676). It is not signed off: beside the ECO's new
+wires, routing leaves 52 markers and DRC 28, nearly all of them corner
+spacing, while slack, LVS, parasitics and the electrical checks pass ("Run
+r11: the post-route ECO routed in checked rounds, on r09's routed database",
+section What stays open).
 
 Edges and pins
 --------------
@@ -109,8 +113,8 @@ covered by this analysis.
 
 The block's 3% static drop is counted from those feed points, and the drop
 in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
-plan, finding B1). Sign-off of run r07 reads 1.21% (8.5 mV) on VDD and 0.91%
-on VSS at TT, with 95.9 mW in the block. Both drops are estimates, since the
+plan, finding B1). Sign-off of run r11 reads 1.22% (8.6 mV) on VDD and 0.92%
+on VSS at TT, with 95.8 mW in the block. Both drops are estimates, since the
 macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
 buffer.
 
@@ -129,22 +133,22 @@ Clocks
    * - ``clk``
      - 938 ps
      - 10 ns
-     - 328.3 / 354.0 / 386.5
-     - 249.7 / 270.3 / 296.7
-     - 204.5 / 222.6 / 245.7
+     - 299.8 / 346.2 / 380.6
+     - 233.9 / 265.6 / 291.8
+     - 196.9 / 220.0 / 244.5
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - 85.5 / 89.5 / 93.5
-     - 65.0 / 68.4 / 71.8
-     - 53.2 / 56.3 / 59.4
+     - 86.3 / 90.2 / 94.2
+     - 65.6 / 68.9 / 72.3
+     - 53.6 / 56.7 / 59.8
 
 The insertion delay is given as least, mean and greatest arrival from the
 clock pin at the registers, with no driving cell on the pin and no derate,
 each corner read in a session of its own (``build/handoff/frozen/reports``).
 ``clk`` reaches 8,543 registers and the ten SRAM clock pins, which hang on
-the register tree at 344.6 to 379.4 ps at SS, 264.4 to 291.6 ps at TT and
-219.0 to 241.2 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
+the register tree at 348.0 to 369.5 ps at SS, 266.3 to 285.1 ps at TT and
+218.2 to 236.8 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
 carry the least and greatest figure as the clock pins' minimum and maximum
 clock tree paths.
 
@@ -166,26 +170,26 @@ registers, as sign-off measures it with that driver on the clock pin:
      - TT
      - FF
    * - ``clk``, ``func``
-     - 376.2 ps
-     - 282.9 ps
-     - 230.8 ps
+     - 368.2 ps
+     - 278.1 ps
+     - 228.0 ps
    * - ``clk``, ``shift``
-     - 375.5 ps
-     - 282.5 ps
-     - 230.1 ps
+     - 375.3 ps
+     - 282.1 ps
+     - 229.5 ps
    * - ``ring_clk``, both modes
-     - 109.0 ps
-     - 79.7 ps
-     - 63.7 ps
+     - 109.7 ps
+     - 80.2 ps
+     - 64.1 ps
 
 Seen from the NPU, against the clock edge at the block's pin, an input must
 therefore arrive by its budget plus that arrival, and must hold until the
-arrival itself. The index input's 610 ps thus reads 986.2 ps at SS, and its
-data must stay valid for 230.8 ps after the edge at FF. An output is valid by
-the period less its budget after the mean arrival (939.2 ps after the edge at
+arrival itself. The index input's 610 ps thus reads 978.2 ps at SS, and its
+data must stay valid for 228.0 ps after the edge at FF. An output is valid by
+the period less its budget after the mean arrival (931.2 ps after the edge at
 the pin for the writeback at SS), which leaves the budget to the NPU if its
 capturing registers see the edge as late as the block's do. The registers on
-port paths lie within 25.2 ps of the mean (sign-off of r07).
+port paths lie within 24.6 ps of the mean (sign-off of r11).
 
 Resets
 ------
@@ -240,7 +244,7 @@ its input inverted. The order of each chain is in
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
 and the scan ports take half the period, 5 ns, in and out. The four
 reset-synchronizer flops have no scan version and stay out of the chains.
-Every chain flushed on the final netlist of r07 (``checks/scan_shift.sh``).
+Every chain flushed on the final netlist of r11 (``checks/scan_shift.sh``).
 
 Hand-off views
 --------------
@@ -254,7 +258,7 @@ kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 ``build/eco/kit``. The ECO level has not been built yet. The routed database
 itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
-at two threads.
+at two threads (run r07).
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +304,7 @@ at two threads.
      - ``handoff/check_timing.tcl`` for each mode and corner, ``handoff/check_views.py``
      - 0.6 min each
 
-The whole set took 10.9 minutes from a clean build folder. ``make
+The whole set took 10.9 minutes from a clean build folder (run r07). ``make
 handoff_selftest`` shows each check passing on a small good case and failing
 on a broken one (``tests/cases/handoff``).
 
@@ -308,17 +312,17 @@ on a broken one (``tests/cases/handoff``).
 block's own shapes as obstructions. The NPU must not route over the block
 below M8, the block's extraction and sign-off assume no wire above it on
 those layers, and a solid obstruction keeps the top's router from threading
-wires between the block's own. The LEF is 103 kB against 3.9 MB with the
-shapes. The SRAM macros' LEFs are written the same way.
+wires between the block's own. The LEF is 103 kB, against 3.9 MB with the
+shapes (run r07). The SRAM macros' LEFs are written the same way.
 
 **Parasitics.** ASAP7's extraction rules hold one process model, and there
 are no minimum or maximum RC rules, so one extraction serves SS, TT and FF.
 ``sce.spef`` is the same as the flow's final extraction apart from its date.
 It annotates every net with a load. The 853 drivers without parasitics drive
-nothing: the clock tree builder's 795 dummy loads, 26 inverters on register
-outputs that nothing reads, 14 weight-buffer outputs of the bits that are not
-used, and the 18 index inputs that six lanes do not read. The ECO level
-takes the copy of the rules with raised capacitance.
+nothing. They are the clock tree builder's 795 dummy loads, 26 inverters on
+register outputs that nothing reads, 14 weight-buffer outputs of the bits that
+are not used, and the 18 index inputs that six lanes do not read (run r07).
+The ECO level takes the copy of the rules with raised capacitance.
 
 **Constraints.** Each SDC stands alone: it sets no variable, sources no file
 and gives every port delay as a number. ``handoff/sdc.py`` takes the mode's
@@ -332,7 +336,7 @@ unconstrained. In ``shift`` 9,539 endpoints are, exactly as with the mode's
 own SDC, because OpenSTA passes no edge through a clock gate whose test
 enable is held at 1.
 
-.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r07
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r11
    :header-rows: 1
 
    * - mode, corner
@@ -341,42 +345,48 @@ enable is held at 1.
      - hold, hand-off
      - hold, sign-off
    * - ``func``, SS
-     - +1.5
-     - +27.4
-     - +2.3
-     - +2.3
+     - -11.4
+     - +14.5
+     - +13.3
+     - +13.3
    * - ``func``, TT
-     - +60.1
-     - +79.7
-     - -2.5
-     - -2.50
+     - +51.0
+     - +70.2
+     - +6.1
+     - +6.1
    * - ``func``, FF
-     - +92.4
-     - +108.0
-     - -6.0
-     - -5.97
+     - +85.9
+     - +100.6
+     - +4.4
+     - +1.1
    * - ``shift``, SS
-     - +758.7
-     - +758.7
-     - +21.8
-     - +2.3
+     - +761.8
+     - +761.8
+     - +24.9
+     - +13.3
    * - ``shift``, TT
-     - +817.7
-     - +817.7
-     - +10.3
-     - -2.50
+     - +819.9
+     - +819.9
+     - +12.6
+     - +6.1
    * - ``shift``, FF
-     - +849.5
-     - +849.5
-     - +1.3
-     - -5.97
+     - +851.2
+     - +851.2
+     - +5.0
+     - +1.1
 
-Setup in ``func`` reads up to 26 ps worse with the hand-off SDC. Sign-off
-times the port delays from one register near the mean, whose arrival takes
-the late derate, while the hand-off SDC counts from the mean itself. The
-worst port is ``idx_ready``, at +1.5 ps at SS. Hold in ``shift`` reads better
-with the hand-off SDC only because of the endpoints that OpenSTA leaves
-untimed behind the clock gates. Sign-off times those.
+Setup in ``func`` reads up to 26 ps worse with the hand-off SDC, which leaves
+it negative at SS. Sign-off times the port delays from one register near the
+mean, whose arrival takes the late derate, while the hand-off SDC counts from
+the mean itself. The worst port is ``idx_ready``, at -11.4 ps at SS: its
+path starts at the reset synchronizer's second stage, whose clock arrives at
+386.3 ps, 18 ps after the mean that the SDC counts from. The top should give
+``idx_ready`` that much more of its budget, or read it from the netlist and SPEF.
+Hold in ``func`` reads the same with both SDCs except at FF. There, in both
+modes, the worst hold path of sign-off starts at the input ``scan_in[9]``,
+whose port delay the two SDCs count from different arrivals. Hold in ``shift``
+also reads better with the hand-off SDC because of the endpoints that OpenSTA
+leaves untimed behind the clock gates. Sign-off times those.
 
 **Timing views.** Each corner's view is written in an OpenROAD session that
 holds that corner alone, from the ``func`` SDC without the driving cell,
@@ -416,4 +426,4 @@ pin load, so the SRAM clock arrivals above are estimates at SS and FF.
 has the outline, the 656 signal pins, VDD and VSS on M7 and M1 to M7
 obstructed, the netlist holds no filler, decap or tap, and the SPEF and each
 SDC read cleanly on the netlist as described above. All of them pass on the
-frozen level of r07.
+frozen level of r11.
