@@ -41,7 +41,8 @@ done
 } > "$list"
 {
     echo "# setup endpoints under the ECO margin in func and shift at SS, TT and FF, worst slack each, written by flow/eco_views.sh"
-    cat "${stem}"_*_*_setup.txt | grep -v '^#' | sort -k2,2g | awk '!seen[$1]++'
+    # grep selects nothing where no endpoint misses, which is no error
+    { grep -hv '^#' "${stem}"_*_*_setup.txt || true; } | sort -k2,2g | awk '!seen[$1]++'
 } > "${stem}_setup.txt"
-echo "$(grep -vc '^#' "$list") hold endpoints under the margin in all modes and corners"
-echo "$(grep -vc '^#' "${stem}_setup.txt") setup endpoints under the margin in all modes and corners"
+echo "$(grep -vc '^#' "$list" || true) hold endpoints under the margin in all modes and corners"
+echo "$(grep -vc '^#' "${stem}_setup.txt" || true) setup endpoints under the margin in all modes and corners"
