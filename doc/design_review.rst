@@ -155,7 +155,7 @@ the run or the test that covers it and where it stands.
      - breakdown done, tree open
    * - 4. Post-route ECO stopped the router on DRT-1231.
      - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too. ``flow/eco_route.sh`` checks each round with every net regular and routes the nets of its markers again in the next round, and fails on an open net.
-     - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets), r11 (checked rounds: 139 markers on the ECO's nets to 66, sign-off 52, no open net)
+     - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets), r11 (checked rounds: 139 markers on the ECO's nets to 66, sign-off 52, no open net), r12 (kit-update ECO: 1,043 to 929 in two rounds, sign-off 779 and 2 shorts)
      - routes without DRT-1231 and without open nets; open: corner-spacing and end-of-line markers beside held wires that the router does not report (r11: 52 at sign-off)
    * - 5. Four surviving mutants and one uncovered branch.
      - Directed tests kill ``sce_requant.sv:93`` and cover the scan bypass of the reset synchronizer. The other three are equivalent under every input the interface allows; the README gives each argument.

@@ -152,11 +152,22 @@ without taps and fill.
      - none
      - 0 open nets, 52 sign-off routing markers, DRC 28 on the sampled windows
      - 9,805
+   * - r12
+     - 858be3d and c54b2b6 (kit-update ECO stages), on r11's database
+     - 6
+     - kit-update ECO to GDS, sign-off and hand-off views
+     - 75,893 (2,051 banned replaced by 4,102, 3 hold buffers)
+     - -9.9 on the updated kit (``idx_ready``)
+     - -9.9
+     - -5.9 at FF (4 endpoints from ``scan_in[5]``)
+     - none
+     - 0 open nets, 2 shorts, 779 sign-off routing markers, DRC 303 on the sampled windows
+     - 9,901
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

@@ -50,7 +50,7 @@ hold buffers that the router takes, routed with every untouched wire held; the k
 (`make kit_update`) with the ECO's own checks and its sign-off
 configuration `signoff/sce_eco.toml`; and the hand-off views of the frozen
 level (`make handoff`: GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF,
-standalone SDC per mode and corner), checked on r07.
+standalone SDC per mode and corner), checked on r11.
 
 Since r07, run r09 rebuilt the design from synthesis with repair at SS, TT
 and FF from the clock tree on, hold repaired again on the legalized placement
@@ -71,18 +71,32 @@ spacing markers on the windows that the DRC deck ran (drc), from the same
 cause. The checked rounds took the markers on the ECO's nets from 139 to 66
 and then stopped improving; run r09b, without them, had 119 at sign-off. The
 design is therefore not signed off, and record keeps run r07's figures. The
-lower-insertion clock tree of the r07 review is not designed yet.
+lower-insertion clock tree of the r07 review is not designed yet. The
+hand-off SDC, which counts port budgets from the mean clock arrival, reads
+setup -11.4 ps at SS on `idx_ready`, whose launching register arrives 18 ps
+after the mean; the integration notes give the top that figure.
 
-Open for the kit-update ECO: its stages (`make eco_gds`: replacement in
-place, repair on the updated kit, filler, database, GDS) ran to GDS as a
-trial on r09a's database, run r10 ([record](runs/r10_kit_eco_trial.rst)):
-all 2,051 banned instances replaced by 4,102 cells within 4.1 um of their
-place, with no other cell moved, 8,526 nets routed again, 79 hold buffers and
-3 threshold swaps after it, so 82 changes outside the ban (about 0.1%). On
-its database no banned instance is left, scan shift passes 16 of 16 chains,
-reset 5 of 5, and SLVT is 11.96%. Its `signoff run signoff/sce_eco.toml` passed 23 checks, frozen among them (pins, outline and clock tree kept), and failed setup by 4.9 ps at SS on a writeback port path and hold by 0.8 ps at FF on a scan input, one open net, slew on the fill-port nets, and 851 routing markers beside held wires. The changed-instance
-check against the frozen database, the hand-off views of the ECO level and
-release 1.0 have not run, because the frozen database is not signed off.
+The kit-update ECO ran on r11's database as run r12
+([record](runs/r12_kit_eco.rst)): `make kit_update` builds the updated kit,
+and `make eco_gds` replaces all 2,051 banned instances by 4,102 cells at
+their place, routes them in two checked rounds, repairs hold and slew on the
+updated Liberty and extraction (3 hold buffers, 2 threshold swaps) and writes
+the database and GDS. Apart from the in-place replacements it changed 5
+instances, 0.01% of the frozen ones (`make eco_checks`); every own check
+passes on it (`make eco_own_checks`), and `make handoff LEVEL=eco` builds its
+hand-off views. `make eco_penalty` measures each endpoint's setup loss
+against the frozen design's estimate: pessimistic in the median (0.56), but
+short on 5,043 endpoints and on almost every port.
+
+Open for the kit-update ECO, with their rows in `signoff/pending`: setup
+-9.9 ps at SS on `idx_ready` and hold -5.9 ps at FF from `scan_in[5]`, two
+port paths that the ECO's single-corner views timed as met; 2 shorts (lvs),
+779 routing markers and 303 DRC markers, from its routing among held wires.
+The ECO level is therefore not signed off either, `signoff run --release`
+has not been run on either level, and there is no release 1.0 and no tag.
+No clean-checkout `make signoff` of both levels has run: the frozen flow
+takes about three hours to GDS and the kit-update ECO about one and a half
+more.
 
 ## Targets and results
 
@@ -90,8 +104,8 @@ Routed figures of the frozen design come from run r11 (flow of commit
 ad53a89 to detailed routing, post-route ECO of commit 520d7b7, RTL of commit
 05ba676): its `signoff run signoff/sce.toml`, and the own checks from `make
 checks` on the same build; the bench, coverage and mutant figures from commit
-56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 35c47a3 in
-24.0 minutes, over its 20-minute aim, while other runs shared the machine.
+56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 858be3d in
+18.5 minutes, while the kit-update ECO ran beside it.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -116,6 +130,23 @@ checks` on the same build; the bench, coverage and mutant figures from commit
 | DRC, LVS, routing | clean | LVS and opens clean; 52 routing markers; DRC 28 on the windows the deck ran (open) | sign-off of r11 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
+
+The kit-update ECO, run r12 (stages of commit 858be3d with c54b2b6, on r11's
+database), from its `signoff run signoff/sce_eco.toml` and `make
+eco_own_checks`:
+
+| target | limit | measured | where |
+|---|---|---|---|
+| clock at SS, updated kit | 938 ps | setup WNS -9.9 ps on `idx_ready` (open) | sign-off of r12 |
+| hold at SS, TT and FF | no negative slack | +18.8 ps at SS, +9.3 ps at TT, -5.9 ps at FF from `scan_in[5]` (open) | sign-off of r12 |
+| banned instances | none | 0 | `checks/eco_figures.py`, r12 |
+| changed instances outside the ban | at most 10% | 5 (0.01%): 3 hold buffers, 2 slew swaps | `checks/eco_figures.py`, r12 |
+| ports, pins, outline, clock tree | kept | kept | sign-off `frozen` of r12 |
+| slew, capacitance | Liberty and SDC limits | none over | sign-off of r12 |
+| SLVT share | at most 32% | 11.95% | `checks/layout_figures.py slvt`, r12 |
+| scan chains, reset | 16 flush, 5 known | 16 of 16, 5 of 5 | `make eco_own_checks`, r12 |
+| placed cells | at most 100,000 | 75,893 | sign-off of r12 |
+| DRC, LVS, routing | clean | 2 shorts; 779 routing markers; DRC 303 on the windows the deck ran (open) | sign-off of r12 |
 
 ## Known misses
 
