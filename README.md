@@ -104,8 +104,8 @@ Routed figures of the frozen design come from run r11 (flow of commit
 ad53a89 to detailed routing, post-route ECO of commit 520d7b7, RTL of commit
 05ba676): its `signoff run signoff/sce.toml`, and the own checks from `make
 checks` on the same build; the bench, coverage and mutant figures from commit
-56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 858be3d in
-18.5 minutes, while the kit-update ECO ran beside it.
+56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 1e8cb8d in
+19.2 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
