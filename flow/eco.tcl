@@ -28,13 +28,16 @@ load_design $eco_in
 if {[eco_setting KIT_RC ""] ne ""} {
   source $::env(KIT_RC)
 }
+# The parasitics come before the constraints: the SDC picks the register at the mean clock arrival as its
+# port budgets' reference pin when it is read, and without the extraction it picks another. Run r12's
+# views read the SDC first and timed idx_ready as met, which sign-off read at -9.9 ps.
+read_routed_parasitics $eco_spef
 set ::clock_tree_built 1
 if {[eco_setting ECO_RESERVE 1]} {
   load_constraints
 } else {
   read_sdc $::env(FUNC_SDC)
 }
-read_routed_parasitics $eco_spef
 set swap_causes {}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -12,9 +12,11 @@ if {[info exists ::env(ECO_IN)]} {
   load_design $::env(RESULTS)/10_detail_route.odb
   set spef $::env(OBJECTS)/10_detail_route.spef
 }
+# The parasitics come before the SDC, which picks its port budgets' reference register by the clock
+# arrivals at the time it is read (see flow/eco.tcl).
+read_routed_parasitics $spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-read_routed_parasitics $spef
 report_worst_slack -min -digits 1
 
 set handle [open $::env(ECO_VIEW_LIST) w]
