@@ -8,7 +8,7 @@ ECO_LIB_NAMES = $(notdir $(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
 ECO_LIB_SOURCES = $(foreach name,$(ECO_LIB_NAMES),$(wildcard $(LIB_SOURCE)/$(name) $(LIB_SOURCE)/$(name).gz))
 ECO_KIT_FILES = $(addprefix $(ECO_KIT)/,$(ECO_LIB_NAMES) setRC.tcl rcx_patterns.rules)
 
-.PHONY: kit_update eco_replace eco_repair eco_kit eco_gds eco_checks eco_penalty eco_selftest
+.PHONY: kit_update eco_replace eco_repair eco_patch eco_kit eco_gds eco_checks eco_penalty eco_selftest
 
 kit_update:
 	@mkdir -p $(ECO_REPORTS)
@@ -57,11 +57,22 @@ eco_repair: eco_replace
 	    && env ECO_ROUTE_ROUNDS=$(ECO_KIT_ROUTE_ROUNDS) flow/eco_route.sh $(ECO_OBJECTS)/eco_2_route.def $(ECO_OBJECTS)/eco_2_route_cells.txt $(ECO_RESULTS)/eco_2_repair.odb \
 	      $(ECO_REPORTS)/eco_2_route_markers.txt'
 
-eco_kit: eco_repair
+# Line-end patches for the corner-spacing markers of both routing steps. The repair's routing writes no
+# marker list when the repair changed no cell.
+eco_patch: eco_repair
+	@$(ECO_STAGE) --name eco_2_patch --env $(PATCH_ENV) \
+	  --inputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_REPORTS)/eco_1_route_markers.txt $(PATCH_FILES) $(COMMON) \
+	  --outputs $(ECO_RESULTS)/eco_2_patch.odb $(ECO_REPORTS)/eco_2_patch.txt -- \
+	  sh -c 'lists=$(ECO_REPORTS)/eco_1_route_markers.txt; \
+	    if [ -f $(ECO_REPORTS)/eco_2_route_markers.txt ]; then lists="$$lists $(ECO_REPORTS)/eco_2_route_markers.txt"; fi; \
+	    flow/eco_patch.sh $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_2_patch.odb $(ECO_OBJECTS)/eco_2_patch \
+	      $(ECO_REPORTS)/eco_2_patch.txt $$lists'
+
+eco_kit: eco_patch
 	@$(ECO_STAGE) --name eco_3_final --env FILL_CELLS PHYSICAL_CELLS \
-	  --inputs $(ECO_RESULTS)/eco_2_repair.odb eco/kit_final.tcl $(ECO_KIT_FILES) $(COMMON) \
+	  --inputs $(ECO_RESULTS)/eco_2_patch.odb eco/kit_final.tcl $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_final.odb $(ECO_RESULTS)/eco_final.def $(ECO_RESULTS)/eco_final.v $(ECO_RESULTS)/eco_final.spef -- \
-	  env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_2_repair.odb ECO_FINAL=$(ECO_RESULTS)/eco_final $(OPENROAD) eco/kit_final.tcl
+	  env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_2_patch.odb ECO_FINAL=$(ECO_RESULTS)/eco_final $(OPENROAD) eco/kit_final.tcl
 
 eco_gds: eco_kit
 	@$(ECO_STAGE) --name eco_4_gds \

@@ -91,8 +91,13 @@ ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_SL
 # The ECO's routing rounds (flow/eco_route.sh) and the vertical strips that check each round
 ECO_ROUTE_ROUNDS = 6
 ECO_CHECK_STRIPS = 6
-# The kit-update ECO routes thousands of nets in its first round, about an hour each
-ECO_KIT_ROUTE_ROUNDS = 2
+# The kit-update ECO routes thousands of nets in its first round. In run r12 a second round of 36 minutes
+# took the markers on its nets only from 1,043 to 929; the line-end patches below mend corner spacing.
+ECO_KIT_ROUTE_ROUNDS = 1
+# Line-end patches for the corner-spacing markers that the ECO's routing leaves (flow/eco_patch.sh): the
+# overlaps along the track that the candidates make (nm), and the tiles of their check (um)
+PATCH_OVERLAPS = 10 24
+PATCH_TILE = 30
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.

@@ -19,6 +19,7 @@ export UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL
 export WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER
 export PLACE_DENSITY TAP_CELL TAP_DISTANCE
 export CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER FILL_CELLS PHYSICAL_CELLS ECO_SLEW_BUFFER ECO_ROUTE_ROUNDS ECO_CHECK_STRIPS
+export PATCH_OVERLAPS PATCH_TILE
 export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
@@ -29,7 +30,7 @@ FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGH
 PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 COMMON = flow/stage.py flow/open.tcl flow/eco_reserve.tcl
 
-.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts_tree scan_reorder cts global_route detail_route eco final gds power_sources
+.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts_tree scan_reorder cts global_route detail_route eco patch final gds power_sources
 
 kit:
 	@$(STAGE) --name kit --inputs flow/kit.py --outputs $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) -- \
@@ -154,9 +155,21 @@ eco: detail_route
 	    && flow/eco_route.sh $(OBJECTS)/10_eco_route.def $(OBJECTS)/10_eco_route_cells.txt $(RESULTS)/10_eco.odb \
 	      $(REPORTS)/10_eco_markers.txt'
 
-final: eco
+# Corner-spacing markers that the ECO's routing leaves get line-end patches, each checked by the router's
+# own check against the markers that stood before it.
+PATCH_ENV = PATCH_OVERLAPS PATCH_TILE
+PATCH_FILES = flow/eco_patch.sh flow/eco_patch.tcl
+
+patch: eco
+	@$(STAGE) --name 10_patch --env $(PATCH_ENV) \
+	  --inputs $(RESULTS)/10_eco.odb $(REPORTS)/10_eco_markers.txt $(PATCH_FILES) $(COMMON) \
+	  --outputs $(RESULTS)/10_patch.odb $(REPORTS)/10_patch.txt -- \
+	  flow/eco_patch.sh $(RESULTS)/10_eco.odb $(RESULTS)/10_patch.odb $(OBJECTS)/10_patch $(REPORTS)/10_patch.txt \
+	    $(REPORTS)/10_eco_markers.txt
+
+final: patch
 	@$(STAGE) --name 11_final --env FILL_CELLS PHYSICAL_CELLS \
-	  --inputs $(RESULTS)/10_eco.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
+	  --inputs $(RESULTS)/10_patch.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
 	  --outputs $(RESULTS)/11_final.odb $(RESULTS)/11_final.def $(RESULTS)/11_final.v $(RESULTS)/11_final.spef \
 	    $(REPORTS)/11_timing_func.txt $(REPORTS)/11_timing_shift.txt -- \
 	  sh -c '$(OPENROAD) flow/final.tcl \

@@ -1,0 +1,362 @@
+# Corner-spacing repair by line-end patches on a routed database: one session of flow/eco_patch.sh
+#
+# The ECO routes its nets with every other wire held as special wiring, and the router's checks leave out
+# corner spacing against special wiring: in run r11, 49 of sign-off's 53 routing markers were corner
+# spacing between an ECO wire's line end and a held wire's line end on the next track, their ends level
+# or a few nanometres apart along the track. Such a pair meets the rules once the two ends overlap along
+# the track, since the two wires then stand at the ordinary track spacing (18 nm on M2 and M3). A patch
+# extends one of the two line ends along its own track, at its own width, past the other's end.
+#
+# Each marker gets up to four candidates: either end extended to overlap by PATCH_OVERLAPS (first value,
+# then second). flow/eco_patch.sh runs this script once as a baseline and then once a pass: a pass reads
+# the database again, applies the patches accepted so far and the next candidate of each marker still
+# open, and checks the tiles around the markers with the router's own check. A candidate is accepted
+# where its marker is gone and no marker near it is new against the baseline; the database itself is
+# never changed by a rejected candidate, since each pass starts from the input again.
+#
+# Environment: PATCH_DB (input database), PATCH_MARKERS (marker lists of flow/eco_markers.py),
+# PATCH_MODE (baseline, trial or final), PATCH_PASS (the candidate index of a trial), PATCH_DIR (work
+# folder: baseline.txt, accepted.txt, pass reports), PATCH_OUT (database written by final), PATCH_TILE
+# (check tile, um), PATCH_OVERLAPS (overlaps along the track, nm), THREADS.
+set_thread_count $::env(THREADS)
+read_db $::env(PATCH_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set mode $::env(PATCH_MODE)
+set dir $::env(PATCH_DIR)
+set nm [expr {$units / 1000.0}]
+
+proc dbu {microns} {
+  return [expr {int(round($microns * $::units))}]
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [regsub -all {([][])} $name {\\\1}]]
+  }
+  return $net
+}
+
+# Rectangles of a net's wire on one layer: segments and vias from the path iterator, and the patches
+# (RECT), which the iterator leaves out, from the decoder and the wire's raw data.
+proc net_rects {net layer_name} {
+  set out {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $out
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+            lappend out [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+              [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+        lappend out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set raw {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend raw [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  if {[llength $raw]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set k 0
+    while {1} {
+      set op [$decoder next]
+      if {$op == 12} {
+        break
+      }
+      if {$op == 8} {
+        if {$k >= [llength $raw]} {
+          error "eco_patch: net [$net getName] has more patches in its decoder than in its data"
+        }
+        lassign [$decoder getPoint] px py
+        lassign [lindex $raw $k] dx1 dy1 dx2 dy2
+        incr k
+        if {[[$decoder getLayer] getName] eq $layer_name} {
+          lappend out [list [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}]]
+        }
+      }
+    }
+    if {$k != [llength $raw]} {
+      error "eco_patch: net [$net getName] has [llength $raw] patches in its data and $k in its decoder"
+    }
+  }
+  return $out
+}
+
+# markers: id -> {kind layer nets {x1 y1 x2 y2}} in database units
+set markers [dict create]
+foreach file $::env(PATCH_MARKERS) {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(.+)/(\S+): (.*) at \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} $line \
+        -> kind layer nets x1 y1 x2 y2]} {
+      error "eco_patch: unread marker line in $file: $line"
+    }
+    set box [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    dict set markers "$kind/$layer/[join $box ,]" [list $kind $layer $nets $box]
+  }
+  close $handle
+}
+
+# Candidates: for a corner-spacing marker between two nets, the pair of line ends whose gap is the
+# marker's box, and either end extended along its track past the other's.
+set overlaps $::env(PATCH_OVERLAPS)
+set candidates [dict create]
+set skipped [dict create]
+dict for {id marker} $markers {
+  lassign $marker kind layer nets box
+  if {$kind ne "Corner Spacing" || [llength $nets] != 2} {
+    dict set skipped $id "not a corner-spacing marker between two nets"
+    continue
+  }
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
+    dict set skipped $id "not on a routing layer"
+    continue
+  }
+  lassign $box bx1 by1 bx2 by2
+  set rects {}
+  foreach name $nets {
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+      error "eco_patch: net $name of marker $id is not in the design"
+    }
+    set near {}
+    foreach rect [net_rects $net $layer] {
+      lassign $rect x1 y1 x2 y2
+      if {$x2 >= $bx1 - 200 && $x1 <= $bx2 + 200 && $y2 >= $by1 - 200 && $y1 <= $by2 + 200} {
+        lappend near $rect
+      }
+    }
+    lappend rects [list $net $near]
+  }
+  lassign $rects first second
+  lassign $first net_a rects_a
+  lassign $second net_b rects_b
+  set best ""
+  set best_error 3
+  foreach ra $rects_a {
+    foreach rb $rects_b {
+      lassign $ra ax1 ay1 ax2 ay2
+      lassign $rb cx1 cy1 cx2 cy2
+      set gx1 [expr {min($ax2, $cx2)}]
+      set gx2 [expr {max($ax1, $cx1)}]
+      set gy1 [expr {min($ay2, $cy2)}]
+      set gy2 [expr {max($ay1, $cy1)}]
+      if {$gx2 < $gx1 || $gy2 < $gy1} {
+        continue
+      }
+      set fit [expr {max(abs($gx1 - $bx1), abs($gx2 - $bx2), abs($gy1 - $by1), abs($gy2 - $by2))}]
+      if {$fit < $best_error} {
+        set best_error $fit
+        set best [list $ra $rb]
+      }
+    }
+  }
+  if {$best eq ""} {
+    dict set skipped $id "no pair of line ends spans the marker"
+    continue
+  }
+  lassign $best ra rb
+  set list {}
+  foreach overlap $overlaps {
+    set e [expr {int(round($overlap * $nm))}]
+    foreach {own own_net other} [list $ra $net_a $rb $rb $net_b $ra] {
+      lassign $own ox1 oy1 ox2 oy2
+      lassign $other tx1 ty1 tx2 ty2
+      if {[$tech_layer getDirection] eq "VERTICAL"} {
+        if {$oy2 <= $ty1} {
+          set patch [list $ox1 [expr {$oy2 - 2}] $ox2 [expr {$ty1 + $e}]]
+        } else {
+          set patch [list $ox1 [expr {$ty2 - $e}] $ox2 [expr {$oy1 + 2}]]
+        }
+      } else {
+        if {$ox2 <= $tx1} {
+          set patch [list [expr {$ox2 - 2}] $oy1 [expr {$tx1 + $e}] $oy2]
+        } else {
+          set patch [list [expr {$tx2 - $e}] $oy1 [expr {$ox1 + 2}] $oy2]
+        }
+      }
+      lappend list [list [$own_net getName] $layer {*}$patch]
+    }
+  }
+  dict set candidates $id $list
+}
+
+proc apply_patch {net_name layer x1 y1 x2 y2} {
+  set net [$::block findNet $net_name]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [$::tech findLayer $layer] ROUTED
+  $encoder addPoint $x1 $y1
+  $encoder addRect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+  $encoder end
+}
+
+# A work file of lines "id<TAB>value" as a dict; a missing file is an empty one
+proc read_table {file} {
+  set table [dict create]
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      if {$line ne ""} {
+        lassign [split $line "\t"] id value
+        dict set table $id $value
+      }
+    }
+    close $handle
+  }
+  return $table
+}
+
+# accepted: id -> patch
+set accepted [read_table $dir/accepted.txt]
+dict for {id patch} $accepted {
+  apply_patch {*}$patch
+}
+
+# The tiles of the check: every tile of the grid that a marker's neighbourhood touches
+set tile [dbu $::env(PATCH_TILE)]
+set tiles [dict create]
+dict for {id list} $candidates {
+  lassign [lindex [dict get $markers $id] 3] bx1 by1 bx2 by2
+  for {set tx [expr {($bx1 - 1000) / $tile}]} {$tx <= ($bx2 + 1000) / $tile} {incr tx} {
+    for {set ty [expr {($by1 - 1000) / $tile}]} {$ty <= ($by2 + 1000) / $tile} {incr ty} {
+      dict set tiles $tx,$ty 1
+    }
+  }
+}
+
+proc check_tiles {tag} {
+  set found [dict create]
+  set index 0
+  foreach key [lsort [dict keys $::tiles]] {
+    lassign [split $key ,] tx ty
+    set file $::dir/check_${tag}_$index.rpt
+    drt::check_drc -box [list [expr {$tx * $::tile}] [expr {$ty * $::tile}] [expr {($tx + 1) * $::tile}] \
+      [expr {($ty + 1) * $::tile}]] -output_file $file -marker_name ${tag}_$index
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach block [regexp -all -inline -line {^violation type:.*\n.*\n.*$} $text] {
+      if {![regexp {violation type: (.+)\n\s*srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $block -> kind sources x1 y1 x2 y2 layer]} {
+        error "eco_patch: unread marker in $file: $block"
+      }
+      set box [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      dict set found "$kind/$layer/[join $box ,]" $box
+    }
+    if {[regexp -all {violation type:} $text] != [llength [regexp -all -inline -line {^violation type:.*\n.*\n.*$} $text]]} {
+      error "eco_patch: unread marker lines in $file"
+    }
+    incr index
+  }
+  puts "ECO patch: $tag check of [dict size $::tiles] tiles, [dict size $found] markers"
+  return $found
+}
+
+proc near {box area} {
+  lassign $box x1 y1 x2 y2
+  lassign $area a1 b1 a2 b2
+  return [expr {$x2 >= $a1 && $x1 <= $a2 && $y2 >= $b1 && $y1 <= $b2}]
+}
+
+if {$mode eq "baseline"} {
+  set found [check_tiles baseline]
+  set handle [open $dir/baseline.txt w]
+  dict for {id box} $found {
+    puts $handle "$id\t$box"
+  }
+  close $handle
+  set handle [open $dir/markers.txt w]
+  dict for {id marker} $markers {
+    if {[dict exists $skipped $id]} {
+      puts $handle "$id\tskipped: [dict get $skipped $id]"
+    } elseif {![dict exists $found $id]} {
+      puts $handle "$id\tabsent from the baseline check"
+    } else {
+      puts $handle "$id\t[llength [dict get $candidates $id]] candidates"
+    }
+  }
+  close $handle
+  puts "ECO patch: [dict size $markers] markers read, [dict size $candidates] with candidates, [dict size $skipped] skipped"
+} elseif {$mode eq "trial"} {
+  if {![file exists $dir/baseline.txt]} {
+    error "eco_patch: no baseline check in $dir"
+  }
+  set baseline [read_table $dir/baseline.txt]
+  set pass $::env(PATCH_PASS)
+  set trials [dict create]
+  dict for {id list} $candidates {
+    if {[dict exists $accepted $id] || ![dict exists $baseline $id] || $pass >= [llength $list]} {
+      continue
+    }
+    set patch [lindex $list $pass]
+    apply_patch {*}$patch
+    dict set trials $id $patch
+  }
+  puts "ECO patch: pass $pass tries [dict size $trials] patches beside [dict size $accepted] accepted"
+  if {[dict size $trials] == 0} {
+    exit 0
+  }
+  set found [check_tiles pass$pass]
+  set handle [open $dir/accepted.txt a]
+  set log [open $dir/pass_$pass.txt w]
+  set taken 0
+  dict for {id patch} $trials {
+    lassign [lrange $patch 2 5] px1 py1 px2 py2
+    lassign [lindex [dict get $markers $id] 3] bx1 by1 bx2 by2
+    set area [list [expr {min($px1, $bx1) - 300}] [expr {min($py1, $by1) - 300}] \
+      [expr {max($px2, $bx2) + 300}] [expr {max($py2, $by2) + 300}]]
+    set new {}
+    dict for {fid box} $found {
+      if {[near $box $area] && ![dict exists $baseline $fid]} {
+        lappend new $fid
+      }
+    }
+    if {[dict exists $found $id]} {
+      puts $log "$id\t$patch\tmarker stays"
+    } elseif {[llength $new]} {
+      puts $log "$id\t$patch\tnew markers: [join $new {; }]"
+    } else {
+      puts $log "$id\t$patch\taccepted"
+      puts $handle "$id\t$patch"
+      incr taken
+    }
+  }
+  close $log
+  close $handle
+  puts "ECO patch: pass $pass accepted $taken of [dict size $trials] patches"
+} elseif {$mode eq "final"} {
+  write_db $::env(PATCH_OUT)
+  puts "ECO patch: [dict size $accepted] patches written to $::env(PATCH_OUT)"
+} else {
+  error "eco_patch: unknown PATCH_MODE $mode"
+}
