@@ -163,11 +163,22 @@ without taps and fill.
      - none
      - 0 open nets, 2 shorts, 779 sign-off routing markers, DRC 303 on the sampled windows
      - 9,901
+   * - r13
+     - ad53a89 (flow to routing, r09's routed database), 94076c0 (ECO and line-end patches), 05ba676 (RTL)
+     - 6
+     - GDS and sign-off: SIGNOFF PASS
+     - 73,760
+     - +11.5
+     - 0.0
+     - +4.4, every corner and mode
+     - none
+     - 0 open nets, 0 sign-off routing markers, DRC 0 on the sampled windows
+     - 9,800
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

@@ -8,9 +8,9 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-![final placement of run r11 by unit, macros named](runs/r11_units.png)
+![final placement of run r13 by unit, macros named](runs/r13_units.png)
 
-The routed layout of run r11, M2 to M7, is [runs/r11_layout.png](runs/r11_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
+The routed layout of run r13, M2 to M7, is [runs/r13_layout.png](runs/r13_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
 
 The specification is in `doc/` ([spec](doc/spec.rst),
 [interface](doc/interface.rst), [integration](doc/integration.rst),
@@ -31,13 +31,16 @@ constraints of both modes, and the flow from synthesis to GDS: scan chains
 stitched by location, port buffers, clock trees with the SRAM clocks on the
 register tree and a leaf balance, scan chains ordered again by clock leaf,
 repair at SS, TT and FF with a setup reserve for the kit update, global and
-detailed routing, a post-route ECO, filler, database, DEF, netlist,
-parasitics and GDS. The last whole sign-off of the frozen design, on run
-r11, passes every check but routing, drc and record: slack (setup and hold
-at SS, TT and FF in both modes), electrical, lvs and parasitics among them
-(see Open below). The project's own checks in `checks/` (scan shift,
-four-state reset, SLVT share, utilization and outline, banned instances, ECO
-penalty, gather latency) each fail on a bad input in CI, and all pass on r11.
+detailed routing, a post-route ECO with line-end patches, filler, database,
+DEF, netlist, parasitics and GDS. **The frozen design is signed off: `signoff
+run signoff/sce.toml --record` on run r13 ends SIGNOFF PASS, 28 checks
+passed** ([record](runs/r13_closure.rst), [sign-off lines](runs/r13_signoff.txt)),
+with no routing marker, no DRC marker on the windows the deck ran, LVS
+clean, and setup and hold met at SS, TT and FF in both modes. The project's
+own checks in `checks/` (scan shift, four-state reset, SLVT share,
+utilization and outline, banned instances, ECO penalty, gather latency) each
+fail on a bad input in CI; on r13 all pass but the ECO-penalty check, which
+fails by 3.7 ps on two of the writeback's output registers (see Open).
 
 Also closed since r07: directed tests that kill one more mutant and take
 the reset synchronizer's scan bypass (the three survivors are equivalent,
@@ -61,20 +64,30 @@ only the nets of its new cells, with every other wire held as special wiring
 (`flow/eco_route.tcl`). Since the router does not check corner spacing and
 end-of-line keep-out against held wires, each routing round is checked with
 every net regular, and the nets of its markers are routed again in the next
-round (`flow/eco_route.sh`). Run r11 is that ECO on r09's routed database:
-setup +14.5 ps at SS, hold +1.1 ps at FF, no slew or open-net miss, and the
-ECO-penalty check passes ([record](runs/r11_closure.rst)).
+round (`flow/eco_route.sh`). Run r11 was that ECO on r09's routed database,
+with 52 corner-spacing and end-of-line markers left beside its new wires
+([record](runs/r11_closure.rst)). Run r13 is the same ECO with two changes
+([record](runs/r13_closure.rst)): its timing sessions read the extraction
+before the SDC, so that the port budgets count from the register that
+sign-off takes as the mean clock arrival, and a new stage
+(`flow/eco_patch.sh`, `10_patch`) mends each corner-spacing marker that the
+rounds leave by extending one of its two line ends along its track until the
+two overlap, keeping a patch only where the router's own check of the tile
+finds the marker gone and nothing new beside it. The rounds took the
+markers on the ECO's nets from 97 to 37, the stage patched all 22
+corner-spacing ones, and sign-off found no routing or DRC marker: setup
++11.5 ps at SS, hold +4.4 ps at FF.
 
-Open, with their rows in `signoff/pending`, on r11: 52 corner-spacing and
-end-of-line markers beside the ECO's new wires (routing), and 28 corner
-spacing markers on the windows that the DRC deck ran (drc), from the same
-cause. The checked rounds took the markers on the ECO's nets from 139 to 66
-and then stopped improving; run r09b, without them, had 119 at sign-off. The
-design is therefore not signed off, and record keeps run r07's figures. The
-lower-insertion clock tree of the r07 review is not designed yet. The
+Still open for the frozen level: the ECO-penalty own check fails on r13:
+the kit update's wire penalty on `u_core.u_writeback.output_data[18]` and
+`[19]` (17.4 and 17.1 ps) exceeds their setup slack at SS (13.6 and 16.0 ps),
+since the flow's setup reserve leaves out the writeback's output registers;
+the lower-insertion clock tree of the r07 review is not designed; the sign-off of r13 ran on the build of `make gds`,
+which reused the stages up to detailed routing from r09 (their inputs are
+unchanged), and no `make signoff` from a clean checkout has run. The
 hand-off SDC, which counts port budgets from the mean clock arrival, reads
-setup -11.4 ps at SS on `idx_ready`, whose launching register arrives 18 ps
-after the mean; the integration notes give the top that figure.
+setup -11.4 ps at SS on `idx_ready` on r11's views, whose launching register
+arrives 18 ps after the mean; the integration notes give the top that figure.
 
 The kit-update ECO ran on r11's database as run r12
 ([record](runs/r12_kit_eco.rst)): `make kit_update` builds the updated kit,
@@ -100,34 +113,35 @@ more.
 
 ## Targets and results
 
-Routed figures of the frozen design come from run r11 (flow of commit
-ad53a89 to detailed routing, post-route ECO of commit 520d7b7, RTL of commit
-05ba676): its `signoff run signoff/sce.toml`, and the own checks from `make
-checks` on the same build; the bench, coverage and mutant figures from commit
+Routed figures of the frozen design come from run r13 (flow of commit
+ad53a89 to detailed routing, post-route ECO and line-end patches of commit
+94076c0, RTL of commit 05ba676): its `signoff run signoff/sce.toml --record`,
+which ends SIGNOFF PASS, and the own checks from `make checks` on the same
+build; the bench, coverage and mutant figures from commit
 56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 1e8cb8d in
 19.2 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock at SS | 938 ps | setup WNS +14.5 ps, TNS 0 | sign-off of r11 |
-| hold at SS, TT and FF | no negative slack | +13.3 ps at SS, +6.1 ps at TT, +1.1 ps at FF | sign-off of r11 |
-| shift mode | no negative slack | setup +761.8 ps, hold +1.1 ps at FF | sign-off of r11 |
-| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r11 |
-| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r11 |
-| slew, capacitance, port buffers | Liberty and SDC limits | none over | sign-off of r11 |
-| placed cells | about 50,000, at most 100,000 | 73,839 (53,892 logic cells) | sign-off of r11 |
+| clock at SS | 938 ps | setup WNS +11.5 ps, TNS 0 | sign-off of r13 |
+| hold at SS, TT and FF | no negative slack | +11.6 ps at SS, +6.1 ps at TT, +4.4 ps at FF | sign-off of r13 |
+| shift mode | no negative slack | setup +761.8 ps, hold +4.4 ps at FF | sign-off of r13 |
+| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r13 |
+| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r13 |
+| slew, capacitance, port buffers | Liberty and SDC limits | none over | sign-off of r13 |
+| placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | sign-off of r13 |
 | tile group cycles | at most 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 12.12% | `checks/layout_figures.py slvt`, r11 |
-| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r11 |
-| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r11 |
-| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r11 |
-| ECO penalty per endpoint | covered by setup slack | every endpoint covered, worst margin +1.3 ps, largest penalty 78.8 ps | `checks/layout_figures.py penalty`, r11 |
-| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r11 |
-| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r11 |
-| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r11 |
-| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r11 |
-| DRC, LVS, routing | clean | LVS and opens clean; 52 routing markers; DRC 28 on the windows the deck ran (open) | sign-off of r11 |
+| SLVT share | at most 32% | 12.13% | `checks/layout_figures.py slvt`, r13 |
+| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r13 |
+| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r13 |
+| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r13 |
+| ECO penalty per endpoint | covered by setup slack | 2 endpoints short, worst margin -3.7 ps, largest penalty 78.8 ps (open) | `checks/layout_figures.py penalty`, r13 |
+| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r13 |
+| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r13 |
+| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r13 |
+| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r13 |
+| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | sign-off of r13 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
 
