@@ -84,6 +84,11 @@ ROUTE_ITERATIONS = 12
 # of flow/eco_reserve.tcl already stands on the paths that the kit update lengthens.
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 5
+# Setup margin of the single-corner views, sign-off's constraints without the reserve. The reserve of
+# flow/eco_reserve.tcl leaves out the writeback's output registers, and on run r13 the kit update's wire
+# penalty on two of them (17.4 ps) exceeded their slack at SS (13.6 and 16.0 ps): the ECO-penalty check
+# failed by 3.7 ps. Each endpoint under this margin gets its worst path a step faster.
+ECO_VIEW_SETUP_MARGIN = 20
 # about 11 ps at FF
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # repeater for a net whose slew an SLVT driver leaves over the limit

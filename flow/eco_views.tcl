@@ -35,14 +35,15 @@ foreach path $paths {
 close $handle
 puts "mode $::env(MODE): $count hold endpoints under $::env(ECO_HOLD_MARGIN) ps"
 
-# Setup endpoints under the ECO's setup margin, output ports among them, in a file of their own
+# Setup endpoints under the views' setup margin (ECO_VIEW_SETUP_MARGIN), output ports among them, in a
+# file of their own. The ECO moves each cell of the worst path to each of them a step faster.
 set handle [open [file rootname $::env(ECO_VIEW_LIST)]_setup.txt w]
-puts $handle "# setup endpoints of mode $::env(MODE) under $::env(ECO_SETUP_MARGIN) ps, written by flow/eco_views.tcl"
+puts $handle "# setup endpoints of mode $::env(MODE) under $::env(ECO_VIEW_SETUP_MARGIN) ps, written by flow/eco_views.tcl"
 set count 0
 foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)] {
+    -slack_max $::env(ECO_VIEW_SETUP_MARGIN)] {
   puts $handle "[get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]"
   incr count
 }
 close $handle
-puts "mode $::env(MODE): $count setup endpoints under $::env(ECO_SETUP_MARGIN) ps"
+puts "mode $::env(MODE): $count setup endpoints under $::env(ECO_VIEW_SETUP_MARGIN) ps"
