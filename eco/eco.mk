@@ -40,7 +40,7 @@ eco_replace: kit_update gds
 	      $(ECO_REPORTS)/eco_1_route_markers.txt'
 
 # The repair is the flow's post-route ECO (flow/eco.tcl), on the updated kit and without the flow's setup
-# reserve for the update; its views list setup misses only (ECO_VIEW_SETUP_MARGIN = ECO_SETUP_MARGIN).
+# reserve for the update; its views list setup endpoints under ECO_KIT_VIEW_SETUP_MARGIN.
 eco_repair: eco_replace
 	@$(ECO_STAGE) --name eco_2_repair --env $(ROUTE_ENV) $(ECO_ENV) \
 	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl \
@@ -49,7 +49,7 @@ eco_repair: eco_replace
 	  sh -c 'env $(ECO_KIT_ENV) EXTRACT_DB=$(ECO_RESULTS)/eco_1_replace.odb EXTRACT_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
 	      $(OPENROAD) flow/extract.tcl \
 	    && env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
-	      ECO_VIEW_SETUP_MARGIN=$(ECO_SETUP_MARGIN) flow/eco_views.sh $(ECO_SHIFT_LIST) \
+	      ECO_VIEW_SETUP_MARGIN=$(ECO_KIT_VIEW_SETUP_MARGIN) flow/eco_views.sh $(ECO_SHIFT_LIST) \
 	    && cp $(ECO_OBJECTS)/eco_causes_replace.tsv $(ECO_RESULTS)/eco_causes.tsv \
 	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_SHIFT_LIST) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef ECO_OUT=$(ECO_RESULTS)/eco_2_repair.odb ECO_RESERVE=0 \

@@ -89,6 +89,10 @@ ECO_HOLD_MARGIN = 5
 # penalty on two of them (17.4 ps) exceeded their slack at SS (13.6 and 16.0 ps): the ECO-penalty check
 # failed by 3.7 ps. Each endpoint under this margin gets its worst path a step faster.
 ECO_VIEW_SETUP_MARGIN = 20
+# The kit-update ECO's views keep no reserve for a later update, only the difference between the
+# extraction that its repair reads (after replacement) and sign-off's of its final database: run r14
+# listed no setup endpoint under 0 ps, and sign-off read idx_ready at -0.96 ps.
+ECO_KIT_VIEW_SETUP_MARGIN = 5
 # about 11 ps at FF
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # repeater for a net whose slew an SLVT driver leaves over the limit

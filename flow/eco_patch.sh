@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Corner-spacing repair of a routed ECO database by line-end patches (flow/eco_patch.tcl), in passes
+# Corner-spacing and end-of-line repair of a routed ECO database by line-end patches (flow/eco_patch.tcl),
+# in passes
 #
 # A baseline session checks the tiles around the markers; each pass then tries the next candidate patch of
 # every marker still open, from the input database with the patches accepted so far, and keeps those
