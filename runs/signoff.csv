@@ -9,7 +9,7 @@ sce,hold_slack_ns,0.004371
 sce,max_delays_ns,0.938
 sce,period_ns,0.938
 sce,power_mw,95.7516
-sce,setup_slack_ns,0.011498
+sce,setup_slack_ns,0.015516
 sce,synth_cells,57146
 sce,timed_endpoints,36963
 sce,wire_length_um,410171

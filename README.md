@@ -8,9 +8,9 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-![final placement of run r13 by unit, macros named](runs/r13_units.png)
+![final placement of runs r13 and r15 by unit, macros named](runs/r13_units.png)
 
-The routed layout of run r13, M2 to M7, is [runs/r13_layout.png](runs/r13_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
+The routed layout of runs r13 and r15 (r15 differs by threshold swaps only), M2 to M7, is [runs/r13_layout.png](runs/r13_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
 
 The specification is in `doc/` ([spec](doc/spec.rst),
 [interface](doc/interface.rst), [integration](doc/integration.rst),
@@ -33,14 +33,13 @@ register tree and a leaf balance, scan chains ordered again by clock leaf,
 repair at SS, TT and FF with a setup reserve for the kit update, global and
 detailed routing, a post-route ECO with line-end patches, filler, database,
 DEF, netlist, parasitics and GDS. **The frozen design is signed off: `signoff
-run signoff/sce.toml --record` on run r13 ends SIGNOFF PASS, 28 checks
-passed** ([record](runs/r13_closure.rst), [sign-off lines](runs/r13_signoff.txt)),
+run signoff/sce.toml --record` on run r15 ends SIGNOFF PASS, 28 checks
+passed** ([record](runs/r15_closure.rst), [sign-off lines](runs/r15_signoff.txt)),
 with no routing marker, no DRC marker on the windows the deck ran, LVS
 clean, and setup and hold met at SS, TT and FF in both modes. The project's
 own checks in `checks/` (scan shift, four-state reset, SLVT share,
 utilization and outline, banned instances, ECO penalty, gather latency) each
-fail on a bad input in CI; on r13 all pass but the ECO-penalty check, which
-fails by 3.7 ps on two of the writeback's output registers (see Open).
+fail on a bad input in CI, and all pass on r15.
 
 Also closed since r07: directed tests that kill one more mutant and take
 the reset synchronizer's scan bypass (the three survivors are equivalent,
@@ -76,13 +75,15 @@ two overlap, keeping a patch only where the router's own check of the tile
 finds the marker gone and nothing new beside it. The rounds took the
 markers on the ECO's nets from 97 to 37, the stage patched all 22
 corner-spacing ones, and sign-off found no routing or DRC marker: setup
-+11.5 ps at SS, hold +4.4 ps at FF.
++11.5 ps at SS, hold +4.4 ps at FF. On r13 the ECO-penalty own check failed
+by 3.7 ps on two of the writeback's output registers, which the flow's setup
+reserve for the kit update leaves out; run r15 ([record](runs/r15_closure.rst))
+gives the ECO's single-corner views a setup margin of 20 ps, which swapped
+the worst paths to 14 endpoints a step faster: setup +15.5 ps at SS, and
+every own check passes (ECO-penalty worst margin +2.8 ps).
 
-Still open for the frozen level: the ECO-penalty own check fails on r13:
-the kit update's wire penalty on `u_core.u_writeback.output_data[18]` and
-`[19]` (17.4 and 17.1 ps) exceeds their setup slack at SS (13.6 and 16.0 ps),
-since the flow's setup reserve leaves out the writeback's output registers;
-the lower-insertion clock tree of the r07 review is not designed; the sign-off of r13 ran on the build of `make gds`,
+Still open for the frozen level: the lower-insertion clock tree of the r07
+review is not designed; the sign-off of r15 ran on the build of `make gds`,
 which reused the stages up to detailed routing from r09 (their inputs are
 unchanged), and no `make signoff` from a clean checkout has run. The
 hand-off SDC, which counts port budgets from the mean clock arrival, reads
@@ -113,9 +114,9 @@ more.
 
 ## Targets and results
 
-Routed figures of the frozen design come from run r13 (flow of commit
-ad53a89 to detailed routing, post-route ECO and line-end patches of commit
-94076c0, RTL of commit 05ba676): its `signoff run signoff/sce.toml --record`,
+Routed figures of the frozen design come from run r15 (flow of commit
+ad53a89 to detailed routing, post-route ECO of commit 4432032, line-end
+patches of commit 45a8e6b, RTL of commit 05ba676): its `signoff run signoff/sce.toml --record`,
 which ends SIGNOFF PASS, and the own checks from `make checks` on the same
 build; the bench, coverage and mutant figures from commit
 56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 1e8cb8d in
@@ -123,25 +124,25 @@ build; the bench, coverage and mutant figures from commit
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock at SS | 938 ps | setup WNS +11.5 ps, TNS 0 | sign-off of r13 |
-| hold at SS, TT and FF | no negative slack | +11.6 ps at SS, +6.1 ps at TT, +4.4 ps at FF | sign-off of r13 |
-| shift mode | no negative slack | setup +761.8 ps, hold +4.4 ps at FF | sign-off of r13 |
-| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r13 |
-| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r13 |
-| slew, capacitance, port buffers | Liberty and SDC limits | none over | sign-off of r13 |
-| placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | sign-off of r13 |
+| clock at SS | 938 ps | setup WNS +15.5 ps, TNS 0 | sign-off of r15 |
+| hold at SS, TT and FF | no negative slack | +11.6 ps at SS, +6.1 ps at TT, +4.4 ps at FF | sign-off of r15 |
+| shift mode | no negative slack | setup +761.8 ps, hold +4.4 ps at FF | sign-off of r15 |
+| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r15 |
+| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r15 |
+| slew, capacitance, port buffers | Liberty and SDC limits | none over | sign-off of r15 |
+| placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | sign-off of r15 |
 | tile group cycles | at most 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 12.13% | `checks/layout_figures.py slvt`, r13 |
-| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r13 |
-| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r13 |
-| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r13 |
-| ECO penalty per endpoint | covered by setup slack | 2 endpoints short, worst margin -3.7 ps, largest penalty 78.8 ps (open) | `checks/layout_figures.py penalty`, r13 |
-| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r13 |
-| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r13 |
-| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r13 |
-| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r13 |
-| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | sign-off of r13 |
+| SLVT share | at most 32% | 12.14% | `checks/layout_figures.py slvt`, r15 |
+| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r15 |
+| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r15 |
+| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r15 |
+| ECO penalty per endpoint | covered by setup slack | every endpoint covered, worst margin +2.8 ps, largest penalty 78.8 ps | `checks/layout_figures.py penalty`, r15 |
+| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r15 |
+| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r15 |
+| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r15 |
+| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r15 |
+| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | sign-off of r15 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
 
