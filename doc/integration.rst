@@ -5,14 +5,13 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r11, the
-routed run of record on the main branch, and its sign-off run, unless a line
-says otherwise. Run r11 is the post-route ECO of commit 520d7b7 on the routed
-database of run r09 (RTL 05ba676). It is not signed off: beside the ECO's new
-wires, routing leaves 52 markers and DRC 28, nearly all of them corner
-spacing, while slack, LVS, parasitics and the electrical checks pass ("Run
-r11: the post-route ECO routed in checked rounds, on r09's routed database",
-section What stays open).
+the sparse convolution engine". Figures on this page come from run r15, the
+signed-off run of record of the frozen level on the main branch, its
+sign-off run and its hand-off views (``make handoff``), unless a line says
+otherwise. Run r15 is the post-route ECO of commit 4432032, with the
+line-end patches of commit 45a8e6b, on the routed database of run r09 (RTL
+05ba676), and its sign-off ends SIGNOFF PASS ("Run r15: the post-route ECO
+with a setup margin in its views, on r09's routed database").
 
 Edges and pins
 --------------
@@ -113,7 +112,7 @@ covered by this analysis.
 
 The block's 3% static drop is counted from those feed points, and the drop
 in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
-plan, finding B1). Sign-off of run r11 reads 1.22% (8.6 mV) on VDD and 0.92%
+plan, finding B1). Sign-off of run r15 reads 1.22% (8.6 mV) on VDD and 0.92%
 on VSS at TT, with 95.8 mW in the block. Both drops are estimates, since the
 macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
 buffer.
@@ -133,22 +132,22 @@ Clocks
    * - ``clk``
      - 938 ps
      - 10 ns
-     - 299.8 / 346.2 / 380.6
-     - 233.9 / 265.6 / 291.8
-     - 196.9 / 220.0 / 244.5
+     - 299.8 / 346.1 / 380.5
+     - 233.9 / 265.5 / 291.8
+     - 196.9 / 219.9 / 244.5
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - 86.3 / 90.2 / 94.2
+     - 86.3 / 90.2 / 94.3
      - 65.6 / 68.9 / 72.3
-     - 53.6 / 56.7 / 59.8
+     - 53.7 / 56.7 / 59.8
 
 The insertion delay is given as least, mean and greatest arrival from the
 clock pin at the registers, with no driving cell on the pin and no derate,
 each corner read in a session of its own (``build/handoff/frozen/reports``).
 ``clk`` reaches 8,543 registers and the ten SRAM clock pins, which hang on
-the register tree at 348.0 to 369.5 ps at SS, 266.3 to 285.1 ps at TT and
-218.2 to 236.8 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
+the register tree at 347.7 to 369.4 ps at SS, 266.1 to 285.0 ps at TT and
+218.1 to 236.8 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
 carry the least and greatest figure as the clock pins' minimum and maximum
 clock tree paths.
 
@@ -170,13 +169,13 @@ registers, as sign-off measures it with that driver on the clock pin:
      - TT
      - FF
    * - ``clk``, ``func``
-     - 368.2 ps
-     - 278.1 ps
+     - 368.1 ps
+     - 278.0 ps
      - 228.0 ps
    * - ``clk``, ``shift``
-     - 375.3 ps
-     - 282.1 ps
-     - 229.5 ps
+     - 375.1 ps
+     - 281.9 ps
+     - 229.4 ps
    * - ``ring_clk``, both modes
      - 109.7 ps
      - 80.2 ps
@@ -184,12 +183,12 @@ registers, as sign-off measures it with that driver on the clock pin:
 
 Seen from the NPU, against the clock edge at the block's pin, an input must
 therefore arrive by its budget plus that arrival, and must hold until the
-arrival itself. The index input's 610 ps thus reads 978.2 ps at SS, and its
+arrival itself. The index input's 610 ps thus reads 978.1 ps at SS, and its
 data must stay valid for 228.0 ps after the edge at FF. An output is valid by
-the period less its budget after the mean arrival (931.2 ps after the edge at
+the period less its budget after the mean arrival (931.1 ps after the edge at
 the pin for the writeback at SS), which leaves the budget to the NPU if its
 capturing registers see the edge as late as the block's do. The registers on
-port paths lie within 24.6 ps of the mean (sign-off of r11).
+port paths lie within 24.6 ps of the mean (sign-off of r15).
 
 Resets
 ------
@@ -244,7 +243,7 @@ its input inverted. The order of each chain is in
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
 and the scan ports take half the period, 5 ns, in and out. The four
 reset-synchronizer flops have no scan version and stay out of the chains.
-Every chain flushed on the final netlist of r11 (``checks/scan_shift.sh``).
+Every chain flushed on the final netlist of r15 (``checks/scan_shift.sh``).
 
 Hand-off views
 --------------
@@ -336,7 +335,7 @@ unconstrained. In ``shift`` 9,539 endpoints are, exactly as with the mode's
 own SDC, because OpenSTA passes no edge through a clock gate whose test
 enable is held at 1.
 
-.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r11
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r15
    :header-rows: 1
 
    * - mode, corner
@@ -345,25 +344,25 @@ enable is held at 1.
      - hold, hand-off
      - hold, sign-off
    * - ``func``, SS
-     - -11.4
-     - +14.5
+     - -10.0
+     - +15.5
      - +13.3
-     - +13.3
+     - +11.6
    * - ``func``, TT
-     - +51.0
+     - +52.3
      - +70.2
      - +6.1
      - +6.1
    * - ``func``, FF
-     - +85.9
-     - +100.6
+     - +87.1
+     - +101.8
      - +4.4
-     - +1.1
+     - +4.4
    * - ``shift``, SS
      - +761.8
      - +761.8
      - +24.9
-     - +13.3
+     - +11.6
    * - ``shift``, TT
      - +819.9
      - +819.9
@@ -373,20 +372,20 @@ enable is held at 1.
      - +851.2
      - +851.2
      - +5.0
-     - +1.1
+     - +4.4
 
-Setup in ``func`` reads up to 26 ps worse with the hand-off SDC, which leaves
-it negative at SS. Sign-off times the port delays from one register near the
-mean, whose arrival takes the late derate, while the hand-off SDC counts from
-the mean itself. The worst port is ``idx_ready``, at -11.4 ps at SS: its
-path starts at the reset synchronizer's second stage, whose clock arrives at
-386.3 ps, 18 ps after the mean that the SDC counts from. The top should give
-``idx_ready`` that much more of its budget, or read it from the netlist and SPEF.
-Hold in ``func`` reads the same with both SDCs except at FF. There, in both
-modes, the worst hold path of sign-off starts at the input ``scan_in[9]``,
-whose port delay the two SDCs count from different arrivals. Hold in ``shift``
-also reads better with the hand-off SDC because of the endpoints that OpenSTA
-leaves untimed behind the clock gates. Sign-off times those.
+Setup in ``func`` reads up to 25.5 ps worse with the hand-off SDC, which
+leaves it negative at SS. Sign-off times the port delays from one register
+near the mean, whose arrival takes the late derate, while the hand-off SDC
+counts from the mean itself. The worst port is ``idx_ready``, at -10.0 ps at
+SS: its path starts at the reset synchronizer's second stage, whose clock
+arrived at 386.3 ps on r11's tree, 18 ps after the mean that the SDC counts
+from; r15 keeps that tree (it was not read again on r15). The top should give
+``idx_ready`` that much more of its budget, or read it from the netlist and
+SPEF. Hold in ``func`` reads the same with both SDCs at TT and FF, and 1.7
+ps better with the hand-off SDC at SS. Hold in ``shift`` reads better with
+the hand-off SDC, in part because of the endpoints that OpenSTA leaves
+untimed behind the clock gates; sign-off times those.
 
 **Timing views.** Each corner's view is written in an OpenROAD session that
 holds that corner alone, from the ``func`` SDC without the driving cell,
@@ -426,4 +425,4 @@ pin load, so the SRAM clock arrivals above are estimates at SS and FF.
 has the outline, the 656 signal pins, VDD and VSS on M7 and M1 to M7
 obstructed, the netlist holds no filler, decap or tap, and the SPEF and each
 SDC read cleanly on the netlist as described above. All of them pass on the
-frozen level of r11.
+frozen level of r15.
