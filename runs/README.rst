@@ -196,11 +196,22 @@ without taps and fill.
      - none
      - 0 open nets, 0 sign-off routing markers, DRC 0 on the sampled windows
      - 9,800
+   * - r16
+     - 45a8e6b (kit-update ECO stages with line-end patches), on r15's database
+     - 6
+     - kit-update ECO to GDS, sign-off and hand-off views
+     - 75,820
+     - -0.96 on the updated kit (``idx_ready``)
+     - -0.96
+     - +3.9 at FF
+     - none
+     - 0 open nets, 0 shorts, 0 sign-off routing markers, DRC 0 on the sampled windows
+     - 9,895
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

@@ -87,30 +87,38 @@ review is not designed; the sign-off of r15 ran on the build of `make gds`,
 which reused the stages up to detailed routing from r09 (their inputs are
 unchanged), and no `make signoff` from a clean checkout has run. The
 hand-off SDC, which counts port budgets from the mean clock arrival, reads
-setup -11.4 ps at SS on `idx_ready` on r11's views, whose launching register
-arrives 18 ps after the mean; the integration notes give the top that figure.
+setup -10.0 ps at SS on `idx_ready` on r15's views, whose launching register
+arrives about 18 ps after the mean; the integration notes give the top that
+figure. The hand-off views of r15 are built (`make handoff`) and their
+checks pass.
 
-The kit-update ECO ran on r11's database as run r12
-([record](runs/r12_kit_eco.rst)): `make kit_update` builds the updated kit,
-and `make eco_gds` replaces all 2,051 banned instances by 4,102 cells at
-their place, routes them in two checked rounds, repairs hold and slew on the
-updated Liberty and extraction (3 hold buffers, 2 threshold swaps) and writes
-the database and GDS. Apart from the in-place replacements it changed 5
-instances, 0.01% of the frozen ones (`make eco_checks`); every own check
-passes on it (`make eco_own_checks`), and `make handoff LEVEL=eco` builds its
-hand-off views. `make eco_penalty` measures each endpoint's setup loss
-against the frozen design's estimate: pessimistic in the median (0.56), but
-short on 5,043 endpoints and on almost every port.
+The kit-update ECO of record is run r16, on r15's database
+([record](runs/r16_kit_eco.rst), [sign-off lines](runs/r16_signoff.txt)):
+`make kit_update` builds the updated kit, and `make eco_gds` replaces all
+2,051 banned instances by 4,102 cells at their place, routes them in one
+checked round, repairs hold and slew on the updated Liberty and extraction
+(9 hold buffers, 8 threshold swaps), patches the line ends that the routing
+leaves too close (759 markers: every corner-spacing one, and every
+end-of-line one between two nets, by moving the router's minimum-area patch
+to the far end of its line), and writes the database and GDS. Apart from the
+in-place replacements it changed 17 instances, 0.02% of the frozen ones
+(`make eco_checks`); every own check passes on it (`make eco_own_checks`),
+and `make handoff LEVEL=eco` builds its hand-off views. Its sign-off passes
+28 checks, routing, drc and lvs among them (r12 had 779 routing markers, 303
+DRC markers and 2 shorts). `make eco_penalty` (run r12) measures each
+endpoint's setup loss against the frozen design's estimate: pessimistic in
+the median (0.56), but short on 5,043 endpoints and on almost every port.
 
-Open for the kit-update ECO, with their rows in `signoff/pending`: setup
--9.9 ps at SS on `idx_ready` and hold -5.9 ps at FF from `scan_in[5]`, two
-port paths that the ECO's single-corner views timed as met; 2 shorts (lvs),
-779 routing markers and 303 DRC markers, from its routing among held wires.
-The ECO level is therefore not signed off either, `signoff run --release`
-has not been run on either level, and there is no release 1.0 and no tag.
-No clean-checkout `make signoff` of both levels has run: the frozen flow
-takes about three hours to GDS and the kit-update ECO about one and a half
-more.
+Open for the kit-update ECO, with its row in `signoff/pending`: setup -0.96
+ps at SS on `idx_ready`, whose path from the reset synchronizer is SLVT
+throughout, so that no threshold swap can mend it; the kit update costs it
+about 14.4 ps against an estimate of 10.5. The repair's views on the database
+after replacement read it above 5 ps and, on the final database, -0.96 ps as
+sign-off does; the cause of the difference is not found. The ECO level is
+therefore not signed off, `signoff run --release` has not been run, and
+there is no release 1.0 and no tag. No clean-checkout `make signoff` of both
+levels has run: the frozen flow takes about three hours to GDS and the
+kit-update ECO about one more.
 
 ## Targets and results
 
@@ -119,8 +127,8 @@ ad53a89 to detailed routing, post-route ECO of commit 4432032, line-end
 patches of commit 45a8e6b, RTL of commit 05ba676): its `signoff run signoff/sce.toml --record`,
 which ends SIGNOFF PASS, and the own checks from `make checks` on the same
 build; the bench, coverage and mutant figures from commit
-56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 1e8cb8d in
-19.2 minutes.
+56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 4b04afa in
+13.6 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -146,22 +154,23 @@ build; the bench, coverage and mutant figures from commit
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
 
-The kit-update ECO, run r12 (stages of commit 858be3d with c54b2b6, on r11's
-database), from its `signoff run signoff/sce_eco.toml` and `make
-eco_own_checks`:
+The kit-update ECO, run r16 (stages of commit 45a8e6b, on r15's database),
+from its `signoff run signoff/sce_eco.toml` and `make eco_own_checks`:
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock at SS, updated kit | 938 ps | setup WNS -9.9 ps on `idx_ready` (open) | sign-off of r12 |
-| hold at SS, TT and FF | no negative slack | +18.8 ps at SS, +9.3 ps at TT, -5.9 ps at FF from `scan_in[5]` (open) | sign-off of r12 |
-| banned instances | none | 0 | `checks/eco_figures.py`, r12 |
-| changed instances outside the ban | at most 10% | 5 (0.01%): 3 hold buffers, 2 slew swaps | `checks/eco_figures.py`, r12 |
-| ports, pins, outline, clock tree | kept | kept | sign-off `frozen` of r12 |
-| slew, capacitance | Liberty and SDC limits | none over | sign-off of r12 |
-| SLVT share | at most 32% | 11.95% | `checks/layout_figures.py slvt`, r12 |
-| scan chains, reset | 16 flush, 5 known | 16 of 16, 5 of 5 | `make eco_own_checks`, r12 |
-| placed cells | at most 100,000 | 75,893 | sign-off of r12 |
-| DRC, LVS, routing | clean | 2 shorts; 779 routing markers; DRC 303 on the windows the deck ran (open) | sign-off of r12 |
+| clock at SS, updated kit | 938 ps | setup WNS -0.96 ps on `idx_ready` (open) | sign-off of r16 |
+| hold at SS, TT and FF | no negative slack | +14.7 ps at SS, +8.2 ps at TT, +3.9 ps at FF | sign-off of r16 |
+| shift mode | no negative slack | setup +758.6 ps, hold +3.9 ps at FF | sign-off of r16 |
+| banned instances | none | 0 | `checks/eco_figures.py`, r16 |
+| changed instances outside the ban | at most 10% | 17 (0.02%): 9 hold buffers, 6 hold swaps, 2 slew swaps | `checks/eco_figures.py`, r16 |
+| ports, pins, outline, clock tree | kept | kept | sign-off `frozen` of r16 |
+| slew, capacitance | Liberty and SDC limits | none over | sign-off of r16 |
+| SLVT share | at most 32% | 11.96% | `checks/layout_figures.py slvt`, r16 |
+| scan chains, reset | 16 flush, 5 known | 16 of 16, 5 of 5 | `make eco_own_checks`, r16 |
+| placed cells | at most 100,000 | 75,820 | sign-off of r16 |
+| power at TT, IR drop | for IR; 3% per rail | 96.1 mW; 1.23% | sign-off of r16 |
+| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | sign-off of r16 |
 
 ## Known misses
 
