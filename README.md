@@ -127,8 +127,8 @@ ad53a89 to detailed routing, post-route ECO of commit 4432032, line-end
 patches of commit 45a8e6b, RTL of commit 05ba676): its `signoff run signoff/sce.toml --record`,
 which ends SIGNOFF PASS, and the own checks from `make checks` on the same
 build; the bench, coverage and mutant figures from commit
-56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of 4b04afa in
-13.6 minutes.
+56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of befce7d in
+13.4 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
