@@ -47,9 +47,11 @@ eco_own_checks: eco_gds
 
 # Everything from a clean checkout to GDS at both levels (the frozen design and the kit-update ECO on
 # its database), the project's own checks and the whole sign-off run of each. The sign-off runs even
-# when an own check fails, so that every open item shows.
+# when an own check fails, so that every open item shows. SIGNOFF_FLAGS passes options to both runs:
+# --release for the release bars, --record to write the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds eco_gds
 	-$(MAKE) checks
 	-$(MAKE) eco_own_checks
-	signoff run signoff/sce.toml
-	signoff run signoff/sce_eco.toml
+	signoff run signoff/sce.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/sce_eco.toml $(SIGNOFF_FLAGS)

@@ -53,7 +53,8 @@ eco_repair: eco_replace
 	    && cp $(ECO_OBJECTS)/eco_causes_replace.tsv $(ECO_RESULTS)/eco_causes.tsv \
 	    && env $(ECO_KIT_ENV) $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_SHIFT_LIST) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef ECO_OUT=$(ECO_RESULTS)/eco_2_repair.odb ECO_RESERVE=0 \
-	      ECO_CAUSES=$(ECO_RESULTS)/eco_causes.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_2_route $(OPENROAD) flow/eco.tcl \
+	      ECO_CAUSES=$(ECO_RESULTS)/eco_causes.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_2_route ECO_UNBUFFER_MARGIN=$(ECO_KIT_UNBUFFER_MARGIN) \
+	      $(OPENROAD) flow/eco.tcl \
 	    && env ECO_ROUTE_ROUNDS=$(ECO_KIT_ROUTE_ROUNDS) flow/eco_route.sh $(ECO_OBJECTS)/eco_2_route.def $(ECO_OBJECTS)/eco_2_route_cells.txt $(ECO_RESULTS)/eco_2_repair.odb \
 	      $(ECO_REPORTS)/eco_2_route_markers.txt'
 

@@ -93,6 +93,12 @@ ECO_VIEW_SETUP_MARGIN = 20
 # extraction that its repair reads (after replacement) and sign-off's of its final database: run r14
 # listed no setup endpoint under 0 ps, and sign-off read idx_ready at -0.96 ps.
 ECO_KIT_VIEW_SETUP_MARGIN = 5
+# Setup buffer removal (flow/eco.tcl): on the worst path to an endpoint that the views time under
+# ECO_UNBUFFER_MARGIN, a buffer between one driver and one load is removed. The frozen design's ECO
+# removes only on misses; the kit-update ECO under its views' margin. Port buffers stay.
+ECO_UNBUFFER_MARGIN = 0
+ECO_KIT_UNBUFFER_MARGIN = 5
+ECO_PORT_BUFFERS = ^(input|output)[0-9]+$$
 # about 11 ps at FF
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # repeater for a net whose slew an SLVT driver leaves over the limit

@@ -221,6 +221,7 @@ set setup_swaps [swap_paths setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGI
 # run r10 the kit-update ECO left 6 endpoints from wb_tready at -4.9 ps at SS. Every cell of the worst
 # path to each listed endpoint moves a step faster, where its hold slack keeps ECO_HOLD_MARGIN.
 set handle [open [file rootname $::env(ECO_VIEW_LIST)]_setup.txt]
+set unbuffer_targets {}
 set view_endpoints 0
 set view_swaps 0
 foreach line [split [read $handle] "\n"] {
@@ -235,6 +236,9 @@ foreach line [split [read $handle] "\n"] {
     error "ECO: setup endpoint $name of the single-corner views is not in the design"
   }
   incr view_endpoints
+  if {$slack < $::env(ECO_UNBUFFER_MARGIN)} {
+    lappend unbuffer_targets $name
+  }
   set names {}
   foreach path [find_timing_paths -to $target -path_delay max -group_path_count 1] {
     foreach cell [path_cells $path] {
@@ -257,6 +261,63 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "single-corner views: $view_swaps threshold swaps for setup on $view_endpoints endpoints"
 incr setup_swaps $view_swaps
+
+# Setup buffer removal, after the swaps. On the worst path to a listed endpoint that the views time under
+# ECO_UNBUFFER_MARGIN, a buffer whose input net feeds it alone and whose output net drives one cell pin
+# is removed, and the cell before it drives that pin: a buffer in series with a short wire costs its own
+# delay and gains little. In run r16 the kit-update ECO left idx_ready at -0.96 ps at SS on a path whose
+# cells were all SLVT already, so no swap could mend it, with a BUFx6f (19.5 ps) between its AND2x4 and
+# the port buffer. Repeaters halfway along the path's three long wires, tried first on the same
+# database, took it to -67.5 ps: at SS each buffer costs 24 to 37 ps, more than it saves on a wire of
+# 75 to 90 um. The port buffers (ECO_PORT_BUFFERS) stay. The load pin's hold slack keeps ECO_HOLD_MARGIN.
+set removed_buffers {}
+set unbuffer_loads {}
+foreach target $unbuffer_targets {
+  set object [get_pins -quiet $target]
+  if {[llength $object] == 0} {
+    set object [get_ports $target]
+  }
+  foreach path [find_timing_paths -to $object -path_delay max -group_path_count 1] {
+    foreach cell [path_cells $path] {
+      lassign $cell inst pin
+      set name [get_full_name $inst]
+      if {![string match "BUF*" [get_property $inst ref_name]] || [regexp $::env(ECO_PORT_BUFFERS) $name]
+          || [lsearch -exact $removed_buffers $name] >= 0} {
+        continue
+      }
+      set in_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+      set out_net [get_nets -of_objects $pin]
+      set fed [get_pins -of_objects $in_net -filter "direction == input"]
+      set loads [get_pins -of_objects $out_net -filter "direction == input"]
+      if {[llength $fed] != 1 || [llength $loads] != 1 || [llength [get_ports -quiet -of_objects $out_net]]
+          || [llength [get_ports -quiet -of_objects $in_net]]} {
+        continue
+      }
+      set hold [get_property $loads slack_min]
+      if {$hold ne "INF" && $hold <= $::env(ECO_HOLD_MARGIN)} {
+        puts "ECO: no hold room at [get_full_name $loads] ($hold ps) to remove $name"
+        continue
+      }
+      lappend removed_buffers $name
+      lappend unbuffer_loads [get_full_name $loads]
+      puts "ECO: buffer $name ([get_property $inst ref_name]) on the path to $target removed"
+    }
+  }
+}
+if {[llength $removed_buffers]} {
+  remove_buffers [get_cells $removed_buffers]
+}
+# The joined nets lose their wires, and their load cells go to the routing session.
+set unbuffer_cells {}
+foreach name $removed_buffers pin_name $unbuffer_loads {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend unbuffer_cells [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+  lappend swap_causes [list $name setup]
+}
+puts "ECO: [llength $removed_buffers] buffers removed for setup on [llength $unbuffer_targets] endpoints under $::env(ECO_UNBUFFER_MARGIN) ps"
 set_case_analysis 0 [get_ports scan_en]
 puts "ECO: $hold_swaps threshold swaps for hold, [llength $hold_buffers] hold buffers, $setup_swaps swaps for setup"
 # slew
@@ -340,8 +401,8 @@ write_db $eco_out
 
 # The new buffers' nets are routed in a session of its own, from this DEF (flow/eco_route.tcl).
 set handle [open ${eco_route}_cells.txt w]
-puts $handle [join [concat $hold_buffers $repeaters] "\n"]
+puts $handle [join [concat $hold_buffers $repeaters $unbuffer_cells] "\n"]
 close $handle
-if {[llength $hold_buffers] + [llength $repeaters]} {
+if {[llength $hold_buffers] + [llength $repeaters] + [llength $unbuffer_cells]} {
   write_def ${eco_route}.def
 }

@@ -24,6 +24,7 @@ HANDOFF_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 HANDOFF_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
 HANDOFF_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RC = $(PLATFORM_DIR)/setRC.tcl
 endif
 
 # ECO level, not built yet: the kit-update ECO's database on the updated kit in build/eco/kit, with the
@@ -37,6 +38,7 @@ HANDOFF_LIBS_ss = $(addprefix $(ECO_KIT)/,$(notdir $(SS_LIBS))) $(MACRO_LIBS)
 HANDOFF_LIBS_tt = $(addprefix $(ECO_KIT)/,$(notdir $(TT_LIBS))) $(MACRO_LIBS)
 HANDOFF_LIBS_ff = $(addprefix $(ECO_KIT)/,$(notdir $(FF_LIBS))) $(MACRO_LIBS)
 HANDOFF_RULES = $(ECO_KIT)/rcx_patterns.rules
+HANDOFF_RC = $(ECO_KIT)/setRC.tcl
 endif
 
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
@@ -46,7 +48,7 @@ endif
 endif
 
 export HANDOFF_DIR = handoff
-export HANDOFF_ODB HANDOFF_NETLIST HANDOFF_RULES
+export HANDOFF_ODB HANDOFF_NETLIST HANDOFF_RULES HANDOFF_RC
 export HANDOFF_SPEF = $(HANDOFF_VIEWS)/sce.spef
 HANDOFF_COMMON = flow/stage.py handoff/session.tcl
 
@@ -74,7 +76,7 @@ handoff_lef:
 # ASAP7's rules hold one process model, so one extraction serves SS, TT and FF.
 handoff_spef:
 	@mkdir -p $(HANDOFF_VIEWS)
-	@$(HANDOFF_STAGE) --name spef --inputs $(HANDOFF_ODB) $(HANDOFF_RULES) handoff/spef.tcl flow/stage.py \
+	@$(HANDOFF_STAGE) --name spef --inputs $(HANDOFF_ODB) $(HANDOFF_RULES) $(HANDOFF_RC) handoff/spef.tcl flow/stage.py \
 	  --outputs $(HANDOFF_SPEF) -- \
 	  $(OPENROAD) handoff/spef.tcl
 

@@ -9,6 +9,9 @@ if {$models != 1} {
 }
 
 read_db $::env(HANDOFF_ODB)
+# Each layer's and via's resistance comes from the level's layer RC set-up (HANDOFF_RC), as in the flow's
+# extraction (flow/extract.tcl).
+source $::env(HANDOFF_RC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 write_spef $::env(HANDOFF_SPEF)
