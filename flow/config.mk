@@ -94,10 +94,14 @@ ECO_VIEW_SETUP_MARGIN = 20
 # listed no setup endpoint under 0 ps, and sign-off read idx_ready at -0.96 ps.
 ECO_KIT_VIEW_SETUP_MARGIN = 5
 # Setup buffer removal (flow/eco.tcl): on the worst path to an endpoint that the views time under
-# ECO_UNBUFFER_MARGIN, a buffer between one driver and one load is removed. The frozen design's ECO
-# removes only on misses; the kit-update ECO under its views' margin. Port buffers stay.
-ECO_UNBUFFER_MARGIN = 0
+# ECO_UNBUFFER_MARGIN, a buffer between one driver and one load is removed, port and hold buffers kept,
+# where the load's hold slack keeps ECO_HOLD_MARGIN and ECO_UNBUFFER_HOLD_ROOM. The frozen design's ECO
+# removes none (the margin is unset): on its first try, on r09's database, it picked the two hold
+# buffers in series before each of three writeback registers, whose setup misses the views' threshold
+# swaps mend. The kit-update ECO removes under its views' margin.
+ECO_UNBUFFER_MARGIN =
 ECO_KIT_UNBUFFER_MARGIN = 5
+ECO_UNBUFFER_HOLD_ROOM = 15
 ECO_PORT_BUFFERS = ^(input|output)[0-9]+$$
 # about 11 ps at FF
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

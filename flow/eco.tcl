@@ -236,7 +236,7 @@ foreach line [split [read $handle] "\n"] {
     error "ECO: setup endpoint $name of the single-corner views is not in the design"
   }
   incr view_endpoints
-  if {$slack < $::env(ECO_UNBUFFER_MARGIN)} {
+  if {[eco_setting ECO_UNBUFFER_MARGIN ""] ne "" && $slack < $::env(ECO_UNBUFFER_MARGIN)} {
     lappend unbuffer_targets $name
   }
   set names {}
@@ -263,15 +263,19 @@ puts "single-corner views: $view_swaps threshold swaps for setup on $view_endpoi
 incr setup_swaps $view_swaps
 
 # Setup buffer removal, after the swaps. On the worst path to a listed endpoint that the views time under
-# ECO_UNBUFFER_MARGIN, a buffer whose input net feeds it alone and whose output net drives one cell pin
-# is removed, and the cell before it drives that pin: a buffer in series with a short wire costs its own
+# ECO_UNBUFFER_MARGIN (unset: none), a buffer whose input net feeds it alone and whose output net drives
+# one cell pin is removed, and the cell before it drives that pin: a buffer in series with a short wire costs its own
 # delay and gains little. In run r16 the kit-update ECO left idx_ready at -0.96 ps at SS on a path whose
 # cells were all SLVT already, so no swap could mend it, with a BUFx6f (19.5 ps) between its AND2x4 and
 # the port buffer. Repeaters halfway along the path's three long wires, tried first on the same
 # database, took it to -67.5 ps: at SS each buffer costs 24 to 37 ps, more than it saves on a wire of
-# 75 to 90 um. The port buffers (ECO_PORT_BUFFERS) stay. The load pin's hold slack keeps ECO_HOLD_MARGIN.
+# 75 to 90 um. The port buffers (ECO_PORT_BUFFERS) and hold buffers stay, and the load pin's hold slack
+# keeps ECO_HOLD_MARGIN and a buffer's delay at FF (ECO_UNBUFFER_HOLD_ROOM) for each buffer removed.
 set removed_buffers {}
 set unbuffer_loads {}
+if {[eco_setting ECO_UNBUFFER_MARGIN ""] eq ""} {
+  set unbuffer_targets {}
+}
 foreach target $unbuffer_targets {
   set object [get_pins -quiet $target]
   if {[llength $object] == 0} {
@@ -282,7 +286,7 @@ foreach target $unbuffer_targets {
       lassign $cell inst pin
       set name [get_full_name $inst]
       if {![string match "BUF*" [get_property $inst ref_name]] || [regexp $::env(ECO_PORT_BUFFERS) $name]
-          || [lsearch -exact $removed_buffers $name] >= 0} {
+          || [regexp {^(eco_)?hold} $name] || [lsearch -exact $removed_buffers $name] >= 0} {
         continue
       }
       set in_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
@@ -294,7 +298,7 @@ foreach target $unbuffer_targets {
         continue
       }
       set hold [get_property $loads slack_min]
-      if {$hold ne "INF" && $hold <= $::env(ECO_HOLD_MARGIN)} {
+      if {$hold ne "INF" && $hold <= $::env(ECO_HOLD_MARGIN) + $::env(ECO_UNBUFFER_HOLD_ROOM)} {
         puts "ECO: no hold room at [get_full_name $loads] ($hold ps) to remove $name"
         continue
       }
@@ -304,8 +308,18 @@ foreach target $unbuffer_targets {
     }
   }
 }
+# remove_buffers takes the names as separate arguments; given none, it removes every buffer of the block.
 if {[llength $removed_buffers]} {
-  remove_buffers [get_cells $removed_buffers]
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$removed_buffers
+  foreach name $removed_buffers {
+    if {[$block findInst $name] ne "NULL"} {
+      error "ECO: buffer $name was not removed"
+    }
+  }
+  if {[llength [$block getInsts]] != $before - [llength $removed_buffers]} {
+    error "ECO: removing [llength $removed_buffers] buffers changed [expr {$before - [llength [$block getInsts]]}] instances"
+  }
 }
 # The joined nets lose their wires, and their load cells go to the routing session.
 set unbuffer_cells {}
