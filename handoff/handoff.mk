@@ -76,9 +76,9 @@ handoff_lef:
 # ASAP7's rules hold one process model, so one extraction serves SS, TT and FF.
 handoff_spef:
 	@mkdir -p $(HANDOFF_VIEWS)
-	@$(HANDOFF_STAGE) --name spef --inputs $(HANDOFF_ODB) $(HANDOFF_RULES) $(HANDOFF_RC) handoff/spef.tcl flow/stage.py \
-	  --outputs $(HANDOFF_SPEF) -- \
-	  $(OPENROAD) handoff/spef.tcl
+	@$(HANDOFF_STAGE) --name spef --inputs $(HANDOFF_ODB) $(HANDOFF_RULES) $(HANDOFF_RC) $(firstword $(HANDOFF_LIBS_tt)) \
+	  handoff/spef.tcl flow/stage.py --outputs $(HANDOFF_SPEF) -- \
+	  env HANDOFF_LIBS="$(firstword $(HANDOFF_LIBS_tt))" $(OPENROAD) handoff/spef.tcl
 
 handoff_pins:
 	@mkdir -p $(HANDOFF_REPORTS)
