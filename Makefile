@@ -48,7 +48,8 @@ eco_own_checks: eco_gds
 # Everything from a clean checkout to GDS at both levels (the frozen design and the kit-update ECO on
 # its database), the project's own checks and the whole sign-off run of each. The sign-off runs even
 # when an own check fails, so that every open item shows. SIGNOFF_FLAGS passes options to both runs:
-# --release for the release bars, --record to write the figures to runs/signoff.csv.
+# --release for the release bars or --record to write the figures to runs/signoff.csv, one at a time,
+# since signoff takes the two in runs of their own.
 SIGNOFF_FLAGS ?=
 signoff: gds eco_gds
 	-$(MAKE) checks
