@@ -5,13 +5,12 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r15, the
-signed-off run of record of the frozen level on the main branch, its
-sign-off run and its hand-off views (``make handoff``), unless a line says
-otherwise. Run r15 is the post-route ECO of commit 4432032, with the
-line-end patches of commit 45a8e6b, on the routed database of run r09 (RTL
-05ba676), and its sign-off ends SIGNOFF PASS ("Run r15: the post-route ECO
-with a setup margin in its views, on r09's routed database").
+the sparse convolution engine". Figures on this page come from run r19,
+the frozen level of the release build, its sign-off run and its hand-off
+views (``make handoff``), unless a line says otherwise. Run r19 is one
+``make signoff`` of commit 9260e5e from a clean checkout (RTL 05ba676), and
+its sign-off ends SIGNOFF PASS ("Runs r19 and r20: both levels from a clean
+checkout").
 
 Edges and pins
 --------------
@@ -112,7 +111,7 @@ covered by this analysis.
 
 The block's 3% static drop is counted from those feed points, and the drop
 in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
-plan, finding B1). Sign-off of run r15 reads 1.22% (8.6 mV) on VDD and 0.92%
+plan, finding B1). Sign-off of run r19 reads 1.22% (8.6 mV) on VDD and 0.92%
 on VSS at TT, with 95.8 mW in the block. Both drops are estimates, since the
 macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
 buffer.
@@ -132,22 +131,22 @@ Clocks
    * - ``clk``
      - 938 ps
      - 10 ns
-     - 299.8 / 346.1 / 380.5
-     - 233.9 / 265.5 / 291.8
-     - 196.9 / 219.9 / 244.5
+     - 299.7 / 346.0 / 380.0
+     - 233.8 / 265.5 / 293.5
+     - 197.1 / 219.9 / 246.4
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - 86.3 / 90.2 / 94.3
-     - 65.6 / 68.9 / 72.3
-     - 53.7 / 56.7 / 59.8
+     - 86.2 / 90.1 / 94.2
+     - 65.6 / 68.9 / 72.2
+     - 53.6 / 56.7 / 59.7
 
 The insertion delay is given as least, mean and greatest arrival from the
 clock pin at the registers, with no driving cell on the pin and no derate,
 each corner read in a session of its own (``build/handoff/frozen/reports``).
 ``clk`` reaches 8,543 registers and the ten SRAM clock pins, which hang on
-the register tree at 347.7 to 369.4 ps at SS, 266.1 to 285.0 ps at TT and
-218.1 to 236.8 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
+the register tree at 347.4 to 368.8 ps at SS, 265.6 to 284.6 ps at TT and
+217.5 to 236.6 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
 carry the least and greatest figure as the clock pins' minimum and maximum
 clock tree paths.
 
@@ -173,11 +172,11 @@ registers, as sign-off measures it with that driver on the clock pin:
      - 278.0 ps
      - 228.0 ps
    * - ``clk``, ``shift``
-     - 375.1 ps
-     - 281.9 ps
-     - 229.4 ps
+     - 374.5 ps
+     - 281.5 ps
+     - 229.0 ps
    * - ``ring_clk``, both modes
-     - 109.7 ps
+     - 109.8 ps
      - 80.2 ps
      - 64.1 ps
 
@@ -188,7 +187,7 @@ data must stay valid for 228.0 ps after the edge at FF. An output is valid by
 the period less its budget after the mean arrival (931.1 ps after the edge at
 the pin for the writeback at SS), which leaves the budget to the NPU if its
 capturing registers see the edge as late as the block's do. The registers on
-port paths lie within 24.6 ps of the mean (sign-off of r15).
+port paths lie within 24.0 ps of the mean (sign-off of r19).
 
 Resets
 ------
@@ -243,7 +242,7 @@ its input inverted. The order of each chain is in
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
 and the scan ports take half the period, 5 ns, in and out. The four
 reset-synchronizer flops have no scan version and stay out of the chains.
-Every chain flushed on the final netlist of r15 (``checks/scan_shift.sh``).
+Every chain flushed on the final netlist of r19 (``checks/scan_shift.sh``).
 
 Hand-off views
 --------------
@@ -254,7 +253,9 @@ default, which takes ``build/flow/results/11_final.odb`` with its GDS and
 netlist, so ``make gds`` must have run first. ``LEVEL=eco`` names the
 kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 ``.v``) with the updated kit's Liberty files and extraction rules in
-``build/eco/kit``. The ECO level has not been built yet. The routed database
+``build/eco/kit``; its views of run r20 were built and their checks pass
+(setup at SS -13.3 ps on ``idx_ready`` with the hand-off SDC, where
+sign-off reads +11.7 ps), but r20 is not signed off. The routed database
 itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
 at two threads (run r07).
@@ -335,7 +336,7 @@ unconstrained. In ``shift`` 9,539 endpoints are, exactly as with the mode's
 own SDC, because OpenSTA passes no edge through a clock gate whose test
 enable is held at 1.
 
-.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r15
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r19
    :header-rows: 1
 
    * - mode, corner
@@ -344,46 +345,46 @@ enable is held at 1.
      - hold, hand-off
      - hold, sign-off
    * - ``func``, SS
-     - -10.0
-     - +15.5
-     - +13.3
-     - +11.6
+     - -13.0
+     - +11.3
+     - +14.5
+     - +12.3
    * - ``func``, TT
-     - +52.3
-     - +70.2
-     - +6.1
-     - +6.1
+     - +49.2
+     - +67.1
+     - +6.3
+     - +6.3
    * - ``func``, FF
-     - +87.1
-     - +101.8
-     - +4.4
-     - +4.4
+     - +84.1
+     - +98.9
+     - +4.5
+     - +3.1
    * - ``shift``, SS
-     - +761.8
-     - +761.8
-     - +24.9
-     - +11.6
+     - +760.1
+     - +760.1
+     - +25.3
+     - +12.3
    * - ``shift``, TT
-     - +819.9
-     - +819.9
-     - +12.6
-     - +6.1
+     - +818.8
+     - +818.8
+     - +12.9
+     - +6.3
    * - ``shift``, FF
-     - +851.2
-     - +851.2
-     - +5.0
-     - +4.4
+     - +850.5
+     - +850.5
+     - +5.8
+     - +3.1
 
-Setup in ``func`` reads up to 25.5 ps worse with the hand-off SDC, which
+Setup in ``func`` reads up to 24.3 ps worse with the hand-off SDC, which
 leaves it negative at SS. Sign-off times the port delays from one register
 near the mean, whose arrival takes the late derate, while the hand-off SDC
-counts from the mean itself. The worst port is ``idx_ready``, at -10.0 ps at
-SS: its path starts at the reset synchronizer's second stage, whose clock
-arrived at 386.3 ps on r11's tree, 18 ps after the mean that the SDC counts
-from; r15 keeps that tree (it was not read again on r15). The top should give
+counts from the mean itself. The worst port is ``idx_ready``, at -13.0 ps at
+SS: its path starts at the reset synchronizer's second stage at the south
+edge and ends at the north edge (r19's arrivals at that register were not
+read). The top should give
 ``idx_ready`` that much more of its budget, or read it from the netlist and
-SPEF. Hold in ``func`` reads the same with both SDCs at TT and FF, and 1.7
-ps better with the hand-off SDC at SS. Hold in ``shift`` reads better with
+SPEF. Hold in ``func`` reads the same with both SDCs at TT, and 2.2 and 1.4
+ps better with the hand-off SDC at SS and FF. Hold in ``shift`` reads better with
 the hand-off SDC, in part because of the endpoints that OpenSTA leaves
 untimed behind the clock gates; sign-off times those.
 
@@ -425,4 +426,4 @@ pin load, so the SRAM clock arrivals above are estimates at SS and FF.
 has the outline, the 656 signal pins, VDD and VSS on M7 and M1 to M7
 obstructed, the netlist holds no filler, decap or tap, and the SPEF and each
 SDC read cleanly on the netlist as described above. All of them pass on the
-frozen level of r15.
+frozen level of r19.

@@ -207,11 +207,55 @@ without taps and fill.
      - none
      - 0 open nets, 0 shorts, 0 sign-off routing markers, DRC 0 on the sampled windows
      - 9,895
+   * - r17
+     - 88494d3 (extraction with the layer RC set-up, setup buffer removal), r09's routed database
+     - 6
+     - post-route ECO, stopped: every buffer removed
+     - 
+     - 
+     - 
+     - not run
+     - none
+     - not run
+     - 
+   * - r18
+     - 9260e5e, r09's routed database
+     - 6
+     - post-route ECO, stopped out of memory beside r19
+     - 
+     - 
+     - 
+     - not run
+     - none
+     - 97 markers after the first round, as r15
+     - 
+   * - r19
+     - 9260e5e, clean checkout (05ba676 RTL)
+     - 6
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS; own checks pass but the ECO penalty (-2.1 ps on ``idx_ready``)
+     - 73,760
+     - +11.3
+     - 0.0
+     - +3.1, every corner and mode
+     - none
+     - 0 open nets, 0 sign-off routing markers, DRC 0 on the sampled windows
+     - 9,800
+   * - r20
+     - 9260e5e (kit-update ECO with setup buffer removal), on r19's database
+     - 6
+     - kit-update ECO to GDS, sign-off, own checks and hand-off views
+     - 75,829
+     - +11.7 on the updated kit
+     - 0.0
+     - +4.9 at FF
+     - none
+     - 0 open nets, 16 sign-off routing markers at 5 places, DRC 2 on the sampled windows
+     - 9,896
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``. Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, and its slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

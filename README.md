@@ -8,21 +8,69 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-![final placement of runs r13 and r15 by unit, macros named](runs/r13_units.png)
+<img src="runs/r19_units.png" alt="final placement of run r19 by unit, macros named" width="420">
 
-The routed layout of runs r13 and r15 (r15 differs by threshold swaps only), M2 to M7, is [runs/r13_layout.png](runs/r13_layout.png), and that of r07 [runs/r07_layout.png](runs/r07_layout.png).
+The routed layout of the kit-update ECO, M2 to M7, is
+[runs/r20_layout.png](runs/r20_layout.png). The specification is in `doc/`
+([spec](doc/spec.rst), [interface](doc/interface.rst),
+[integration](doc/integration.rst), [design review](doc/design_review.rst)),
+and the runs are recorded in [runs/](runs/README.rst).
 
-The specification is in `doc/` ([spec](doc/spec.rst),
-[interface](doc/interface.rst), [integration](doc/integration.rst),
-[design review](doc/design_review.rst)), and the runs are recorded in
-[runs/](runs/README.rst).
+## Targets and results
+
+Figures come from one `make signoff` of commit 9260e5e from a clean
+checkout (RTL of commit 05ba676): run r19 is its frozen design and run r20
+its kit-update ECO on r19's database, each with its `signoff run --record`
+(SIGNOFF PASS for `sce`, SIGNOFF FAIL for `sce_eco` on routing and drc) and
+its own checks from the same build ([record](runs/r19_r20_release.rst)). CI
+(`make ci`) passed 9 of 9 checks on a clean clone of 9260e5e in 19.0 minutes, beside the clean-checkout build; the commits after it change the hand-off SPEF script, a Makefile comment, docs and records.
+
+| target | limit | frozen design, r19 | kit-update ECO, r20 | where |
+|---|---|---|---|---|
+| clock at SS | 938 ps | setup WNS +11.3 ps, TNS 0 | +11.7 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +12.3, +6.3, +3.1 ps | +14.2, +9.2, +4.9 ps | sign-off |
+| shift mode | no negative slack | setup +760.1 ps, hold +3.1 ps | setup +756.8 ps, hold +4.9 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 24.0 ps | 24.1 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 42.1 ps | 42.4 ps | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
+| placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | 75,829 | sign-off |
+| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | **open**: 16 routing markers at 5 places, 2 DRC markers (M4.S.2); LVS clean | sign-off |
+| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | 96.1 mW | sign-off |
+| IR drop | 3% per rail | 1.22% (8.6 mV) | 1.23% (8.6 mV) | sign-off |
+| tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
+| gather latency | at most 6 cycles | 5 | 5 | `tb/run_gather_latency.sh` |
+| SLVT share | at most 32% | 12.13% | 11.96% | `checks/layout_figures.py slvt` |
+| starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
+| banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
+| ECO penalty per endpoint | covered by setup slack | **fails** on `idx_ready` by 2.1 ps (slack 9.0, penalty 11.0 ps); every other endpoint covered | measured loss: median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| changed instances outside the ban | at most 10% | | 28 (0.04%): 1 setup, 24 hold, 3 slew | `checks/eco_figures.py` |
+| macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
+| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
+| control outputs after reset | never unknown | 5 of 5 | 5 of 5 | `checks/reset_xprop.sh` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | same | sign-off `mutants` |
+| coverage | 90% lines and branches | 100% lines, 100% branches | same | sign-off `coverage` |
+
 
 ## Status
 
-The RTL is frozen at commit 05ba676 (the four-stage requantizer). The
-outline that its 52.92% starting utilization gave is fixed with it: die
-164.70 x 247.05 um, core 160.38 x 242.73 um, long side north to south. A
-later RTL change needs a reason from a report, a review or a failing test.
+**The frozen design is signed off from a clean checkout; the kit-update ECO
+is not, and there is no release.** One `make signoff` of commit 9260e5e in
+a clone with an empty build folder built the frozen design (run r19) and the
+kit-update ECO on its database (run r20) to GDS and ran the own checks of
+both. `signoff run signoff/sce.toml --record` ends SIGNOFF PASS (28 checks,
+[lines](runs/r19_signoff.txt)). `signoff run signoff/sce_eco.toml` ends
+SIGNOFF FAIL ([lines](runs/r20_signoff.txt)): setup, hold and 27 checks pass,
+but routing finds 16 markers at five places, each between two nets (end of
+line on M2 to M5, one corner spacing on M4), and drc 2 markers at one of
+them; `signoff/pending` holds them. So `signoff run --release` has not run,
+and there is no release 1.0 and no tag ([record](runs/r19_r20_release.rst)).
+The make's own sign-off step stopped at once on `--release --record`, which
+signoff takes only in runs of their own; the two `--record` runs were then
+started by hand on the same build.
+
+The RTL is frozen at commit 05ba676 (the four-stage requantizer), with the
+outline that its 52.92% starting utilization gave: die 164.70 x 247.05 um,
+core 160.38 x 242.73 um, long side north to south.
 
 Closed: the specification and interface, the reference model, the full-size
 RTL, the self-checking testbench (twelve runs, all passing, with directed
@@ -31,151 +79,62 @@ constraints of both modes, and the flow from synthesis to GDS: scan chains
 stitched by location, port buffers, clock trees with the SRAM clocks on the
 register tree and a leaf balance, scan chains ordered again by clock leaf,
 repair at SS, TT and FF with a setup reserve for the kit update, global and
-detailed routing, a post-route ECO with line-end patches, filler, database,
-DEF, netlist, parasitics and GDS. **The frozen design is signed off: `signoff
-run signoff/sce.toml --record` on run r15 ends SIGNOFF PASS, 28 checks
-passed** ([record](runs/r15_closure.rst), [sign-off lines](runs/r15_signoff.txt)),
-with no routing marker, no DRC marker on the windows the deck ran, LVS
-clean, and setup and hold met at SS, TT and FF in both modes. The project's
-own checks in `checks/` (scan shift, four-state reset, SLVT share,
-utilization and outline, banned instances, ECO penalty, gather latency) each
-fail on a bad input in CI, and all pass on r15.
+detailed routing, a post-route ECO whose new cells' nets are routed with
+every other wire held and checked in rounds, line-end patches, filler,
+database, DEF, netlist, parasitics and GDS. The kit update is built by
+script (`make kit_update`), and the kit-update ECO replaces every banned
+instance in place, repairs setup, hold and slew on the updated Liberty and
+extraction at SS, TT and FF, and routes and patches its changes
+(`make eco_gds`). `make handoff` builds and checks the hand-off views of
+either level; both were built on r19 and r20 and pass their checks, and the
+integration notes take their figures from r19's.
 
-Also closed since r07: directed tests that kill one more mutant and take
-the reset synchronizer's scan bypass (the three survivors are equivalent,
-see Known misses); the hold-buffer breakdown of r07 by cause
-([runs/r07_hold_buffers.txt](runs/r07_hold_buffers.txt)); the scan chains
-ordered by clock leaf after the tree (`flow/scan_reorder.py`, on r07's tree
-5,206 cross-leaf hops down to 1,597 and 3,339 hop buffers removed, shift
-simulation 16 of 16); the post-route ECO at SS, TT and FF in both modes with
-hold buffers that the router takes, routed with every untouched wire held; the kit update built by script
-(`make kit_update`) with the ECO's own checks and its sign-off
-configuration `signoff/sce_eco.toml`; and the hand-off views of the frozen
-level (`make handoff`: GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF,
-standalone SDC per mode and corner), checked on r11.
+What r19 and r20 changed against r15 and r16
+([record of the trials](runs/r17_r18_eco_trials.rst)): the extraction that
+the post-route ECO's views and repair read (`flow/extract.tcl`) now sources
+the kit's layer RC set-up, as the final extraction and sign-off do. Without
+it, every wire and via was timed with less resistance: on r16's database
+after replacement the repair timed `idx_ready` at +13.1 ps, and with the
+set-up at -0.6 ps, which was r16's miss at sign-off (-0.96 ps). That path,
+from the reset synchronizer at the south edge to the north port, was SLVT
+throughout, so the kit-update ECO now removes a buffer in series on a path
+that its views time under 5 ps; on `idx_ready` that is the BUFx6f before
+the port buffer. Repeaters on its long wires, tried first, made it 67.5 ps
+worse. The hand-off SPEF now reads the layer RC set-up too.
 
-Since r07, run r09 rebuilt the design from synthesis with repair at SS, TT
-and FF from the clock tree on, hold repaired again on the legalized placement
-at global routing, and the leaf-ordered scan chains. Its post-route ECO takes
-the hold and setup misses of each mode and corner from a session of its own,
-gives a net whose slew a threshold swap can't mend a repeater, and routes
-only the nets of its new cells, with every other wire held as special wiring
-(`flow/eco_route.tcl`). Since the router does not check corner spacing and
-end-of-line keep-out against held wires, each routing round is checked with
-every net regular, and the nets of its markers are routed again in the next
-round (`flow/eco_route.sh`). Run r11 was that ECO on r09's routed database,
-with 52 corner-spacing and end-of-line markers left beside its new wires
-([record](runs/r11_closure.rst)). Run r13 is the same ECO with two changes
-([record](runs/r13_closure.rst)): its timing sessions read the extraction
-before the SDC, so that the port budgets count from the register that
-sign-off takes as the mean clock arrival, and a new stage
-(`flow/eco_patch.sh`, `10_patch`) mends each corner-spacing marker that the
-rounds leave by extending one of its two line ends along its track until the
-two overlap, keeping a patch only where the router's own check of the tile
-finds the marker gone and nothing new beside it. The rounds took the
-markers on the ECO's nets from 97 to 37, the stage patched all 22
-corner-spacing ones, and sign-off found no routing or DRC marker: setup
-+11.5 ps at SS, hold +4.4 ps at FF. On r13 the ECO-penalty own check failed
-by 3.7 ps on two of the writeback's output registers, which the flow's setup
-reserve for the kit update leaves out; run r15 ([record](runs/r15_closure.rst))
-gives the ECO's single-corner views a setup margin of 20 ps, which swapped
-the worst paths to 14 endpoints a step faster: setup +15.5 ps at SS, and
-every own check passes (ECO-penalty worst margin +2.8 ps).
+Still open:
 
-Still open for the frozen level: the lower-insertion clock tree of the r07
-review is not designed; the sign-off of r15 ran on the build of `make gds`,
-which reused the stages up to detailed routing from r09 (their inputs are
-unchanged), and no `make signoff` from a clean checkout has run. The
-hand-off SDC, which counts port budgets from the mean clock arrival, reads
-setup -10.0 ps at SS on `idx_ready` on r15's views, whose launching register
-arrives about 18 ps after the mean; the integration notes give the top that
-figure. The hand-off views of r15 are built (`make handoff`) and their
-checks pass.
-
-The kit-update ECO of record is run r16, on r15's database
-([record](runs/r16_kit_eco.rst), [sign-off lines](runs/r16_signoff.txt)):
-`make kit_update` builds the updated kit, and `make eco_gds` replaces all
-2,051 banned instances by 4,102 cells at their place, routes them in one
-checked round, repairs hold and slew on the updated Liberty and extraction
-(9 hold buffers, 8 threshold swaps), patches the line ends that the routing
-leaves too close (759 markers: every corner-spacing one, and every
-end-of-line one between two nets, by moving the router's minimum-area patch
-to the far end of its line), and writes the database and GDS. Apart from the
-in-place replacements it changed 17 instances, 0.02% of the frozen ones
-(`make eco_checks`); every own check passes on it (`make eco_own_checks`),
-and `make handoff LEVEL=eco` builds its hand-off views. Its sign-off passes
-28 checks, routing, drc and lvs among them (r12 had 779 routing markers, 303
-DRC markers and 2 shorts). `make eco_penalty` (run r12) measures each
-endpoint's setup loss against the frozen design's estimate: pessimistic in
-the median (0.56), but short on 5,043 endpoints and on almost every port.
-
-Open for the kit-update ECO, with its row in `signoff/pending`: setup -0.96
-ps at SS on `idx_ready`, whose path from the reset synchronizer is SLVT
-throughout, so that no threshold swap can mend it; the kit update costs it
-about 14.4 ps against an estimate of 10.5. The repair's views on the database
-after replacement read it above 5 ps and, on the final database, -0.96 ps as
-sign-off does; the cause of the difference is not found. The ECO level is
-therefore not signed off, `signoff run --release` has not been run, and
-there is no release 1.0 and no tag. No clean-checkout `make signoff` of both
-levels has run: the frozen flow takes about three hours to GDS and the
-kit-update ECO about one more.
-
-## Targets and results
-
-Routed figures of the frozen design come from run r15 (flow of commit
-ad53a89 to detailed routing, post-route ECO of commit 4432032, line-end
-patches of commit 45a8e6b, RTL of commit 05ba676): its `signoff run signoff/sce.toml --record`,
-which ends SIGNOFF PASS, and the own checks from `make checks` on the same
-build; the bench, coverage and mutant figures from commit
-56f8828. CI (`make ci`) passed 9 of 9 checks on a clean clone of befce7d in
-13.4 minutes.
-
-| target | limit | measured | where |
-|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +15.5 ps, TNS 0 | sign-off of r15 |
-| hold at SS, TT and FF | no negative slack | +11.6 ps at SS, +6.1 ps at TT, +4.4 ps at FF | sign-off of r15 |
-| shift mode | no negative slack | setup +761.8 ps, hold +4.4 ps at FF | sign-off of r15 |
-| port registers | within 46.9 ps of the mean arrival | 24.6 ps | sign-off of r15 |
-| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-off of r15 |
-| slew, capacitance, port buffers | Liberty and SDC limits | none over | sign-off of r15 |
-| placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | sign-off of r15 |
-| tile group cycles | at most 1,728 | 1,728 | bench `test=workload` |
-| gather latency | at most 6 cycles | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 12.14% | `checks/layout_figures.py slvt`, r15 |
-| starting utilization | 53% | 52.92% | `checks/layout_figures.py floorplan`, r15 |
-| outline | 3:2, long side north to south | die 164.70 x 247.05 um | `checks/layout_figures.py floorplan`, r15 |
-| instances the kit update would ban | counted | 2,051, four-input AOI/OAI at x1 | `checks/layout_figures.py banned`, r15 |
-| ECO penalty per endpoint | covered by setup slack | every endpoint covered, worst margin +2.8 ps, largest penalty 78.8 ps | `checks/layout_figures.py penalty`, r15 |
-| scan chains | 16, every chain flushes | 16 of 16 on the final netlist | `checks/scan_shift.sh`, r15 |
-| control outputs after reset | never unknown | 5 of 5 on the final netlist | `checks/reset_xprop.sh`, r15 |
-| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | sign-off of r15 |
-| IR drop | 3% per rail | 1.22% (8.6 mV) | sign-off of r15 |
-| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | sign-off of r15 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | `signoff --only mutants`, commit 56f8828 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit 56f8828 |
-
-The kit-update ECO, run r16 (stages of commit 45a8e6b, on r15's database),
-from its `signoff run signoff/sce_eco.toml` and `make eco_own_checks`:
-
-| target | limit | measured | where |
-|---|---|---|---|
-| clock at SS, updated kit | 938 ps | setup WNS -0.96 ps on `idx_ready` (open) | sign-off of r16 |
-| hold at SS, TT and FF | no negative slack | +14.7 ps at SS, +8.2 ps at TT, +3.9 ps at FF | sign-off of r16 |
-| shift mode | no negative slack | setup +758.6 ps, hold +3.9 ps at FF | sign-off of r16 |
-| banned instances | none | 0 | `checks/eco_figures.py`, r16 |
-| changed instances outside the ban | at most 10% | 17 (0.02%): 9 hold buffers, 6 hold swaps, 2 slew swaps | `checks/eco_figures.py`, r16 |
-| ports, pins, outline, clock tree | kept | kept | sign-off `frozen` of r16 |
-| slew, capacitance | Liberty and SDC limits | none over | sign-off of r16 |
-| SLVT share | at most 32% | 11.96% | `checks/layout_figures.py slvt`, r16 |
-| scan chains, reset | 16 flush, 5 known | 16 of 16, 5 of 5 | `make eco_own_checks`, r16 |
-| placed cells | at most 100,000 | 75,820 | sign-off of r16 |
-| power at TT, IR drop | for IR; 3% per rail | 96.1 mW; 1.23% | sign-off of r16 |
-| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | sign-off of r16 |
+- **Kit-update ECO, routing and drc** (r20): the five places above. The
+  ECO's routing round and the line-end patch stage (1,028 markers read, 812
+  patched, 196 without a candidate) left them; on r15's database (run r16)
+  the same stages left none. Not tried further in this session.
+- **Release 1.0**: waits for the ECO level's sign-off.
+- **ECO-penalty own check of the frozen design fails on r19**, by 2.1 ps on
+  `idx_ready`: 9.0 ps of setup slack at SS against a wire penalty of 11.0
+  ps (r15 had 13.4 ps and passed). The frozen flow's setup reserve covers
+  registers whose paths hold banned cells, and this port path holds none.
+  The kit-update ECO mends the path (sign-off of r20 meets setup), but the
+  frozen design does not carry the slack that the check asks of it. A fix
+  would give port paths the wire part of the reserve; it needs another run
+  of the frozen level.
+- **The lower-insertion clock tree** of the r07 review (finding 3) is not
+  designed: sign-off reads the mean clock arrival at 368 ps at SS on r19
+  (39% of the period), and the leaf balance and the hold buffers it causes
+  stand.
+- The hand-off SDC counts port budgets from the mean clock arrival and reads
+  setup -13.0 ps at SS on `idx_ready` on r19's views (-13.3 on r20's), where
+  sign-off reads +11.3 ps (+11.7 ps); the integration notes give the top that
+  figure.
+- No CI case drives the line-end patch stage (`flow/eco_patch.sh`), and
+  `flow/eco_patch.tcl` repeats the wire-shape loop of `flow/eco_route.tcl`.
+- Detailed routing does not repeat between builds: the clean checkout's
+  differs from r09's after its first pass (1,979 against 1,931
+  violations), so r19 is a new layout of the same flow, not a copy of r15.
 
 ## Known misses
 
-Three mutants survive the bench of commit 56f8828 (`signoff run
-signoff/sce.toml --only bench,coverage,mutants`). Each is equivalent under
+Three mutants survive the bench (the mutants check of both sign-off runs of r19 and r20, and `signoff run
+signoff/sce.toml --only bench,coverage,mutants` of commit 56f8828). Each is equivalent under
 every input that the interface allows, for the reason given.
 
 | check | mutant | why no test can kill it |
@@ -234,5 +193,6 @@ registers whose paths hold cells that the kit update bans 40 ps of setup
 reserve (`flow/eco_reserve.tcl`); sign-off's constraints don't carry it. `make checks` runs the project's own
 checks on the final layout, and `make signoff` builds both levels from a clean
 checkout, runs the own checks of each and then the whole `signoff run
-signoff/sce.toml` and `signoff run signoff/sce_eco.toml`. The design is flat, so there is no timing across a
+signoff/sce.toml` and `signoff run signoff/sce_eco.toml`, with
+`SIGNOFF_FLAGS=--record` or `--release` (one at a time) passed to both. The design is flat, so there is no timing across a
 hierarchy to sign off.
