@@ -23,7 +23,7 @@ checkout (RTL of commit 05ba676): run r19 is its frozen design and run r20
 its kit-update ECO on r19's database, each with its `signoff run --record`
 (SIGNOFF PASS for `sce`, SIGNOFF FAIL for `sce_eco` on routing and drc) and
 its own checks from the same build ([record](runs/r19_r20_release.rst)). CI
-(`make ci`) passed 9 of 9 checks on a clean clone of 9260e5e in 19.0 minutes, beside the clean-checkout build; the commits after it change the hand-off SPEF script, a Makefile comment, docs and records.
+(`make ci`) passed 9 of 9 checks on a clean clone of ae9b202 in 14.3 minutes (and of 9260e5e in 19.0, beside the clean-checkout build); the commits after ae9b202 change only docs, records, `signoff/pending` and `runs/signoff.csv`.
 
 | target | limit | frozen design, r19 | kit-update ECO, r20 | where |
 |---|---|---|---|---|
