@@ -8,7 +8,7 @@ ECO_LIB_NAMES = $(notdir $(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
 ECO_LIB_SOURCES = $(foreach name,$(ECO_LIB_NAMES),$(wildcard $(LIB_SOURCE)/$(name) $(LIB_SOURCE)/$(name).gz))
 ECO_KIT_FILES = $(addprefix $(ECO_KIT)/,$(ECO_LIB_NAMES) setRC.tcl rcx_patterns.rules)
 
-.PHONY: kit_update eco_replace eco_repair eco_patch eco_kit eco_gds eco_checks eco_penalty eco_selftest
+.PHONY: kit_update eco_replace eco_repair eco_patch eco_reroute eco_kit eco_gds eco_checks eco_penalty eco_selftest
 
 kit_update:
 	@mkdir -p $(ECO_REPORTS)
@@ -69,11 +69,24 @@ eco_patch: eco_repair
 	    flow/eco_patch.sh $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_2_patch.odb $(ECO_OBJECTS)/eco_2_patch \
 	      $(ECO_REPORTS)/eco_2_patch.txt $$lists'
 
-eco_kit: eco_patch
+# Routing markers that the patches leave: every signal net near each confirmed marker routed again, in
+# rounds, each round's markers given to the patches (eco/kit_reroute.sh)
+REROUTE_ENV = ECO_KIT_REROUTE_ROUNDS ECO_CHECK_STRIPS REROUTE_BOX REROUTE_HALO ROUTE_ITERATIONS $(PATCH_ENV) \
+  SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT
+export ECO_KIT_REROUTE_ROUNDS REROUTE_BOX REROUTE_HALO
+eco_reroute: eco_patch
+	@$(ECO_STAGE) --name eco_2_reroute --env $(REROUTE_ENV) \
+	  --inputs $(ECO_RESULTS)/eco_2_patch.odb eco/kit_reroute.sh eco/kit_reroute.tcl flow/eco_drc.tcl flow/eco_route.tcl \
+	    $(PATCH_FILES) $(COMMON) \
+	  --outputs $(ECO_RESULTS)/eco_2_reroute.odb $(ECO_REPORTS)/eco_2_reroute.txt -- \
+	  eco/kit_reroute.sh $(ECO_RESULTS)/eco_2_patch.odb $(ECO_RESULTS)/eco_2_reroute.odb $(ECO_OBJECTS)/eco_2_reroute \
+	    $(ECO_REPORTS)/eco_2_reroute.txt
+
+eco_kit: eco_reroute
 	@$(ECO_STAGE) --name eco_3_final --env FILL_CELLS PHYSICAL_CELLS \
-	  --inputs $(ECO_RESULTS)/eco_2_patch.odb eco/kit_final.tcl $(ECO_KIT_FILES) $(COMMON) \
+	  --inputs $(ECO_RESULTS)/eco_2_reroute.odb eco/kit_final.tcl $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_final.odb $(ECO_RESULTS)/eco_final.def $(ECO_RESULTS)/eco_final.v $(ECO_RESULTS)/eco_final.spef -- \
-	  env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_2_patch.odb ECO_FINAL=$(ECO_RESULTS)/eco_final $(OPENROAD) eco/kit_final.tcl
+	  env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_2_reroute.odb ECO_FINAL=$(ECO_RESULTS)/eco_final $(OPENROAD) eco/kit_final.tcl
 
 eco_gds: eco_kit
 	@$(ECO_STAGE) --name eco_4_gds \

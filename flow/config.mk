@@ -117,6 +117,15 @@ ECO_KIT_ROUTE_ROUNDS = 1
 # overlaps along the track that the candidates make (nm), and the tiles of their check (um)
 PATCH_OVERLAPS = 10 24
 PATCH_TILE = 30
+# The kit-update ECO's clean-up of the markers that the patches leave (eco/kit_reroute.sh): its routing
+# rounds, the box of the check that confirms each marker (um; in run r20's database, 3 um confirmed the
+# 16 markers that sign-off found, and 6 um also 7 at the checker's tile edges), and the distance from a
+# marker within which every signal net is routed again besides the nets that it names (um; in r20's
+# database 1 um released 546 nets, whose new wires made about 300 corner-spacing markers, and 0 released
+# 11).
+ECO_KIT_REROUTE_ROUNDS = 3
+REROUTE_BOX = 3
+REROUTE_HALO = 0
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.
