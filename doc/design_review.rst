@@ -154,9 +154,9 @@ the run or the test that covers it and where it stands.
      - ``flow/hold_buffers.py`` on r07
      - breakdown done, tree open
    * - 4. Post-route ECO stopped the router on DRT-1231.
-     - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too. ``flow/eco_route.sh`` checks each round with every net regular and routes the nets of its markers again in the next round, and fails on an open net. ``flow/eco_patch.sh`` then mends each corner-spacing marker left by extending one of its two line ends along its track, kept only where the router's check finds the marker gone and nothing new beside it.
-     - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets), r11 (checked rounds: 139 markers on the ECO's nets to 66, sign-off 52, no open net), r12 (kit-update ECO: 1,043 to 929 in two rounds, sign-off 779 and 2 shorts), r13 and r15 (97 to 37 in four rounds, all 22 corner-spacing markers patched, sign-off routing and drc clean), r14 (kit-update ECO: all 667 corner-spacing markers patched, 95 end-of-line markers left), r16 (kit-update ECO: 759 markers patched, end-of-line ones among them; sign-off routing, drc and lvs clean), r19 (82 to 48 in four rounds, 40 of 48 patched, sign-off routing and drc clean), r20 (kit-update ECO: 812 of 1,028 patched; sign-off 16 routing markers at five places and 2 DRC markers)
-     - closed for the frozen design: r13, r15 and r19 end SIGNOFF PASS. The kit-update ECO of r16 routed clean at sign-off; that of r20 leaves five places open
+     - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too. ``flow/eco_route.sh`` checks each round with every net regular and routes the nets of its markers again in the next round, and fails on an open net. ``flow/eco_patch.sh`` then mends each corner-spacing marker left by extending one of its two line ends along its track, kept only where the router's check finds the marker gone and nothing new beside it. In the kit-update ECO, ``eco/kit_reroute.sh`` then routes again, in rounds, the nets that each marker left names, once a check centred on the marker confirms it, and patches what their new wires leave.
+     - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets), r11 (checked rounds: 139 markers on the ECO's nets to 66, sign-off 52, no open net), r12 (kit-update ECO: 1,043 to 929 in two rounds, sign-off 779 and 2 shorts), r13 and r15 (97 to 37 in four rounds, all 22 corner-spacing markers patched, sign-off routing and drc clean), r14 (kit-update ECO: all 667 corner-spacing markers patched, 95 end-of-line markers left), r16 (kit-update ECO: 759 markers patched, end-of-line ones among them; sign-off routing, drc and lvs clean), r19 (82 to 48 in four rounds, 40 of 48 patched, sign-off routing and drc clean), r20 (kit-update ECO: 812 of 1,028 patched; sign-off 16 routing markers at five places and 2 DRC markers), r21 (kit-update ECO: 16 confirmed markers, 1 after one round, 0 after two; sign-off routing, drc and lvs clean)
+     - closed: r13, r15 and r19 end SIGNOFF PASS for the frozen design, and r21 for the kit-update ECO
    * - 5. Four surviving mutants and one uncovered branch.
      - Directed tests kill ``sce_requant.sv:93`` and cover the scan bypass of the reset synchronizer. The other three are equivalent under every input the interface allows; the README gives each argument.
      - ``signoff --only bench,coverage,mutants``: 29 of 30, 18 of 20, 100% lines and branches

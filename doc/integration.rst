@@ -253,9 +253,10 @@ default, which takes ``build/flow/results/11_final.odb`` with its GDS and
 netlist, so ``make gds`` must have run first. ``LEVEL=eco`` names the
 kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 ``.v``) with the updated kit's Liberty files and extraction rules in
-``build/eco/kit``; its views of run r20 were built and their checks pass
-(setup at SS -13.3 ps on ``idx_ready`` with the hand-off SDC, where
-sign-off reads +11.7 ps), but r20 is not signed off. The routed database
+``build/eco/kit``; its views of run r21, the signed-off kit-update ECO,
+were built and their checks pass (setup at SS -13.3 ps on ``idx_ready``
+with the hand-off SDC, where sign-off reads +11.95 ps; "Run r21: the
+kit-update ECO's routing markers routed again"). The routed database
 itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
 at two threads (run r07).

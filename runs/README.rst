@@ -251,11 +251,33 @@ without taps and fill.
      - none
      - 0 open nets, 16 sign-off routing markers at 5 places, DRC 2 on the sampled windows
      - 9,896
+   * - r21
+     - a2789d1 (kit-update ECO with the stage ``eco_2_reroute``), on r19's database; r20's stages to the patches
+     - 6
+     - kit-update ECO to GDS: SIGNOFF PASS ``sce_eco``; own checks and hand-off views pass
+     - 75,829
+     - +11.95 on the updated kit
+     - 0.0
+     - +4.9 at FF
+     - none
+     - 0 open nets, 0 sign-off routing markers, DRC 0 on the sampled windows
+     - 9,896
+   * - r22
+     - 917cdcd, the build of r19 and r21
+     - 6
+     - release: ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``sce`` and ``sce_eco``; tag ``v1.0``
+     - 73,760 / 75,829
+     - +11.3 / +11.95
+     - 0.0
+     - +3.1 / +4.9 at FF
+     - none
+     - as r19 and r21
+     - 9,800 / 9,896
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``. Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, and its slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``). Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

@@ -11,30 +11,32 @@ with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 <img src="runs/r19_units.png" alt="final placement of run r19 by unit, macros named" width="420">
 
 The routed layout of the kit-update ECO, M2 to M7, is
-[runs/r20_layout.png](runs/r20_layout.png). The specification is in `doc/`
+[runs/r21_layout.png](runs/r21_layout.png). The specification is in `doc/`
 ([spec](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [design review](doc/design_review.rst)),
 and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from one `make signoff` of commit 9260e5e from a clean
-checkout (RTL of commit 05ba676): run r19 is its frozen design and run r20
-its kit-update ECO on r19's database, each with its `signoff run --record`
-(SIGNOFF PASS for `sce`, SIGNOFF FAIL for `sce_eco` on routing and drc) and
-its own checks from the same build ([record](runs/r19_r20_release.rst)). CI
-(`make ci`) passed 9 of 9 checks on a clean clone of ae9b202 in 14.3 minutes (and of 9260e5e in 19.0, beside the clean-checkout build); the commits after ae9b202 change only docs, records, `signoff/pending` and `runs/signoff.csv`.
+Figures of the frozen design come from run r19, one `make signoff` of commit
+9260e5e from a clean checkout (RTL of commit 05ba676), with its `signoff run
+--record` ([record](runs/r19_r20_release.rst)). Figures of the kit-update ECO
+come from run r21: the same build, moved to commit a2789d1, whose new stage
+`eco_2_reroute` and the stages after it ran, with `signoff run --record`
+([record](runs/r21_kit_eco_reroute.rst)). Both levels end SIGNOFF PASS.
+Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd in
+that build ([record](runs/r22_release.rst)). CI (`make ci`) passed 9 of 9 checks on a clean clone of a2789d1 in 13.7 minutes; the commits after it change only records, docs, `signoff/pending` and `runs/signoff.csv`.
 
-| target | limit | frozen design, r19 | kit-update ECO, r20 | where |
+| target | limit | frozen design, r19 | kit-update ECO, r21 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +11.3 ps, TNS 0 | +11.7 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +12.3, +6.3, +3.1 ps | +14.2, +9.2, +4.9 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +11.3 ps, TNS 0 | +11.95 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +12.3, +6.3, +3.1 ps | +14.0, +9.2, +4.9 ps | sign-off |
 | shift mode | no negative slack | setup +760.1 ps, hold +3.1 ps | setup +756.8 ps, hold +4.9 ps | sign-off |
 | port registers | within 46.9 ps of the mean arrival | 24.0 ps | 24.1 ps | sign-off |
 | clock pin slew at TT | at most 60 ps | 42.1 ps | 42.4 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
 | placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | 75,829 | sign-off |
-| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | **open**: 16 routing markers at 5 places, 2 DRC markers (M4.S.2); LVS clean | sign-off |
+| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | clean: no routing marker, LVS clean, no DRC marker on the 85 windows | sign-off |
 | power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | 96.1 mW | sign-off |
 | IR drop | 3% per rail | 1.22% (8.6 mV) | 1.23% (8.6 mV) | sign-off |
 | tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
@@ -42,7 +44,7 @@ its own checks from the same build ([record](runs/r19_r20_release.rst)). CI
 | SLVT share | at most 32% | 12.13% | 11.96% | `checks/layout_figures.py slvt` |
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | **fails** on `idx_ready` by 2.1 ps (slack 9.0, penalty 11.0 ps); every other endpoint covered | measured loss: median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| ECO penalty per endpoint | covered by setup slack | **fails** on `idx_ready` by 2.1 ps (slack 9.0, penalty 11.0 ps); every other endpoint covered | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
 | changed instances outside the ban | at most 10% | | 28 (0.04%): 1 setup, 24 hold, 3 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
@@ -53,20 +55,24 @@ its own checks from the same build ([record](runs/r19_r20_release.rst)). CI
 
 ## Status
 
-**The frozen design is signed off from a clean checkout; the kit-update ECO
-is not, and there is no release.** One `make signoff` of commit 9260e5e in
-a clone with an empty build folder built the frozen design (run r19) and the
-kit-update ECO on its database (run r20) to GDS and ran the own checks of
-both. `signoff run signoff/sce.toml --record` ends SIGNOFF PASS (28 checks,
-[lines](runs/r19_signoff.txt)). `signoff run signoff/sce_eco.toml` ends
-SIGNOFF FAIL ([lines](runs/r20_signoff.txt)): setup, hold and 27 checks pass,
-but routing finds 16 markers at five places, each between two nets (end of
-line on M2 to M5, one corner spacing on M4), and drc 2 markers at one of
-them; `signoff/pending` holds them. So `signoff run --release` has not run,
-and there is no release 1.0 and no tag ([record](runs/r19_r20_release.rst)).
-The make's own sign-off step stopped at once on `--release --record`, which
-signoff takes only in runs of their own; the two `--record` runs were then
-started by hand on the same build.
+**Both levels are signed off, and release 1.0 is tagged `v1.0` on commit
+917cdcd.** The frozen design (run r19) and the kit-update ECO on its
+database (run r21) each end SIGNOFF PASS, with `--record` and with
+`--release` ([frozen lines](runs/r19_signoff.txt), [ECO
+lines](runs/r21_signoff.txt), [release](runs/r22_release.rst)), and
+`signoff/pending` is empty. Every own check of the ECO database passes.
+One own check of the frozen design fails (the ECO penalty on `idx_ready`,
+below), and the lower-insertion clock tree of the r07 review is not
+designed, so closure is not complete.
+
+How the release was built: the stages of both levels up to the ECO's
+line-end patches were built by one `make signoff` of 9260e5e in a clone
+whose build folder started empty (runs r19 and r20). Commit a2789d1 adds
+the stage `eco_2_reroute`, and leaves every input of the earlier stages as
+it was, so in the same build only that stage and the ones after it ran.
+The release run then found every stage up to date. Detailed routing does
+not repeat between builds, so a new clean build would give a new layout of
+the same flow, which has not been signed off.
 
 The RTL is frozen at commit 05ba676 (the four-stage requantizer), with the
 outline that its 52.92% starting utilization gave: die 164.70 x 247.05 um,
@@ -84,56 +90,58 @@ every other wire held and checked in rounds, line-end patches, filler,
 database, DEF, netlist, parasitics and GDS. The kit update is built by
 script (`make kit_update`), and the kit-update ECO replaces every banned
 instance in place, repairs setup, hold and slew on the updated Liberty and
-extraction at SS, TT and FF, and routes and patches its changes
-(`make eco_gds`). `make handoff` builds and checks the hand-off views of
-either level; both were built on r19 and r20 and pass their checks, and the
-integration notes take their figures from r19's.
+extraction at SS, TT and FF, routes and patches its changes, and routes
+again the nets of the markers that the patches leave (`make eco_gds`).
+`make handoff` builds and checks the hand-off views of either level; they
+were built on r19 and r21 and pass their checks, and the integration notes
+take their figures from r19's.
 
-What r19 and r20 changed against r15 and r16
-([record of the trials](runs/r17_r18_eco_trials.rst)): the extraction that
-the post-route ECO's views and repair read (`flow/extract.tcl`) now sources
-the kit's layer RC set-up, as the final extraction and sign-off do. Without
-it, every wire and via was timed with less resistance: on r16's database
-after replacement the repair timed `idx_ready` at +13.1 ps, and with the
-set-up at -0.6 ps, which was r16's miss at sign-off (-0.96 ps). That path,
-from the reset synchronizer at the south edge to the north port, was SLVT
-throughout, so the kit-update ECO now removes a buffer in series on a path
-that its views time under 5 ps; on `idx_ready` that is the BUFx6f before
-the port buffer. Repeaters on its long wires, tried first, made it 67.5 ps
-worse. The hand-off SPEF now reads the layer RC set-up too.
+What r21 changed against r20 ([record](runs/r21_kit_eco_reroute.rst)): r20
+left 16 routing markers at five places, end of line between two nets on M2
+to M5 and a corner spacing on M4. The ECO routes its nets with every other
+wire held as special wiring, and the router's checks against special wiring
+leave out those rules; at each place the line-end patches made a new marker
+with a third wire. The new stage checks the block in strips, confirms each
+marker with a check of a 3 um box centred on it (the strips read 659
+markers, most at the checker's own tiles' edges, and the centred checks
+kept the 16 that sign-off counts), routes again the nets that the markers
+name, and patches what their new wires leave. Two rounds took the 16 to 1
+and then 0. Routing all 546 nets within 1 um of the markers, tried first,
+made about 300 new corner-spacing markers along the long nets among them.
 
 Still open:
 
-- **Kit-update ECO, routing and drc** (r20): the five places above. The
-  ECO's routing round and the line-end patch stage (1,028 markers read, 812
-  patched, 196 without a candidate) left them; on r15's database (run r16)
-  the same stages left none. Not tried further in this session.
-- **Release 1.0**: waits for the ECO level's sign-off.
 - **ECO-penalty own check of the frozen design fails on r19**, by 2.1 ps on
   `idx_ready`: 9.0 ps of setup slack at SS against a wire penalty of 11.0
   ps (r15 had 13.4 ps and passed). The frozen flow's setup reserve covers
   registers whose paths hold banned cells, and this port path holds none.
-  The kit-update ECO mends the path (sign-off of r20 meets setup), but the
+  The kit-update ECO mends the path (sign-off of r21 meets setup), but the
   frozen design does not carry the slack that the check asks of it. A fix
-  would give port paths the wire part of the reserve; it needs another run
-  of the frozen level.
+  would give port paths the wire part of the reserve; that changes an input
+  of every stage, so it needs a new build of both levels and a new sign-off.
 - **The lower-insertion clock tree** of the r07 review (finding 3) is not
   designed: sign-off reads the mean clock arrival at 368 ps at SS on r19
   (39% of the period), and the leaf balance and the hold buffers it causes
   stand.
 - The hand-off SDC counts port budgets from the mean clock arrival and reads
-  setup -13.0 ps at SS on `idx_ready` on r19's views (-13.3 on r20's), where
-  sign-off reads +11.3 ps (+11.7 ps); the integration notes give the top that
-  figure.
-- No CI case drives the line-end patch stage (`flow/eco_patch.sh`), and
-  `flow/eco_patch.tcl` repeats the wire-shape loop of `flow/eco_route.tcl`.
+  setup -13.0 ps at SS on `idx_ready` on r19's views (-13.3 on r21's), where
+  sign-off reads +11.3 ps (+11.95 ps); the integration notes give the top
+  that figure.
+- No CI case drives the line-end patch stage (`flow/eco_patch.sh`) or the
+  ECO's clean-up stage (`eco/kit_reroute.sh`); both have run only in the
+  builds of the run records. `flow/eco_patch.tcl` and `eco/kit_reroute.tcl`
+  repeat the wire-shape loop of `flow/eco_route.tcl`.
+- The clean-up stage routes a clock net again where a marker names one, as
+  it did the root net of lane 1's gated shadow clock in r21, and keeps the
+  result without timing it; sign-off judges it (r21: no timing figure moved
+  by more than 0.3 ps).
 - Detailed routing does not repeat between builds: the clean checkout's
   differs from r09's after its first pass (1,979 against 1,931
   violations), so r19 is a new layout of the same flow, not a copy of r15.
 
 ## Known misses
 
-Three mutants survive the bench (the mutants check of both sign-off runs of r19 and r20, and `signoff run
+Three mutants survive the bench (the mutants check of the sign-off runs of r19, r20 and r21, and `signoff run
 signoff/sce.toml --only bench,coverage,mutants` of commit 56f8828). Each is equivalent under
 every input that the interface allows, for the reason given.
 
@@ -175,13 +183,16 @@ with every net regular in vertical strips, the next routing the nets that the
 markers name (`flow/eco_route.sh`); it fails on an open net.
 `make kit_update` builds the updated kit of the kit-update ECO under
 `build/eco/kit` from the installed platform (`flow/kit_update.py`), and
-`make eco_gds` runs the kit-update ECO on the frozen database in four
+`make eco_gds` runs the kit-update ECO on the frozen database in six
 stages under `build/eco/`: `eco_1_replace` (`eco/kit_replace.tcl`: each
 banned instance becomes an AND-OR or OR-AND cell and an inverter at its place,
 legalized with every other cell locked, and routed as above), `eco_2_repair`
 (`flow/eco.tcl` on the updated Liberty and extraction, without the flow's
-setup reserve), `eco_3_final` (`eco/kit_final.tcl`: filler, database, netlist
-and parasitics) and `eco_4_gds`. `make eco_checks` holds the ECO database to
+setup reserve), `eco_2_patch` (line-end patches, `flow/eco_patch.sh`),
+`eco_2_reroute` (`eco/kit_reroute.sh`: the markers left, each confirmed by a
+check centred on it, have their nets routed again in rounds and patched),
+`eco_3_final` (`eco/kit_final.tcl`: filler, database, netlist and
+parasitics) and `eco_4_gds`. `make eco_checks` holds the ECO database to
 the frozen one (`checks/eco_figures.py`), `make eco_penalty` holds each
 endpoint's setup loss after replacement to the frozen design's estimate
 (`checks/penalty_compare.py`), and `make eco_own_checks` adds
