@@ -150,8 +150,8 @@ the run or the test that covers it and where it stands.
      - run r09 (first routed run with it); shift simulation 16 of 16 on the final netlist of r09a
      - closed
    * - 3. Clock tree: 430 ps insertion, 1,919 leaf delay buffers, 8,408 hold buffers after the tree.
-     - The breakdown by cause is in ``runs/r07_hold_buffers.txt``: 2,677 hold buffers at SRAM pins, 3,754 on scan hops, 922 functional. Every buffered scan hop crosses leaves. A tree with lower insertion and gated branches balanced where they split is not designed yet.
-     - ``flow/hold_buffers.py`` on r07
+     - The breakdown by cause is in ``runs/r07_hold_buffers.txt``: 2,677 hold buffers at SRAM pins, 3,754 on scan hops, 922 functional. Every buffered scan hop crosses leaves. A tree with lower insertion and gated branches balanced where they split is not designed yet. Run r23 tried the tree builder's own options (level balancing, a stronger root, larger clusters): the latest sink still arrives at about 449 ps at the tree stage.
+     - ``flow/hold_buffers.py`` on r07; run r23
      - breakdown done, tree open
    * - 4. Post-route ECO stopped the router on DRT-1231.
      - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too. ``flow/eco_route.sh`` checks each round with every net regular and routes the nets of its markers again in the next round, and fails on an open net. ``flow/eco_patch.sh`` then mends each corner-spacing marker left by extending one of its two line ends along its track, kept only where the router's check finds the marker gone and nothing new beside it. In the kit-update ECO, ``eco/kit_reroute.sh`` then routes again, in rounds, the nets that each marker left names, once a check centred on the marker confirms it, and patches what their new wires leave.

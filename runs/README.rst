@@ -273,11 +273,22 @@ without taps and fill.
      - none
      - as r19 and r21
      - 9,800 / 9,896
+   * - r23
+     - 917cdcd flow, r19's detailed placement; tree stage only, builder options varied (a study)
+     - 6
+     - clock tree with its leaf balance, three trials
+     - 
+     - -101.9 to -127.9 at the tree
+     - 
+     - -58.3 to -68.3 at the tree
+     - 
+     - not run
+     - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``). Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``), ``r23_tree_trials.rst``. Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

@@ -122,7 +122,9 @@ Still open:
 - **The lower-insertion clock tree** of the r07 review (finding 3) is not
   designed: sign-off reads the mean clock arrival at 368 ps at SS on r19
   (39% of the period), and the leaf balance and the hold buffers it causes
-  stand.
+  stand. The tree builder's own options, tried in run r23
+  ([study](runs/r23_tree_trials.rst)), leave the latest sink at about 449
+  ps at the tree stage.
 - The hand-off SDC counts port budgets from the mean clock arrival and reads
   setup -13.0 ps at SS on `idx_ready` on r19's views (-13.3 on r21's), where
   sign-off reads +11.3 ps (+11.95 ps); the integration notes give the top
