@@ -25,7 +25,7 @@ come from run r21: the same build, moved to commit a2789d1, whose new stage
 `eco_2_reroute` and the stages after it ran, with `signoff run --record`
 ([record](runs/r21_kit_eco_reroute.rst)). Both levels end SIGNOFF PASS.
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd in
-that build ([record](runs/r22_release.rst)). CI (`make ci`) passed 9 of 9 checks on a clean clone of a2789d1 in 13.7 minutes; the commits after it change only records, docs, `signoff/pending` and `runs/signoff.csv`.
+that build ([record](runs/r22_release.rst)). CI (`make ci`) passed 9 of 9 checks on a clean clone of ad4af76 in 12.2 minutes (and of a2789d1 in 13.7); the commits after ad4af76 change only records and docs.
 
 | target | limit | frozen design, r19 | kit-update ECO, r21 | where |
 |---|---|---|---|---|
