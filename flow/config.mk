@@ -95,11 +95,17 @@ ECO_VIEW_SETUP_MARGIN = 20
 ECO_KIT_VIEW_SETUP_MARGIN = 5
 # Setup buffer removal (flow/eco.tcl): on the worst path to an endpoint that the views time under
 # ECO_UNBUFFER_MARGIN, a buffer between one driver and one load is removed, port and hold buffers kept,
-# where the load's hold slack keeps ECO_HOLD_MARGIN and ECO_UNBUFFER_HOLD_ROOM. The frozen design's ECO
-# removes none (the margin is unset): on its first try, on r09's database, it picked the two hold
-# buffers in series before each of three writeback registers, whose setup misses the views' threshold
-# swaps mend. The kit-update ECO removes under its views' margin.
-ECO_UNBUFFER_MARGIN =
+# where the load's hold slack keeps ECO_HOLD_MARGIN and ECO_UNBUFFER_HOLD_ROOM. On its first try, on
+# r09's database, the frozen design's ECO picked the two hold buffers in series before each of three
+# writeback registers; hold buffers have stayed since. Until run r24 the frozen ECO removed none, and
+# r19's ECO-penalty check then failed on idx_ready: 9.0 ps of setup slack at SS against a wire penalty
+# of 11.0 ps. Its views listed idx_ready at 12.3 ps, every cell on its worst path SLVT already, so no
+# swap could mend it. Read on r19's routed database, the worst paths of the 11 endpoints that its views
+# listed under 20 ps hold one buffer that the rule removes: the BUFx6f between idx_ready's AND2x4 and
+# its port buffer, whose removal in the kit-update ECO (r20) gained 12 ps. The single-load buffers on
+# the writeback paths are hold buffers. So the frozen ECO removes under its views' setup margin, and the
+# kit-update ECO under its own.
+ECO_UNBUFFER_MARGIN = $(ECO_VIEW_SETUP_MARGIN)
 ECO_KIT_UNBUFFER_MARGIN = 5
 ECO_UNBUFFER_HOLD_ROOM = 15
 ECO_PORT_BUFFERS = ^(input|output)[0-9]+$$
