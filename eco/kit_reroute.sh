@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Clean-up of the routing markers that the kit-update ECO leaves after its line-end patches, in rounds
+# Clean-up of the routing markers that a post-route ECO leaves after its line-end patches, in rounds: the
+# frozen flow's stage 10_reroute and the kit-update ECO's eco_2_reroute
 #
 # Run r20 left 16 markers at five places after the patches (flow/eco_patch.sh): end-of-line keep-out and
 # spacing between two nets on M2 to M5, and one corner spacing on M4. At each place the patch had made a
@@ -110,7 +111,7 @@ for round in $(seq 0 "$rounds"); do
 done
 cp "$best_db" "$out"
 {
-    echo "# Clean-up of the kit-update ECO's routing markers, written by eco/kit_reroute.sh"
+    echo "# Clean-up of the routing markers that the ECO's patches left, written by eco/kit_reroute.sh"
     echo "# database kept: $best_db"
     echo "# confirmed markers left: $best"
     sed 's/^/# /' "$dir/rounds.txt"

@@ -1,4 +1,4 @@
-# The kit-update ECO's clean-up of routing markers (eco/kit_reroute.sh), one session: the markers of a
+# The clean-up of a post-route ECO's routing markers (eco/kit_reroute.sh), one session: the markers of a
 # routed database that a check centred on them confirms, and the nets that a routing round routes again
 # to remove them.
 #

@@ -123,7 +123,7 @@ ECO_KIT_ROUTE_ROUNDS = 1
 # overlaps along the track that the candidates make (nm), and the tiles of their check (um)
 PATCH_OVERLAPS = 10 24
 PATCH_TILE = 30
-# The kit-update ECO's clean-up of the markers that the patches leave (eco/kit_reroute.sh): its routing
+# The clean-up of the markers that the patches leave, in both levels (eco/kit_reroute.sh): its routing
 # rounds, the box of the check that confirms each marker (um; in run r20's database, 3 um confirmed the
 # 16 markers that sign-off found, and 6 um also 7 at the checker's tile edges), and the distance from a
 # marker within which every signal net is routed again besides the nets that it names (um; in r20's

@@ -1,6 +1,6 @@
 # Filler, final database, DEF, netlist and parasitics of sce
 source $::env(FLOW_DIR)/open.tcl
-load_design $::env(RESULTS)/10_patch.odb
+load_design $::env(RESULTS)/10_reroute.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -30,7 +30,7 @@ FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGH
 PLACE_ENV = PLACE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 COMMON = flow/stage.py flow/open.tcl flow/eco_reserve.tcl
 
-.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts_tree scan_reorder cts global_route detail_route eco patch final gds power_sources
+.PHONY: kit synth floorplan scan pdn taps global_place scan_chains detail_place place check_flow cts_tree scan_reorder cts global_route detail_route eco patch reroute final gds power_sources
 
 kit:
 	@$(STAGE) --name kit --inputs flow/kit.py --outputs $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) -- \
@@ -167,9 +167,20 @@ patch: eco
 	  flow/eco_patch.sh $(RESULTS)/10_eco.odb $(RESULTS)/10_patch.odb $(OBJECTS)/10_patch $(REPORTS)/10_patch.txt \
 	    $(REPORTS)/10_eco_markers.txt
 
-final: patch
+# Markers that the patches leave: the nets that each confirmed marker names are routed again in rounds,
+# and their new wires patched (eco/kit_reroute.sh, the kit-update ECO's clean-up stage; its variables are
+# in eco/eco.mk). In run r24 the patches left one end-of-line place on M3 (_008762_ and net12265, four
+# markers), and sign-off failed routing on it.
+reroute: patch
+	@$(STAGE) --name 10_reroute --env $(REROUTE_ENV) \
+	  --inputs $(RESULTS)/10_patch.odb eco/kit_reroute.sh eco/kit_reroute.tcl flow/eco_drc.tcl flow/eco_route.tcl \
+	    $(PATCH_FILES) $(COMMON) \
+	  --outputs $(RESULTS)/10_reroute.odb $(REPORTS)/10_reroute.txt -- \
+	  eco/kit_reroute.sh $(RESULTS)/10_patch.odb $(RESULTS)/10_reroute.odb $(OBJECTS)/10_reroute $(REPORTS)/10_reroute.txt
+
+final: reroute
 	@$(STAGE) --name 11_final --env FILL_CELLS PHYSICAL_CELLS \
-	  --inputs $(RESULTS)/10_patch.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
+	  --inputs $(RESULTS)/10_reroute.odb flow/final.tcl flow/final_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) \
 	  --outputs $(RESULTS)/11_final.odb $(RESULTS)/11_final.def $(RESULTS)/11_final.v $(RESULTS)/11_final.spef \
 	    $(REPORTS)/11_timing_func.txt $(REPORTS)/11_timing_shift.txt -- \
 	  sh -c '$(OPENROAD) flow/final.tcl \
