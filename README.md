@@ -10,7 +10,8 @@ with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
 <img src="runs/r19_units.png" alt="final placement of run r19 by unit, macros named" width="420">
 
-The routed layout of the kit-update ECO, M2 to M7, is
+The routed layout of the frozen design, M2 to M7, is
+[runs/r24_layout.png](runs/r24_layout.png), and that of the kit-update ECO
 [runs/r21_layout.png](runs/r21_layout.png). The specification is in `doc/`
 ([spec](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [design review](doc/design_review.rst)),
@@ -18,24 +19,30 @@ and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures of the frozen design come from run r19, one `make signoff` of commit
-9260e5e from a clean checkout (RTL of commit 05ba676), with its `signoff run
---record` ([record](runs/r19_r20_release.rst)). Figures of the kit-update ECO
-come from run r21: the same build, moved to commit a2789d1, whose new stage
-`eco_2_reroute` and the stages after it ran, with `signoff run --record`
-([record](runs/r21_kit_eco_reroute.rst)). Both levels end SIGNOFF PASS.
-Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd in
-that build ([record](runs/r22_release.rst)). CI (`make ci`) passed 9 of 9 checks on a clean clone of ad4af76 in 12.2 minutes (and of a2789d1 in 13.7); the commits after ad4af76 change only records and docs.
+Figures of the frozen design come from run r24: commit 6347aa4 in a copy of
+the build of run r19 (one `make signoff` of 9260e5e from a clean checkout,
+RTL of commit 05ba676). Its stages up to detailed routing were r19's, up to
+date; the post-route ECO, the line-end patches, the new clean-up stage
+`10_reroute` and the final stages ran again, and `signoff run
+signoff/sce.toml --record` ends SIGNOFF PASS ([record](runs/r24_penalty_closure.rst),
+[lines](runs/r24_signoff.txt)).
+Figures of the kit-update ECO come from run r21, the ECO of r19's frozen
+database, with `signoff run --record` ([record](runs/r21_kit_eco_reroute.rst));
+the kit-update ECO of r24's frozen database has not been signed off.
+Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd
+(runs r19 to r22, [record](runs/r22_release.rst)); r24 is not a release. CI
+(`make ci`) passed 9 of 9 checks on a clean clone of 6347aa4 in 12.1
+minutes; the commits after it change only records and docs.
 
-| target | limit | frozen design, r19 | kit-update ECO, r21 | where |
+| target | limit | frozen design, r24 | kit-update ECO of r19, r21 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +11.3 ps, TNS 0 | +11.95 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +12.3, +6.3, +3.1 ps | +14.0, +9.2, +4.9 ps | sign-off |
-| shift mode | no negative slack | setup +760.1 ps, hold +3.1 ps | setup +756.8 ps, hold +4.9 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +23.8 ps, TNS 0 | +11.95 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +12.3, +6.5, +3.0 ps | +14.0, +9.2, +4.9 ps | sign-off |
+| shift mode | no negative slack | setup +760.1 ps, hold +3.0 ps | setup +756.8 ps, hold +4.9 ps | sign-off |
 | port registers | within 46.9 ps of the mean arrival | 24.0 ps | 24.1 ps | sign-off |
 | clock pin slew at TT | at most 60 ps | 42.1 ps | 42.4 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
-| placed cells | about 50,000, at most 100,000 | 73,760 (53,892 logic cells) | 75,829 | sign-off |
+| placed cells | about 50,000, at most 100,000 | 73,759 (53,892 logic cells) | 75,829 | sign-off |
 | DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | clean: no routing marker, LVS clean, no DRC marker on the 85 windows | sign-off |
 | power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | 96.1 mW | sign-off |
 | IR drop | 3% per rail | 1.22% (8.6 mV) | 1.23% (8.6 mV) | sign-off |
@@ -44,7 +51,7 @@ that build ([record](runs/r22_release.rst)). CI (`make ci`) passed 9 of 9 checks
 | SLVT share | at most 32% | 12.13% | 11.96% | `checks/layout_figures.py slvt` |
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | **fails** on `idx_ready` by 2.1 ps (slack 9.0, penalty 11.0 ps); every other endpoint covered | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| ECO penalty per endpoint | covered by setup slack | covered: worst margin +10.2 ps on `idx_ready` (slack 21.4, penalty 11.2 ps); r19 failed it by 2.1 ps | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
 | changed instances outside the ban | at most 10% | | 28 (0.04%): 1 setup, 24 hold, 3 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
@@ -55,28 +62,24 @@ that build ([record](runs/r22_release.rst)). CI (`make ci`) passed 9 of 9 checks
 
 ## Status
 
-**Both levels are signed off, and release 1.0 is tagged `v1.0` on commit
-917cdcd.** The frozen design (run r19) and the kit-update ECO on its
-database (run r21) each end SIGNOFF PASS, with `--record` and with
-`--release` ([frozen lines](runs/r19_signoff.txt), [ECO
-lines](runs/r21_signoff.txt), [release](runs/r22_release.rst)), and
-`signoff/pending` is empty. Every own check of the ECO database passes.
-One own check of the frozen design fails (the ECO penalty on `idx_ready`,
-below), and the lower-insertion clock tree of the r07 review is not
-designed, so closure is not complete.
+**The frozen design of run r24 is signed off, and every own check of it
+passes, the ECO penalty included.** `signoff run signoff/sce.toml --record`
+ends SIGNOFF PASS ([lines](runs/r24_signoff.txt)), and `signoff/pending` is
+empty. The kit-update ECO is signed off on r19's frozen database (run r21);
+on r24's it has not been signed off. Release 1.0 (tag `v1.0` on commit 917cdcd, runs r19 and
+r21) stays the last release. The lower-insertion clock tree of the r07
+review (finding 3) is designed and tried to global routing on the branch
+`clock-tree` (run r25), but it is not routed in detail or signed off, so
+main keeps the old tree and closure is not complete.
 
-How the release was built: the stages of both levels up to the ECO's
-line-end patches were built by one `make signoff` of 9260e5e in a clone
-whose build folder started empty (runs r19 and r20). Commit a2789d1 adds
-the stage `eco_2_reroute`, and leaves every input of the earlier stages as
-it was, so in the same build only that stage and the ones after it ran.
-The release run then found every stage up to date. Detailed routing does
-not repeat between builds, so a new clean build would give a new layout of
-the same flow, which has not been signed off.
-
-The RTL is frozen at commit 05ba676 (the four-stage requantizer), with the
-outline that its 52.92% starting utilization gave: die 164.70 x 247.05 um,
-core 160.38 x 242.73 um, long side north to south.
+How r24 was built: the stages up to detailed routing are those of run r19,
+built by one `make signoff` of 9260e5e in a clone whose build folder started
+empty. Commit 1c14b74 changes only an input of the post-route ECO
+(`ECO_UNBUFFER_MARGIN`), and 6347aa4 adds the stage `10_reroute` after the
+line-end patches, so in a copy of that build the post-route ECO and every
+stage after it ran again. Detailed routing does not repeat between builds,
+so a new clean build would give a new layout of the same flow, which has
+not been signed off.
 
 Closed: the specification and interface, the reference model, the full-size
 RTL, the self-checking testbench (twelve runs, all passing, with directed
@@ -86,7 +89,9 @@ stitched by location, port buffers, clock trees with the SRAM clocks on the
 register tree and a leaf balance, scan chains ordered again by clock leaf,
 repair at SS, TT and FF with a setup reserve for the kit update, global and
 detailed routing, a post-route ECO whose new cells' nets are routed with
-every other wire held and checked in rounds, line-end patches, filler,
+every other wire held and checked in rounds, which also removes a setup
+buffer in series where its views call for one, line-end patches, the
+clean-up that routes again the nets of the markers the patches leave, filler,
 database, DEF, netlist, parasitics and GDS. The kit update is built by
 script (`make kit_update`), and the kit-update ECO replaces every banned
 instance in place, repairs setup, hold and slew on the updated Liberty and
@@ -94,7 +99,24 @@ extraction at SS, TT and FF, routes and patches its changes, and routes
 again the nets of the markers that the patches leave (`make eco_gds`).
 `make handoff` builds and checks the hand-off views of either level; they
 were built on r19 and r21 and pass their checks, and the integration notes
-take their figures from r19's.
+take their figures from r19's, release 1.0's frozen level. The frozen views
+of r24 are built and pass their checks too. The ECO-penalty check of the
+frozen design passes on r24 (it failed on r19 by 2.1 ps).
+
+What r24 changed against r19 ([record](runs/r24_penalty_closure.rst)): r19
+failed its ECO-penalty check on `idx_ready` by 2.1 ps, a port path from the
+reset synchronizer at the south edge to the north edge whose cells were all
+SLVT already, so the post-route ECO's threshold swaps could not mend it. The
+frozen ECO now removes, as the kit-update ECO did, a buffer in series on the
+worst path of an endpoint under its views' setup margin; read on r19's
+routed database, the rule takes only the BUFx6f before `idx_ready`'s port
+buffer. Setup at SS on `idx_ready`, the worst endpoint, rose from +11.3 to
++23.8 ps and its penalty margin to +10.2 ps. The first sign-off of r24 then
+failed routing at one place, an end-of-line pair on M3 that the ECO's routing left and the line-end patches
+could not mend, so the kit-update ECO's clean-up (`eco/kit_reroute.sh`)
+now runs on the frozen level as stage `10_reroute`: it confirmed the 4
+markers, routed their 3 nets again, patched what they left, and found none
+after one round.
 
 What r21 changed against r20 ([record](runs/r21_kit_eco_reroute.rst)): r20
 left 16 routing markers at five places, end of line between two nets on M2
@@ -111,32 +133,35 @@ made about 300 new corner-spacing markers along the long nets among them.
 
 Still open:
 
-- **ECO-penalty own check of the frozen design fails on r19**, by 2.1 ps on
-  `idx_ready`: 9.0 ps of setup slack at SS against a wire penalty of 11.0
-  ps (r15 had 13.4 ps and passed). The frozen flow's setup reserve covers
-  registers whose paths hold banned cells, and this port path holds none.
-  The kit-update ECO mends the path (sign-off of r21 meets setup), but the
-  frozen design does not carry the slack that the check asks of it. A fix
-  would give port paths the wire part of the reserve; that changes an input
-  of every stage, so it needs a new build of both levels and a new sign-off.
-- **The lower-insertion clock tree** of the r07 review (finding 3) is not
-  designed: sign-off reads the mean clock arrival at 368 ps at SS on r19
-  (39% of the period), and the leaf balance and the hold buffers it causes
-  stand. The tree builder's own options, tried in run r23
-  ([study](runs/r23_tree_trials.rst)), leave the latest sink at about 449
-  ps at the tree stage.
+- **The lower-insertion clock tree** of the r07 review (finding 3) is
+  designed but not on main. Run r25 ([record](runs/r25_clock_gates.rst))
+  found the cause of the high insertion: the tree builder puts the 82 clock
+  gates on a tree of their own, which shares only the port buffer with the
+  registers' tree, and pads the register tree by 92 ps to match the gates'
+  branches (up to 195 ps below the requantizer's gates). The branch
+  `clock-tree` clones each gate by register group and builds the gates into
+  the register tree through stand-in flops. On r19's placement at global
+  routing it reads setup +19.1 ps against -33.2, the latest sink at 395
+  against 447 ps at SS, 5,004 hold buffers against 7,849 and 1,253 delay
+  buffers against 1,921. It has not been routed in detail or signed off,
+  and the SRAM clock pins still hang on the nearest leaf, where 2,702 of its
+  hold buffers sit. Signed-off figures here keep the old tree: sign-off
+  reads the mean clock arrival at 368 ps at SS on r24.
 - The hand-off SDC counts port budgets from the mean clock arrival and reads
-  setup -13.0 ps at SS on `idx_ready` on r19's views (-13.3 on r21's), where
-  sign-off reads +11.3 ps (+11.95 ps); the integration notes give the top
-  that figure.
+  setup -0.6 ps at SS on r24's views (-13.0 on r19's, -13.3 on r21's),
+  where sign-off reads +23.8 ps (+11.3, +11.95); the integration notes still
+  give release 1.0's figures, from r19.
 - No CI case drives the line-end patch stage (`flow/eco_patch.sh`) or the
-  ECO's clean-up stage (`eco/kit_reroute.sh`); both have run only in the
-  builds of the run records. `flow/eco_patch.tcl` and `eco/kit_reroute.tcl`
-  repeat the wire-shape loop of `flow/eco_route.tcl`.
+  clean-up stage (`eco/kit_reroute.sh`, now in both levels); both have run
+  only in the builds of the run records. `flow/eco_patch.tcl` and
+  `eco/kit_reroute.tcl` repeat the wire-shape loop of `flow/eco_route.tcl`.
 - The clean-up stage routes a clock net again where a marker names one, as
   it did the root net of lane 1's gated shadow clock in r21, and keeps the
   result without timing it; sign-off judges it (r21: no timing figure moved
-  by more than 0.3 ps).
+  by more than 0.3 ps). In r24's frozen level it named no clock net.
+- The post-route ECO removes a setup buffer on the views' slack alone and
+  does not time the joined net before routing it; sign-off judges the
+  result (r24: `idx_ready` from +11.3 to +23.8 ps at SS).
 - Detailed routing does not repeat between builds: the clean checkout's
   differs from r09's after its first pass (1,979 against 1,931
   violations), so r19 is a new layout of the same flow, not a copy of r15.
@@ -182,7 +207,10 @@ endpoint still short, legalizes the new buffers with every other cell locked,
 and routes their nets in rounds, each in a session of its own from a DEF with
 every other wire held as special wiring (`flow/eco_route.tcl`), each checked
 with every net regular in vertical strips, the next routing the nets that the
-markers name (`flow/eco_route.sh`); it fails on an open net.
+markers name (`flow/eco_route.sh`); it fails on an open net. The line-end
+patches (`10_patch`, `flow/eco_patch.sh`) and the clean-up of the markers
+they leave (`10_reroute`, `eco/kit_reroute.sh`, as in the kit-update ECO)
+follow, then `11_final` and `12_gds`.
 `make kit_update` builds the updated kit of the kit-update ECO under
 `build/eco/kit` from the installed platform (`flow/kit_update.py`), and
 `make eco_gds` runs the kit-update ECO on the frozen database in six
