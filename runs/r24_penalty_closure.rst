@@ -110,6 +110,21 @@ clock pin slew at TT           42.1 ps                     42.1 ps
 The kit-update ECO
 ------------------
 
-The kit-update ECO of the first pass ran on the database before the
-clean-up stage. On the database of the second pass it has not been signed
-off, so the signed-off kit-update ECO stays run r21, on r19's database.
+``make eco_gds`` on the second pass's database: ``eco_1_replace`` ran again
+(39.9 minutes) and wrote a database whose content is the first pass's, so
+``eco_2_repair`` and ``eco_2_patch`` were up to date. Why the three nets
+that ``10_reroute`` changed left no trace was not read; the replacement
+routes 8,494 nets again, and they may be among them. ``eco_2_reroute`` ran again, as its script's header had changed (16
+confirmed markers, 1 after one round, 0 after two). The repair took no
+setup step (``idx_ready`` now has the slack), 6 hold swaps, 18 hold buffers
+and 3 slew swaps and a repeater.
+
+``make eco_own_checks``: all pass; 4,121 cells added, 2,051 removed, 8
+resized, none moved; changes outside the ban 27 (0.04% of 71,708): 23 for
+hold, 4 for slew; SLVT 11.96%, scan 16 of 16, reset 5 of 5, gather latency
+5. ``signoff run signoff/sce_eco.toml --record``: SIGNOFF PASS, 29 checks
+(``r24_eco_signoff.txt``): setup +12.4 ps at SS on the updated kit (r21:
++11.95), hold +13.0, +9.0 and +4.8 ps at SS, TT and FF, routing, drc and lvs
+clean, 75,829 placed cells. Its routed layout is ``r24_eco_layout.png``.
+Neither level ran with ``--release``, and the hand-off views of this ECO
+level were not built.

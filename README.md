@@ -10,9 +10,9 @@ with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
 <img src="runs/r19_units.png" alt="final placement of run r19 by unit, macros named" width="420">
 
-The routed layout of the frozen design, M2 to M7, is
-[runs/r24_layout.png](runs/r24_layout.png), and that of the kit-update ECO
-[runs/r21_layout.png](runs/r21_layout.png). The specification is in `doc/`
+The routed layouts of run r24, M2 to M7, are
+[runs/r24_layout.png](runs/r24_layout.png) (frozen design) and
+[runs/r24_eco_layout.png](runs/r24_eco_layout.png) (kit-update ECO). The specification is in `doc/`
 ([spec](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [design review](doc/design_review.rst)),
 and the runs are recorded in [runs/](runs/README.rst).
@@ -26,20 +26,20 @@ date; the post-route ECO, the line-end patches, the new clean-up stage
 `10_reroute` and the final stages ran again, and `signoff run
 signoff/sce.toml --record` ends SIGNOFF PASS ([record](runs/r24_penalty_closure.rst),
 [lines](runs/r24_signoff.txt)).
-Figures of the kit-update ECO come from run r21, the ECO of r19's frozen
-database, with `signoff run --record` ([record](runs/r21_kit_eco_reroute.rst));
-the kit-update ECO of r24's frozen database has not been signed off.
+Figures of the kit-update ECO come from the same run: `make eco_gds` of
+6347aa4 on r24's frozen database, with `signoff run signoff/sce_eco.toml
+--record`, which ends SIGNOFF PASS ([lines](runs/r24_eco_signoff.txt)).
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd
 (runs r19 to r22, [record](runs/r22_release.rst)); r24 is not a release. CI
 (`make ci`) passed 9 of 9 checks on a clean clone of 6347aa4 in 12.1
 minutes; the commits after it change only records and docs.
 
-| target | limit | frozen design, r24 | kit-update ECO of r19, r21 | where |
+| target | limit | frozen design, r24 | kit-update ECO, r24 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +23.8 ps, TNS 0 | +11.95 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +12.3, +6.5, +3.0 ps | +14.0, +9.2, +4.9 ps | sign-off |
-| shift mode | no negative slack | setup +760.1 ps, hold +3.0 ps | setup +756.8 ps, hold +4.9 ps | sign-off |
-| port registers | within 46.9 ps of the mean arrival | 24.0 ps | 24.1 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +23.8 ps, TNS 0 | +12.4 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +12.3, +6.5, +3.0 ps | +13.0, +9.0, +4.8 ps | sign-off |
+| shift mode | no negative slack | setup +760.1 ps, hold +3.0 ps | setup +756.8 ps, hold +4.8 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 24.0 ps | 24.4 ps | sign-off |
 | clock pin slew at TT | at most 60 ps | 42.1 ps | 42.4 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
 | placed cells | about 50,000, at most 100,000 | 73,759 (53,892 logic cells) | 75,829 | sign-off |
@@ -52,7 +52,7 @@ minutes; the commits after it change only records and docs.
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
 | ECO penalty per endpoint | covered by setup slack | covered: worst margin +10.2 ps on `idx_ready` (slack 21.4, penalty 11.2 ps); r19 failed it by 2.1 ps | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
-| changed instances outside the ban | at most 10% | | 28 (0.04%): 1 setup, 24 hold, 3 slew | `checks/eco_figures.py` |
+| changed instances outside the ban | at most 10% | | 27 (0.04%): 23 hold, 4 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
 | control outputs after reset | never unknown | 5 of 5 | 5 of 5 | `checks/reset_xprop.sh` |
@@ -65,8 +65,9 @@ minutes; the commits after it change only records and docs.
 **The frozen design of run r24 is signed off, and every own check of it
 passes, the ECO penalty included.** `signoff run signoff/sce.toml --record`
 ends SIGNOFF PASS ([lines](runs/r24_signoff.txt)), and `signoff/pending` is
-empty. The kit-update ECO is signed off on r19's frozen database (run r21);
-on r24's it has not been signed off. Release 1.0 (tag `v1.0` on commit 917cdcd, runs r19 and
+empty. The kit-update ECO on r24's frozen database ends SIGNOFF PASS too
+([lines](runs/r24_eco_signoff.txt)), and every own check of it passes.
+Neither level of r24 has run with `--release`. Release 1.0 (tag `v1.0` on commit 917cdcd, runs r19 and
 r21) stays the last release. The lower-insertion clock tree of the r07
 review (finding 3) is designed and tried to global routing on the branch
 `clock-tree` (run r25), but it is not routed in detail or signed off, so
