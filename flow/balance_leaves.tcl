@@ -8,10 +8,15 @@ proc leaf_arrivals {} {
   # {leaf {clock mean}} over tree buffers that drive register or macro clock pins
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+    # A clock gate that drives registers is a leaf too.
+    set master [[$inst getMaster] getName]
+    if {[string match "BUF*" $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match "ICG*" $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} {
       continue
     }
@@ -71,7 +76,35 @@ proc report_leaves {leaves targets} {
   }
 }
 
-proc balance_leaves {buffer percentile tolerance rounds} {
+# A leaf buffer that also clocks gates gets its delay on its register pins alone, through split_buffer,
+# which drives them as the leaf did: in the first trial of run r25 a BUFx2 behind such a leaf drove 17
+# registers and their arrival rose by 100 ps.
+proc leaf_delay_pins {leaf} {
+  set master [[$leaf getMaster] getName]
+  if {[string match "ICG*" $master]} {
+    return [list [get_pins "[$leaf getName]/CLK"] 0]
+  }
+  set registers {}
+  set others 0
+  foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {([string match "SDFH*" $cell] && $name eq "CLK") || ([string match "fakeram*" $cell] && $name eq "clk")} {
+      lappend registers $pin
+    } else {
+      incr others
+    }
+  }
+  if {$others} {
+    return [list $registers 1]
+  }
+  return [list [get_pins "[$leaf getName]/A"] 0]
+}
+
+proc balance_leaves {buffer split_buffer percentile tolerance rounds} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set leaves [leaf_arrivals]
@@ -85,7 +118,8 @@ proc balance_leaves {buffer percentile tolerance rounds} {
         continue
       }
       lassign [$leaf getLocation] x y
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$leaf getName]/A"] \
+      lassign [leaf_delay_pins $leaf] pins split
+      insert_buffer -buffer_cell [expr {$split ? $split_buffer : $buffer}] -load_pins $pins \
         -location [list [expr {$x / $units}] [expr {$y / $units}]] \
         -buffer_name clock_delay -net_name clock_delay
       incr inserted
@@ -109,10 +143,15 @@ proc place_leaves {distance} {
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+    # A clock gate that drives registers is a leaf too.
+    set master [[$inst getMaster] getName]
+    if {[string match "BUF*" $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match "ICG*" $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} {
       continue
     }

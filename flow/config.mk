@@ -68,6 +68,13 @@ TAP_DISTANCE = 25
 CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # one step of the leaf balance, about 18 ps at SS
 CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# Clock gates (flow/gate_clones.tcl): each clone clocks at most GATE_GROUP_SINKS registers within
+# GATE_GROUP_SPAN um, which it drives directly, so it takes the stronger cell. The tree builder sees a
+# stand-in flop in each gate's place.
+GATE_GROUP_SINKS = 16
+GATE_GROUP_SPAN = 20
+GATE_CELL = ICGx4_ASAP7_75t_L
+GATE_STAND_IN = DFFHQNx1_ASAP7_75t_L
 # The kit-update ECO replaces four-input AOI and OAI cells by slower pairs, up to about 100 ps on a path
 # (design review B3). Repair after the tree asks for this much setup slack, which SLVT cells mostly give.
 SETUP_MARGIN = 50

@@ -20,11 +20,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates, cloned by register group and standing in the register tree as flops (flow/gate_clones.tcl)
+source $::env(FLOW_DIR)/gate_clones.tcl
+set gates [clone_gates $::env(GATE_GROUP_SINKS) $::env(GATE_GROUP_SPAN) $::env(GATE_CELL)]
+detailed_placement
+# The clones' enable and test enable nets reach further now: in run r25's first trial, repaired without
+# wire parasitics, the requantizer's gates read 1,470 ps of slew at their enables after the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+set stand_ins [stand_in_gates $gates $::env(GATE_STAND_IN)]
+
 # trees
 # The platform's clock wire estimate is 51 ohm/um. The trees run on M5 and above, 19 ohm/um.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) -sink_clustering_enable \
   -repair_clock_nets
+replace_stand_ins $stand_ins
 source $::env(FLOW_DIR)/hang_macros.tcl
 hang_macros $macro_clocks
 source $::env(FLOW_DIR)/balance_leaves.tcl
@@ -40,7 +54,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # leaf balance
-balance_leaves $::env(CLOCK_DELAY_BUFFER) 95 8 12
+balance_leaves $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BUFFER) 95 8 12
 
 # leaf balance net names
 # insert_buffer gives a buffer and its output net the same name (the leaf balance's clock_delayN). A
