@@ -81,6 +81,7 @@ check gather_latency tb/run_gather_latency.sh
 check layout_checks checks/selftest.sh
 check eco_checks make eco_selftest
 check handoff_checks make handoff_selftest
+check marker_repair python3 tests/marker_repair.py --work build/ci/marker_repair
 
 collect flow $flow_pid "$out/flow.log"
 
