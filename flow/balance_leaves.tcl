@@ -4,6 +4,12 @@
 # +-60 ps at this size. We raise every leaf buffer's mean register arrival to a common target, a high
 # percentile of the leaves of its clock, one delay buffer a round.
 
+# Flop and SRAM clock pins. The reset synchronizers' flops have no scan twin; in run r26 their leaf
+# buffer, whose pins were not counted, stayed 55 ps before the mean arrival at SS.
+proc clock_sink {cell name} {
+  expr {([regexp {^S?DFF|^SDF} $cell] && $name eq "CLK") || ([string match "fakeram*" $cell] && $name eq "clk")}
+}
+
 proc leaf_arrivals {} {
   # {leaf {clock mean}} over tree buffers that drive register or macro clock pins
   set leaves {}
@@ -26,7 +32,7 @@ proc leaf_arrivals {} {
     foreach pin [get_pins -of_objects [get_nets [$output getName]]] {
       set cell [get_property [get_cells -of_objects $pin] ref_name]
       set name [get_property $pin lib_pin_name]
-      if {!([string match "SDFH*" $cell] && $name eq "CLK") && !([string match "fakeram*" $cell] && $name eq "clk")} {
+      if {![clock_sink $cell $name]} {
         continue
       }
       set clocks [get_property $pin clocks]
@@ -92,7 +98,7 @@ proc leaf_delay_pins {leaf} {
     }
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     set name [get_property $pin lib_pin_name]
-    if {([string match "SDFH*" $cell] && $name eq "CLK") || ([string match "fakeram*" $cell] && $name eq "clk")} {
+    if {[clock_sink $cell $name]} {
       lappend registers $pin
     } else {
       incr others
@@ -160,7 +166,7 @@ proc place_leaves {distance} {
     foreach iterm [$output getITerms] {
       set cell [[[$iterm getInst] getMaster] getName]
       set name [[$iterm getMTerm] getName]
-      if {([string match "SDFH*" $cell] && $name eq "CLK") || ([string match "fakeram*" $cell] && $name eq "clk")} {
+      if {[clock_sink $cell $name]} {
         lassign [$iterm getAvgXY] found x y
         lappend xs $x
         lappend ys $y
