@@ -8,50 +8,53 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-<img src="runs/r19_units.png" alt="final placement of run r19 by unit, macros named" width="420">
+<img src="runs/r27_units.png" alt="final placement of run r27 by unit, macros named" width="420">
 
-The routed layouts of run r24, M2 to M7, are
-[runs/r24_layout.png](runs/r24_layout.png) (frozen design) and
-[runs/r24_eco_layout.png](runs/r24_eco_layout.png) (kit-update ECO). The specification is in `doc/`
+The routed layout of run r27 (frozen design), M2 to M7, is
+[runs/r27_layout.png](runs/r27_layout.png); that of the kit-update ECO of
+run r24, on the old clock tree, is
+[runs/r24_eco_layout.png](runs/r24_eco_layout.png). The specification is in `doc/`
 ([spec](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [design review](doc/design_review.rst)),
 and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures of the frozen design come from run r24: commit 6347aa4 in a copy of
+Figures of the frozen design come from run r27: commit 0b18080 in a copy of
 the build of run r19 (one `make signoff` of 9260e5e from a clean checkout,
-RTL of commit 05ba676). Its stages up to detailed routing were r19's, up to
-date; the post-route ECO, the line-end patches, the new clean-up stage
-`10_reroute` and the final stages ran again, and `signoff run
-signoff/sce.toml --record` ends SIGNOFF PASS ([record](runs/r24_penalty_closure.rst),
-[lines](runs/r24_signoff.txt)).
-Figures of the kit-update ECO come from the same run: `make eco_gds` of
-6347aa4 on r24's frozen database, with `signoff run signoff/sce_eco.toml
---record`, which ends SIGNOFF PASS ([lines](runs/r24_eco_signoff.txt)).
+RTL of commit 05ba676). Its stages up to detailed placement were r19's, up
+to date; every stage from the clock tree (`8_1_tree`) on ran again, and
+`signoff run signoff/sce.toml --record` ends SIGNOFF PASS
+([record](runs/r26_r27_clock_tree.rst), [lines](runs/r27_signoff.txt)).
+Figures of the kit-update ECO come from run r24, the ECO on r24's frozen
+database, which has the old clock tree: `make eco_gds` of 6347aa4 with
+`signoff run signoff/sce_eco.toml --record`, which ends SIGNOFF PASS
+([record](runs/r24_penalty_closure.rst), [lines](runs/r24_eco_signoff.txt)).
+The kit-update ECO on r27's database is not signed off (see Status).
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd
-(runs r19 to r22, [record](runs/r22_release.rst)); r24 is not a release. CI
-(`make ci`) passed 9 of 9 checks on a clean clone of 6347aa4 in 12.1
-minutes; the commits after it change only records and docs.
+(runs r19 to r22, [record](runs/r22_release.rst)); r24 and r27 are not
+releases. CI (`make ci`) passed 10 of 10 checks on a clean clone of
+02a60bc in 12 minutes; the commits after it change the leaf balance, which
+CI does not reach, and records and docs.
 
-| target | limit | frozen design, r24 | kit-update ECO, r24 | where |
+| target | limit | frozen design, r27 | kit-update ECO, r24 (old tree) | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +23.8 ps, TNS 0 | +12.4 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +12.3, +6.5, +3.0 ps | +13.0, +9.0, +4.8 ps | sign-off |
-| shift mode | no negative slack | setup +760.1 ps, hold +3.0 ps | setup +756.8 ps, hold +4.8 ps | sign-off |
-| port registers | within 46.9 ps of the mean arrival | 24.0 ps | 24.4 ps | sign-off |
-| clock pin slew at TT | at most 60 ps | 42.1 ps | 42.4 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +30.6 ps, TNS 0 | +12.4 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +18.3, +10.4, +4.7 ps | +13.0, +9.0, +4.8 ps | sign-off |
+| shift mode | no negative slack | setup +758.6 ps, hold +4.7 ps | setup +756.8 ps, hold +4.8 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 29.8 ps | 24.4 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 57.9 ps | 42.4 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
-| placed cells | about 50,000, at most 100,000 | 73,759 (53,892 logic cells) | 75,829 | sign-off |
+| placed cells | about 50,000, at most 100,000 | 69,840 (53,892 logic cells) | 75,829 | sign-off |
 | DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | clean: no routing marker, LVS clean, no DRC marker on the 85 windows | sign-off |
-| power at TT | for IR | 95.8 mW, 74.0 mW of it in the macros | 96.1 mW | sign-off |
-| IR drop | 3% per rail | 1.22% (8.6 mV) | 1.23% (8.6 mV) | sign-off |
+| power at TT | for IR | 97.5 mW, 74.0 mW of it in the macros, 9.0 mW in the clock network | 96.1 mW | sign-off |
+| IR drop | 3% per rail | 1.21% (8.5 mV) | 1.23% (8.6 mV) | sign-off |
 | tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 12.13% | 11.96% | `checks/layout_figures.py slvt` |
+| SLVT share | at most 32% | 11.60% | 11.96% | `checks/layout_figures.py slvt` |
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | covered: worst margin +10.2 ps on `idx_ready` (slack 21.4, penalty 11.2 ps); r19 failed it by 2.1 ps | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| ECO penalty per endpoint | covered by setup slack | covered: worst margin +8.6 ps on `output_data[8]` of the writeback (slack 26.8, penalty 16.6 ps) | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
 | changed instances outside the ban | at most 10% | | 27 (0.04%): 23 hold, 4 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
@@ -59,110 +62,107 @@ minutes; the commits after it change only records and docs.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | same | sign-off `mutants` |
 | coverage | 90% lines and branches | 100% lines, 100% branches | same | sign-off `coverage` |
 
+The clock tree against the old one (r24), as the review of r07 asked
+([record](runs/r26_r27_clock_tree.rst)):
+
+| figure | r07 | r24 | r27 |
+|---|---|---|---|
+| trees of `clk`, clock gates | two, 82 | two, 82 | one, 595 |
+| mean clock arrival at SS, at FF | about 430 ps at SS | 368.1, 228.0 ps | 312.1, 190.9 ps |
+| port register skew at SS | 25.2 ps | 24.0 ps | 29.8 ps |
+| leaf balance delay buffers | 1,919 | 1,921 | 1,253 |
+| hold buffers: all, SRAM pins, scan hops, functional | 8,860; 2,677; 3,754; 922 | 7,849; 4,286; 1,393; 1,608 | 5,228; 2,844; 700; 1,396 |
+| placed cells | 74,800 | 73,759 | 69,840 |
 
 ## Status
 
-**The frozen design of run r24 is signed off, and every own check of it
-passes, the ECO penalty included.** `signoff run signoff/sce.toml --record`
-ends SIGNOFF PASS ([lines](runs/r24_signoff.txt)), and `signoff/pending` is
-empty. The kit-update ECO on r24's frozen database ends SIGNOFF PASS too
-([lines](runs/r24_eco_signoff.txt)), and every own check of it passes.
-Neither level of r24 has run with `--release`. Release 1.0 (tag `v1.0` on commit 917cdcd, runs r19 and
-r21) stays the last release. The lower-insertion clock tree of the r07
-review (finding 3) is designed and tried to global routing on the branch
-`clock-tree` (run r25), but it is not routed in detail or signed off, so
-main keeps the old tree and closure is not complete.
+**The frozen design of run r27, with the new clock tree, is signed off, and
+every own check of it passes.** `signoff run signoff/sce.toml --record`
+ends SIGNOFF PASS ([lines](runs/r27_signoff.txt)), and `signoff/pending` is
+empty. With it the last finding of the r07 review (finding 3, the clock
+tree) is closed for the frozen level, and the frozen design's closure is
+complete. The kit-update ECO has not been signed off on r27's database: the
+last signed-off ECO level is r24's, on the old tree's database. Neither r24
+nor r27 has run with `--release`; release 1.0 (tag `v1.0` on commit 917cdcd,
+runs r19 and r21, old tree) stays the last release.
 
-How r24 was built: the stages up to detailed routing are those of run r19,
-built by one `make signoff` of 9260e5e in a clone whose build folder started
-empty. Commit 1c14b74 changes only an input of the post-route ECO
-(`ECO_UNBUFFER_MARGIN`), and 6347aa4 adds the stage `10_reroute` after the
-line-end patches, so in a copy of that build the post-route ECO and every
-stage after it ran again. Detailed routing does not repeat between builds,
-so a new clean build would give a new layout of the same flow, which has
-not been signed off.
+How r27 was built: the stages up to detailed placement are those of run
+r19, built by one `make signoff` of 9260e5e in a clone whose build folder
+started empty. The tree's commits change the tree stage and nothing before
+it, so in a copy of that build every stage from `8_1_tree` on ran again
+(first as run r26, whose stages from detailed routing on ran on r25's tree
+stages, then as r27 from the tree stage). Detailed routing does not repeat
+between builds, so a new clean build would give a new layout of the same
+flow, which has not been signed off.
 
 Closed: the specification and interface, the reference model, the full-size
 RTL, the self-checking testbench (twelve runs, all passing, with directed
 runs for every case of both plan reviews), mutants and coverage, the
 constraints of both modes, and the flow from synthesis to GDS: scan chains
-stitched by location, port buffers, clock trees with the SRAM clocks on the
-register tree and a leaf balance, scan chains ordered again by clock leaf,
-repair at SS, TT and FF with a setup reserve for the kit update, global and
-detailed routing, a post-route ECO whose new cells' nets are routed with
-every other wire held and checked in rounds, which also removes a setup
-buffer in series where its views call for one, line-end patches, the
-clean-up that routes again the nets of the markers the patches leave, filler,
-database, DEF, netlist, parasitics and GDS. The kit update is built by
-script (`make kit_update`), and the kit-update ECO replaces every banned
+stitched by location, port buffers, one clock tree whose clock gates are
+cloned by register group and built in with the registers, the SRAM clocks
+on the register tree, a leaf balance, scan chains ordered again by clock
+leaf, repair at SS, TT and FF with a setup reserve for the kit update,
+global and detailed routing, a post-route ECO whose new cells' nets are
+routed with every other wire held and checked in rounds, which also removes
+a setup buffer in series where its views call for one, line-end patches,
+the clean-up that routes again the nets of the markers the patches leave,
+filler, database, DEF, netlist, parasitics and GDS. The kit update is built
+by script (`make kit_update`), and the kit-update ECO replaces every banned
 instance in place, repairs setup, hold and slew on the updated Liberty and
 extraction at SS, TT and FF, routes and patches its changes, and routes
 again the nets of the markers that the patches leave (`make eco_gds`).
-`make handoff` builds and checks the hand-off views of either level; they
-were built on r19 and r21 and pass their checks, and the integration notes
-take their figures from r19's, release 1.0's frozen level. The frozen views
-of r24 are built and pass their checks too. The ECO-penalty check of the
-frozen design passes on r24 (it failed on r19 by 2.1 ps).
+`make handoff` builds and checks the hand-off views of either level; the
+frozen views of r27 are built and pass their checks, and read setup +8.7
+ps at SS with the hand-off SDC (r24's read -0.6 ps). The integration notes
+still take their figures from r19's views, release 1.0's frozen level, with
+the old tree.
 
-What r24 changed against r19 ([record](runs/r24_penalty_closure.rst)): r19
-failed its ECO-penalty check on `idx_ready` by 2.1 ps, a port path from the
-reset synchronizer at the south edge to the north edge whose cells were all
-SLVT already, so the post-route ECO's threshold swaps could not mend it. The
-frozen ECO now removes, as the kit-update ECO did, a buffer in series on the
-worst path of an endpoint under its views' setup margin; read on r19's
-routed database, the rule takes only the BUFx6f before `idx_ready`'s port
-buffer. Setup at SS on `idx_ready`, the worst endpoint, rose from +11.3 to
-+23.8 ps and its penalty margin to +10.2 ps. The first sign-off of r24 then
-failed routing at one place, an end-of-line pair on M3 that the ECO's routing left and the line-end patches
-could not mend, so the kit-update ECO's clean-up (`eco/kit_reroute.sh`)
-now runs on the frozen level as stage `10_reroute`: it confirmed the 4
-markers, routed their 3 nets again, patched what they left, and found none
-after one round.
-
-What r21 changed against r20 ([record](runs/r21_kit_eco_reroute.rst)): r20
-left 16 routing markers at five places, end of line between two nets on M2
-to M5 and a corner spacing on M4. The ECO routes its nets with every other
-wire held as special wiring, and the router's checks against special wiring
-leave out those rules; at each place the line-end patches made a new marker
-with a third wire. The new stage checks the block in strips, confirms each
-marker with a check of a 3 um box centred on it (the strips read 659
-markers, most at the checker's own tiles' edges, and the centred checks
-kept the 16 that sign-off counts), routes again the nets that the markers
-name, and patches what their new wires leave. Two rounds took the 16 to 1
-and then 0. Routing all 546 nets within 1 um of the markers, tried first,
-made about 300 new corner-spacing markers along the long nets among them.
+What r27 changed against r24 ([record](runs/r26_r27_clock_tree.rst)): the
+tree builder put the 82 clock gates on a tree of their own, which shared
+only the port buffer with the registers' tree, and padded the register
+tree by 92 ps to match the gates' branches (run r25). Each gate is now
+cloned by register group (595 ICGx4 gates of at most 16 registers within
+20 um, `flow/gate_clones.tcl`), and stand-in flops let the builder build
+them into the register tree; the leaf balance treats a gate as a leaf. The
+first routed run, r26, failed sign-off on one item: the reset
+synchronizer's flop, which has no scan twin, arrived 54.5 ps before the
+mean at SS (limit 46.9), since the balance counted only scan flops and put
+its leaf's delay on the scan flops alone. The balance now counts every
+flop's clock pin (0b18080), and r27 signs off. The mean clock arrival fell
+by 56 ps at SS, the hold buffers by 2,621, the delay buffers by 668 and the
+placed cells by 3,919; the clock network's power rose by 1.7 mW.
 
 Still open:
 
-- **The lower-insertion clock tree** of the r07 review (finding 3) is
-  designed but not on main. Run r25 ([record](runs/r25_clock_gates.rst))
-  found the cause of the high insertion: the tree builder puts the 82 clock
-  gates on a tree of their own, which shares only the port buffer with the
-  registers' tree, and pads the register tree by 92 ps to match the gates'
-  branches (up to 195 ps below the requantizer's gates). The branch
-  `clock-tree` clones each gate by register group and builds the gates into
-  the register tree through stand-in flops. On r19's placement at global
-  routing it reads setup +19.1 ps against -33.2, the latest sink at 395
-  against 447 ps at SS, 5,004 hold buffers against 7,849 and 1,253 delay
-  buffers against 1,921. It has not been routed in detail or signed off,
-  and the SRAM clock pins still hang on the nearest leaf, where 2,702 of its
-  hold buffers sit. Signed-off figures here keep the old tree: sign-off
-  reads the mean clock arrival at 368 ps at SS on r24.
-- The hand-off SDC counts port budgets from the mean clock arrival and reads
-  setup -0.6 ps at SS on r24's views (-13.0 on r19's, -13.3 on r21's),
-  where sign-off reads +23.8 ps (+11.3, +11.95); the integration notes still
-  give release 1.0's figures, from r19.
-- No CI case drives the line-end patch stage (`flow/eco_patch.sh`) or the
-  clean-up stage (`eco/kit_reroute.sh`, now in both levels); both have run
-  only in the builds of the run records. `flow/eco_patch.tcl` and
+- **The kit-update ECO on r27's database** has not been signed off here.
+  Its stages (`make eco_gds`) started on r27's database; their result and
+  sign-off are not in these figures.
+- The SRAM clock pins hang on the nearest leaf, about 10 ps after the mean
+  register arrival at SS; 2,844 of r27's 5,228 hold buffers sit at SRAM
+  input pins. That hang is the next cause to take.
+- The clock pin slew at TT reads 57.9 ps on r27 against the 60 ps limit (a
+  fill register behind one ICGx4 clone): the clones drive their registers
+  directly.
+- `flow/eco_route.tcl` holds each untouched net's wires from the wire path
+  iterator, which skips patch shapes (RECT): a probe on the CI marker case
+  (a patch added to a held net) saw the router route another net through
+  that patch, and `check_drc` then found the short. The checks after each
+  routing round would catch such a short, at the cost of further rounds;
+  no run record shows one. Not fixed, since the fix changes an input of the
+  post-route ECO and of every kit-update ECO stage.
+- The CI case of the line-end patches and the clean-up (`marker_repair`) is
+  a synthetic layout: its clean-up needs one round, so the step that hands
+  a round's markers to the patches and the rejection of false markers at
+  the checker's tile edges are not driven. `flow/eco_patch.tcl` and
   `eco/kit_reroute.tcl` repeat the wire-shape loop of `flow/eco_route.tcl`.
 - The clean-up stage routes a clock net again where a marker names one, as
   it did the root net of lane 1's gated shadow clock in r21, and keeps the
   result without timing it; sign-off judges it (r21: no timing figure moved
-  by more than 0.3 ps). In r24's frozen level it named no clock net.
+  by more than 0.3 ps). In r27's frozen level it routed no net.
 - The post-route ECO removes a setup buffer on the views' slack alone and
   does not time the joined net before routing it; sign-off judges the
-  result (r24: `idx_ready` from +11.3 to +23.8 ps at SS).
+  result (r24: `idx_ready` from +11.3 to +23.8 ps at SS; r27 removed none).
 - Detailed routing does not repeat between builds: the clean checkout's
   differs from r09's after its first pass (1,979 against 1,931
   violations), so r19 is a new layout of the same flow, not a copy of r15.
@@ -188,7 +188,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, all read in place.
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's self
 test, the gather latency bench, the self-tests of the layout checks and of the
-kit-update ECO's checks (`make eco_selftest`), the flow
+kit-update ECO's checks (`make eco_selftest`) and of the hand-off views
+(`make handoff_selftest`), the line-end patches and the clean-up on a small
+routed layout with known markers (`tests/marker_repair.py`), the flow
 through detailed placement with its floorplan check, the scan shift and reset
 simulations on the placed netlist and on broken copies of it, `signoff run
 signoff/sce.toml --early` on the placed database, and `signoff run
