@@ -34,8 +34,7 @@ The kit-update ECO on r27's database is not signed off (see Status).
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd
 (runs r19 to r22, [record](runs/r22_release.rst)); r24 and r27 are not
 releases. CI (`make ci`) passed 10 of 10 checks on a clean clone of
-02a60bc in 12 minutes; the commits after it change the leaf balance, which
-CI does not reach, and records and docs.
+8ea156e in 13.8 minutes; the commit after it changes only this line.
 
 | target | limit | frozen design, r27 | kit-update ECO, r24 (old tree) | where |
 |---|---|---|---|---|
