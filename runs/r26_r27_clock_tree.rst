@@ -170,5 +170,43 @@ ps limit.
 What stays: the SRAM input pins keep 2,844 hold buffers. Their clock pins
 still hang on the nearest leaf, about 10 ps after the mean register arrival
 at SS (293.9 against 282.3 ps in the views), so data launched from the
-registers reaches them early; that hang is the next cause to take. The
-kit-update ECO level of r27 is in the README's status.
+registers reaches them early; that hang is the next cause to take.
+
+The kit-update ECO on r27's database
+------------------------------------
+
+``make eco_gds`` of 0b18080 on r27's frozen database:
+
+=====================  ==========  ===========================================
+stage                  minutes     result
+=====================  ==========  ===========================================
+``eco_1_replace``      27.4        2,051 banned instances replaced in place by
+                                   4,102 cells, their nets routed
+``eco_2_repair``       8.9         4 hold buffers, 6 threshold swaps for slew,
+                                   none for setup
+``eco_2_patch``        21.6
+``eco_2_reroute``      32.2        28 confirmed markers, 0 after one round
+                                   (9 patches accepted in the round)
+``eco_3_final``        0.6
+=====================  ==========  ===========================================
+
+``make eco_own_checks``: all pass. 4,106 cells added, 2,051 removed, 4
+resized, none moved; changes outside the ban 8 (0.01% of 67,789): 4 for
+hold, 4 for slew. No banned instance is left, macros and pins unchanged;
+SLVT 11.40%, scan 16 of 16, reset 5 of 5, gather latency 5. ``make
+eco_penalty``: over 18,998 endpoints the measured setup loss at SS after
+replacement has a median of 1.3 ps (largest 96.9 ps), and a median ratio of
+1.03 to the frozen design's estimate.
+
+``signoff run signoff/sce_eco.toml --record``: **SIGNOFF PASS**, 29 checks
+(``r27_eco_signoff.txt``). Setup +21.6 ps at SS on the updated kit (a lane's
+product register; ``idx_ready`` +22.1 ps), +73.2 at TT, +101.0 at FF; hold
++17.8, +10.8 and +5.2 ps at SS, TT and FF; shift setup +755.2 ps. The
+frozen check passes: ports, pins, pin order, outline and clock tree kept.
+Port register skew 27.5 ps, clock pin slew at TT 58.4 ps, 71,895 placed
+cells, 97.8 mW at TT, IR drop 1.21%. Routing, DRC and LVS clean. Its routed
+layout is ``r27_eco_layout.png``.
+
+``make handoff LEVEL=eco`` built the ECO level's views, and their checks
+pass; with the hand-off SDC they read setup -0.7 ps at SS and hold +5.2 ps
+at FF.

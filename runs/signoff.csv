@@ -14,18 +14,18 @@ sce,synth_cells,57146
 sce,timed_endpoints,37989
 sce,wire_length_um,394396
 sce_eco,bench_tile_group_cycles,1728
-sce_eco,cell_area_um2,9895.96
+sce_eco,cell_area_um2,9649.71
 sce_eco,core_area_um2,38929
 sce_eco,die_area_um2,40689.1
-sce_eco,eco_changed_cells,6180
-sce_eco,eco_resized_moved_pct,0.0105501
+sce_eco,eco_changed_cells,6161
+sce_eco,eco_resized_moved_pct,0.00556367
 sce_eco,excepted_endpoints,562
 sce_eco,exceptions,18
-sce_eco,hold_slack_ns,0.004811
+sce_eco,hold_slack_ns,0.005211
 sce_eco,max_delays_ns,0.938
 sce_eco,period_ns,0.938
-sce_eco,power_mw,96.0779
-sce_eco,setup_slack_ns,0.012432
+sce_eco,power_mw,97.8156
+sce_eco,setup_slack_ns,0.021617
 sce_eco,synth_cells,57146
-sce_eco,timed_endpoints,36963
-sce_eco,wire_length_um,413089
+sce_eco,timed_endpoints,37989
+sce_eco,wire_length_um,397406

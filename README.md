@@ -10,10 +10,9 @@ with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
 <img src="runs/r27_units.png" alt="final placement of run r27 by unit, macros named" width="420">
 
-The routed layout of run r27 (frozen design), M2 to M7, is
-[runs/r27_layout.png](runs/r27_layout.png); that of the kit-update ECO of
-run r24, on the old clock tree, is
-[runs/r24_eco_layout.png](runs/r24_eco_layout.png). The specification is in `doc/`
+The routed layouts of run r27, M2 to M7, are
+[runs/r27_layout.png](runs/r27_layout.png) (frozen design) and
+[runs/r27_eco_layout.png](runs/r27_eco_layout.png) (kit-update ECO). The specification is in `doc/`
 ([spec](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [design review](doc/design_review.rst)),
 and the runs are recorded in [runs/](runs/README.rst).
@@ -26,35 +25,33 @@ RTL of commit 05ba676). Its stages up to detailed placement were r19's, up
 to date; every stage from the clock tree (`8_1_tree`) on ran again, and
 `signoff run signoff/sce.toml --record` ends SIGNOFF PASS
 ([record](runs/r26_r27_clock_tree.rst), [lines](runs/r27_signoff.txt)).
-Figures of the kit-update ECO come from run r24, the ECO on r24's frozen
-database, which has the old clock tree: `make eco_gds` of 6347aa4 with
-`signoff run signoff/sce_eco.toml --record`, which ends SIGNOFF PASS
-([record](runs/r24_penalty_closure.rst), [lines](runs/r24_eco_signoff.txt)).
-The kit-update ECO on r27's database is not signed off (see Status).
+Figures of the kit-update ECO come from the same run: `make eco_gds` of
+0b18080 on r27's frozen database, with `signoff run signoff/sce_eco.toml
+--record`, which ends SIGNOFF PASS ([lines](runs/r27_eco_signoff.txt)).
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd
 (runs r19 to r22, [record](runs/r22_release.rst)); r24 and r27 are not
 releases. CI (`make ci`) passed 10 of 10 checks on a clean clone of
-8ea156e in 13.8 minutes; the commit after it changes only this line.
+8ea156e in 13.8 minutes; the commits after it change only records and docs.
 
-| target | limit | frozen design, r27 | kit-update ECO, r24 (old tree) | where |
+| target | limit | frozen design, r27 | kit-update ECO, r27 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +30.6 ps, TNS 0 | +12.4 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +18.3, +10.4, +4.7 ps | +13.0, +9.0, +4.8 ps | sign-off |
-| shift mode | no negative slack | setup +758.6 ps, hold +4.7 ps | setup +756.8 ps, hold +4.8 ps | sign-off |
-| port registers | within 46.9 ps of the mean arrival | 29.8 ps | 24.4 ps | sign-off |
-| clock pin slew at TT | at most 60 ps | 57.9 ps | 42.4 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +30.6 ps, TNS 0 | +21.6 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +18.3, +10.4, +4.7 ps | +17.8, +10.8, +5.2 ps | sign-off |
+| shift mode | no negative slack | setup +758.6 ps, hold +4.7 ps | setup +755.2 ps, hold +5.2 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 29.8 ps | 27.5 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 57.9 ps | 58.4 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
-| placed cells | about 50,000, at most 100,000 | 69,840 (53,892 logic cells) | 75,829 | sign-off |
+| placed cells | about 50,000, at most 100,000 | 69,840 (53,892 logic cells) | 71,895 | sign-off |
 | DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | clean: no routing marker, LVS clean, no DRC marker on the 85 windows | sign-off |
-| power at TT | for IR | 97.5 mW, 74.0 mW of it in the macros, 9.0 mW in the clock network | 96.1 mW | sign-off |
-| IR drop | 3% per rail | 1.21% (8.5 mV) | 1.23% (8.6 mV) | sign-off |
+| power at TT | for IR | 97.5 mW, 74.0 mW of it in the macros, 9.0 mW in the clock network | 97.8 mW | sign-off |
+| IR drop | 3% per rail | 1.21% (8.5 mV) | 1.21% (8.5 mV) | sign-off |
 | tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 11.60% | 11.96% | `checks/layout_figures.py slvt` |
+| SLVT share | at most 32% | 11.60% | 11.40% | `checks/layout_figures.py slvt` |
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | covered: worst margin +8.6 ps on `output_data[8]` of the writeback (slack 26.8, penalty 16.6 ps) | measured loss (r20, the same database after replacement): median 1.5 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
-| changed instances outside the ban | at most 10% | | 27 (0.04%): 23 hold, 4 slew | `checks/eco_figures.py` |
+| ECO penalty per endpoint | covered by setup slack | covered: worst margin +8.6 ps on `output_data[8]` of the writeback (slack 26.8, penalty 16.6 ps) | measured loss after replacement: median 1.3 ps, loss/estimate median 1.03 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| changed instances outside the ban | at most 10% | | 8 (0.01%): 4 hold, 4 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
 | control outputs after reset | never unknown | 5 of 5 | 5 of 5 | `checks/reset_xprop.sh` |
@@ -75,14 +72,14 @@ The clock tree against the old one (r24), as the review of r07 asked
 
 ## Status
 
-**The frozen design of run r27, with the new clock tree, is signed off, and
-every own check of it passes.** `signoff run signoff/sce.toml --record`
-ends SIGNOFF PASS ([lines](runs/r27_signoff.txt)), and `signoff/pending` is
-empty. With it the last finding of the r07 review (finding 3, the clock
-tree) is closed for the frozen level, and the frozen design's closure is
-complete. The kit-update ECO has not been signed off on r27's database: the
-last signed-off ECO level is r24's, on the old tree's database. Neither r24
-nor r27 has run with `--release`; release 1.0 (tag `v1.0` on commit 917cdcd,
+**Both levels of run r27, with the new clock tree, are signed off, and
+every own check of each passes.** `signoff run signoff/sce.toml --record`
+and `signoff run signoff/sce_eco.toml --record` end SIGNOFF PASS
+([lines](runs/r27_signoff.txt), [ECO](runs/r27_eco_signoff.txt)), and
+`signoff/pending` is empty. With r27 the last finding of the r07 review
+(finding 3, the clock tree) is closed. What keeps closure open is that r27
+is not one `make signoff` from a clean checkout (below). Neither r24 nor
+r27 has run with `--release`; release 1.0 (tag `v1.0` on commit 917cdcd,
 runs r19 and r21, old tree) stays the last release.
 
 How r27 was built: the stages up to detailed placement are those of run
@@ -111,9 +108,8 @@ by script (`make kit_update`), and the kit-update ECO replaces every banned
 instance in place, repairs setup, hold and slew on the updated Liberty and
 extraction at SS, TT and FF, routes and patches its changes, and routes
 again the nets of the markers that the patches leave (`make eco_gds`).
-`make handoff` builds and checks the hand-off views of either level; the
-frozen views of r27 are built and pass their checks, and read setup +8.7
-ps at SS with the hand-off SDC (r24's read -0.6 ps). The integration notes
+`make handoff` builds and checks the hand-off views of either level; both
+levels' views of r27 are built and pass their checks. The integration notes
 still take their figures from r19's views, release 1.0's frozen level, with
 the old tree.
 
@@ -134,9 +130,12 @@ placed cells by 3,919; the clock network's power rose by 1.7 mW.
 
 Still open:
 
-- **The kit-update ECO on r27's database** has not been signed off here.
-  Its stages (`make eco_gds`) started on r27's database; their result and
-  sign-off are not in these figures.
+- **One `make signoff` of the final flow from a clean checkout** has not
+  run. r27's stages up to detailed placement are r19's, and a clean build
+  routes anew (below); both levels take about five hours.
+- The hand-off SDC counts port budgets from the mean clock arrival. With it
+  r27's frozen views read setup +8.7 ps at SS (r24's: -0.6 ps) and its
+  kit-update ECO's views -0.7 ps, where sign-off reads +30.6 and +21.6 ps.
 - The SRAM clock pins hang on the nearest leaf, about 10 ps after the mean
   register arrival at SS; 2,844 of r27's 5,228 hold buffers sit at SRAM
   input pins. That hang is the next cause to take.
