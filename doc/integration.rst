@@ -180,13 +180,17 @@ registers, as sign-off measures it with that driver on the clock pin:
      - 80.2 ps
      - 64.1 ps
 
-Seen from the NPU, against the clock edge at the block's pin, an input must
-therefore arrive by its budget plus that arrival, and must hold until the
-arrival itself. The index input's 610 ps thus reads 978.1 ps at SS, and its
-data must stay valid for 228.0 ps after the edge at FF. An output is valid by
-the period less its budget after the mean arrival (931.1 ps after the edge at
-the pin for the writeback at SS), which leaves the budget to the NPU if its
-capturing registers see the edge as late as the block's do. The registers on
+Sign-off, and the mode's own SDC, count each budget from one register: the
+one whose clock arrival lies nearest that mean. A maximum delay counts from
+its late arrival and a minimum delay from its early arrival, since OpenSTA
+times a ``-reference_pin`` so under the 5% derates. On r27's frozen level
+at SS, for instance, that register sits at 290.3 ps early and 333.9 ps late
+in ``func``, about the mean of 312.1 ps (``build/handoff/frozen/objects``,
+views rebuilt on r27 with this page's scripts). Seen from the NPU, against
+the clock edge at the block's pin, an input must therefore arrive by its
+budget plus the late arrival, and must hold until the early arrival. An
+output is valid by the period less its budget after the late arrival. The
+hand-off SDCs carry these numbers for each mode and corner. The registers on
 port paths lie within 24.0 ps of the mean (sign-off of r19).
 
 Resets
@@ -253,11 +257,9 @@ default, which takes ``build/flow/results/11_final.odb`` with its GDS and
 netlist, so ``make gds`` must have run first. ``LEVEL=eco`` names the
 kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 ``.v``) with the updated kit's Liberty files and extraction rules in
-``build/eco/kit``; its views of run r21, the signed-off kit-update ECO,
-were built and their checks pass (setup at SS -13.3 ps on ``idx_ready``
-with the hand-off SDC, where sign-off reads +11.95 ps; "Run r21: the
-kit-update ECO's routing markers routed again"). The routed database
-itself stays in the flow's results. Each view is a stage that reruns only when
+``build/eco/kit``; its views of run r27, the signed-off kit-update ECO,
+were built and their checks pass (table under Constraints below). The
+routed database itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
 at two threads (run r07).
 
@@ -292,7 +294,7 @@ at two threads (run r07).
    * - constraints
      - ``sce_func_ss.sdc`` and so on, one for each mode and corner
      - ``handoff_sdc``
-     - ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``handoff/arrival.tcl`` and ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
      - 0.7 to 0.8 min each
    * - timing views
      - ``sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
@@ -302,7 +304,7 @@ at two threads (run r07).
    * - checks
      - ``build/handoff/LEVEL/reports``
      - ``handoff_check``
-     - ``handoff/check_timing.tcl`` for each mode and corner, ``handoff/check_views.py``
+     - ``handoff/check_timing.tcl`` and ``handoff/port_slack.py`` for each mode and corner, ``handoff/check_views.py``
      - 0.6 min each
 
 The whole set took 10.9 minutes from a clean build folder (run r07). ``make
@@ -326,68 +328,104 @@ are not used, and the 18 index inputs that six lanes do not read (run r07).
 The ECO level takes the copy of the rules with raised capacitance.
 
 **Constraints.** Each SDC stands alone: it sets no variable, sources no file
-and gives every port delay as a number. ``handoff/sdc.py`` takes the mode's
-own SDC, adds the mean clock arrival of the table above to each input delay
-and subtracts it from each output delay. The arrival is read with the mode's
-own SDC in a timing session of the routed database and its extraction, at
-each corner, and the file header says so. There is therefore one SDC for
-each mode and corner. Read on the netlist and parasitics, every SDC leaves no
-clock, loop or generated-clock finding. In ``func`` no endpoint is
-unconstrained. In ``shift`` 9,539 endpoints are, exactly as with the mode's
-own SDC, because OpenSTA passes no edge through a clock gate whose test
-enable is held at 1.
+and gives every port delay as a number. ``handoff/arrival.tcl`` reads the
+mode's own SDC in a timing session of the routed database and its
+extraction, at each corner, and writes the mean clock arrival and the early
+and late arrival of the register that the SDC counts the budgets from.
+``handoff/sdc.py`` then adds the late arrival to each maximum input delay and
+the early one to each minimum input delay, and takes them from the output
+delays alike; the file header names the register and its arrivals. There is
+therefore one SDC for each mode and corner. Read on the netlist and
+parasitics, every SDC leaves no clock, loop or generated-clock finding. In
+``func`` no endpoint is unconstrained. In ``shift`` 9,539 endpoints are,
+exactly as with the mode's own SDC, because OpenSTA passes no edge through a
+clock gate whose test enable is held at 1 (run r07).
 
-.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off of r19
+Each check session also writes every port's worst setup and hold slack, and
+``handoff/port_slack.py`` compares them with the slacks that the mode's own
+SDC gives on the routed database: a port that differs by more than 0.2 ps, or
+is timed with one SDC only, fails the check. On r27's views both levels pass
+at every mode and corner, 654 ports each, with at most 0.05 ps between the
+two (the rounding of the delays to 0.1 ps).
+
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off, run r27 (views rebuilt with this page's scripts)
    :header-rows: 1
 
-   * - mode, corner
+   * - level, mode, corner
      - setup, hand-off
      - setup, sign-off
      - hold, hand-off
      - hold, sign-off
-   * - ``func``, SS
-     - -13.0
-     - +11.3
-     - +14.5
-     - +12.3
-   * - ``func``, TT
-     - +49.2
-     - +67.1
-     - +6.3
-     - +6.3
-   * - ``func``, FF
-     - +84.1
-     - +98.9
-     - +4.5
-     - +3.1
-   * - ``shift``, SS
-     - +760.1
-     - +760.1
-     - +25.3
-     - +12.3
-   * - ``shift``, TT
-     - +818.8
-     - +818.8
-     - +12.9
-     - +6.3
-   * - ``shift``, FF
-     - +850.5
-     - +850.5
-     - +5.8
-     - +3.1
+   * - frozen, ``func``, SS
+     - +30.5
+     - +30.6
+     - +18.3
+     - +18.3
+   * - frozen, ``func``, TT
+     - +81.9
+     - +81.9
+     - +10.4
+     - +10.4
+   * - frozen, ``func``, FF
+     - +109.1
+     - +109.1
+     - +4.7
+     - +4.7
+   * - frozen, ``shift``, SS
+     - +758.6
+     - +758.7
+     - +21.0
+     - +18.3
+   * - frozen, ``shift``, TT
+     - +817.7
+     - +817.7
+     - +12.7
+     - +10.4
+   * - frozen, ``shift``, FF
+     - +849.5
+     - +849.5
+     - +5.9
+     - +4.7
+   * - ECO, ``func``, SS
+     - +21.6
+     - +21.6
+     - +17.8
+     - +17.8
+   * - ECO, ``func``, TT
+     - +73.2
+     - +73.2
+     - +10.8
+     - +10.8
+   * - ECO, ``func``, FF
+     - +101.1
+     - +101.0
+     - +5.2
+     - +5.2
+   * - ECO, ``shift``, SS
+     - +755.2
+     - +755.2
+     - +22.7
+     - +17.8
+   * - ECO, ``shift``, TT
+     - +815.5
+     - +815.5
+     - +13.0
+     - +10.8
+   * - ECO, ``shift``, FF
+     - +848.1
+     - +848.1
+     - +6.4
+     - +5.2
 
-Setup in ``func`` reads up to 24.3 ps worse with the hand-off SDC, which
-leaves it negative at SS. Sign-off times the port delays from one register
-near the mean, whose arrival takes the late derate, while the hand-off SDC
-counts from the mean itself. The worst port is ``idx_ready``, at -13.0 ps at
-SS: its path starts at the reset synchronizer's second stage at the south
-edge and ends at the north edge (r19's arrivals at that register were not
-read). The top should give
-``idx_ready`` that much more of its budget, or read it from the netlist and
-SPEF. Hold in ``func`` reads the same with both SDCs at TT, and 2.2 and 1.4
-ps better with the hand-off SDC at SS and FF. Hold in ``shift`` reads better with
-the hand-off SDC, in part because of the endpoints that OpenSTA leaves
-untimed behind the clock gates; sign-off times those.
+The sign-off figure is the least of its setup and output-setup items, or of
+its hold and output-hold items, for the mode and corner. Setup and hold in
+``func`` read the same with both SDCs, within 0.1 ps. Until this change the
+hand-off SDC counted from the mean arrival itself, 21.8 ps before the late
+arrival on r27's frozen level at SS, and its ``func`` setup read 22 ps worse
+than sign-off's (+8.7 ps frozen, -0.7 ps ECO, on ``idx_ready``). Hold in
+``shift`` reads 1.2 to 4.9 ps better with the hand-off SDC. The hand-off
+check leaves the endpoints behind the clock gates untimed in ``shift``, which
+sign-off times; which endpoints set sign-off's ``shift`` figures was not read.
 
 **Timing views.** Each corner's view is written in an OpenROAD session that
 holds that corner alone, from the ``func`` SDC without the driving cell,

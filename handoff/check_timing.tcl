@@ -82,6 +82,10 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
+# Each port's slack with the hand-off SDC, which port_slack.py compares with the mode's own SDC
+source $::env(HANDOFF_DIR)/port_slack.tcl
+write_port_slack $::env(PORT_SLACK_OUT)
+
 if {[llength $loaded]} {
   error "[llength $loaded] loaded nets have no parasitics, first [lrange $loaded 0 9]"
 }

@@ -91,10 +91,12 @@ define handoff_sdc_stage
 handoff_sdc_$(1)_$(2): handoff_spef
 	@mkdir -p $(HANDOFF_OBJECTS)
 	@$(HANDOFF_STAGE) --name sdc_$(1)_$(2) \
-	  --inputs $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_LIBS_$(2)) constraints/$(1).sdc handoff/arrival.tcl handoff/sdc.py $(HANDOFF_COMMON) \
-	  --outputs $(HANDOFF_OBJECTS)/arrival_$(1)_$(2).txt $(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt $(HANDOFF_VIEWS)/sce_$(1)_$(2).sdc -- \
+	  --inputs $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_LIBS_$(2)) constraints/$(1).sdc handoff/arrival.tcl handoff/port_slack.tcl \
+	    handoff/sdc.py $(HANDOFF_COMMON) \
+	  --outputs $(HANDOFF_OBJECTS)/arrival_$(1)_$(2).txt $(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt \
+	    $(HANDOFF_OBJECTS)/port_slack_own_$(1)_$(2).txt $(HANDOFF_VIEWS)/sce_$(1)_$(2).sdc -- \
 	  sh -c 'env HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" MODE_SDC=constraints/$(1).sdc ARRIVAL_OUT=$(HANDOFF_OBJECTS)/arrival_$(1)_$(2).txt \
-	      UNCONSTRAINED_OUT=$(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt \
+	      UNCONSTRAINED_OUT=$(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt PORT_SLACK_OUT=$(HANDOFF_OBJECTS)/port_slack_own_$(1)_$(2).txt \
 	      $(OPENROAD) handoff/arrival.tcl \
 	    && python3 handoff/sdc.py --source constraints/$(1).sdc --mode $(1) --corner $(2) \
 	      --arrival $(HANDOFF_OBJECTS)/arrival_$(1)_$(2).txt --database $(HANDOFF_ODB) --output $(HANDOFF_VIEWS)/sce_$(1)_$(2).sdc'
@@ -127,11 +129,16 @@ define handoff_check_stage
 handoff_check_$(1)_$(2): handoff_netlist handoff_sdc_$(1)_$(2)
 	@$(HANDOFF_STAGE) --name check_$(1)_$(2) \
 	  --inputs $(HANDOFF_VIEWS)/sce.v $(HANDOFF_SPEF) $(HANDOFF_VIEWS)/sce_$(1)_$(2).sdc $(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt \
-	    $(HANDOFF_LIBS_$(2)) handoff/check_timing.tcl $(HANDOFF_COMMON) \
-	  --outputs $(HANDOFF_REPORTS)/check_$(1)_$(2).txt -- \
-	  env HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_VIEWS)/sce.v MODE_SDC=$(HANDOFF_VIEWS)/sce_$(1)_$(2).sdc \
-	    REFERENCE_UNCONSTRAINED=$(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt \
-	    CORNER_NAME=$(call handoff_corner_name,$(2)) CHECK_OUT=$(HANDOFF_REPORTS)/check_$(1)_$(2).txt $(OPENROAD) handoff/check_timing.tcl
+	    $(HANDOFF_OBJECTS)/port_slack_own_$(1)_$(2).txt $(HANDOFF_LIBS_$(2)) handoff/check_timing.tcl handoff/port_slack.tcl \
+	    handoff/port_slack.py $(HANDOFF_COMMON) \
+	  --outputs $(HANDOFF_REPORTS)/check_$(1)_$(2).txt $(HANDOFF_REPORTS)/port_slack_$(1)_$(2).txt -- \
+	  sh -c 'env HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_VIEWS)/sce.v MODE_SDC=$(HANDOFF_VIEWS)/sce_$(1)_$(2).sdc \
+	      REFERENCE_UNCONSTRAINED=$(HANDOFF_OBJECTS)/unconstrained_$(1)_$(2).txt \
+	      PORT_SLACK_OUT=$(HANDOFF_OBJECTS)/port_slack_handoff_$(1)_$(2).txt \
+	      CORNER_NAME=$(call handoff_corner_name,$(2)) CHECK_OUT=$(HANDOFF_REPORTS)/check_$(1)_$(2).txt $(OPENROAD) handoff/check_timing.tcl \
+	    && python3 handoff/port_slack.py --own $(HANDOFF_OBJECTS)/port_slack_own_$(1)_$(2).txt \
+	      --handoff $(HANDOFF_OBJECTS)/port_slack_handoff_$(1)_$(2).txt > $(HANDOFF_REPORTS)/port_slack_$(1)_$(2).txt; \
+	    status=$$$$?; cat $(HANDOFF_REPORTS)/port_slack_$(1)_$(2).txt; exit $$$$status'
 handoff_check: handoff_check_$(1)_$(2)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_stage,$(mode),$(corner)))))

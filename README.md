@@ -109,9 +109,17 @@ instance in place, repairs setup, hold and slew on the updated Liberty and
 extraction at SS, TT and FF, routes and patches its changes, and routes
 again the nets of the markers that the patches leave (`make eco_gds`).
 `make handoff` builds and checks the hand-off views of either level; both
-levels' views of r27 are built and pass their checks. The integration notes
-still take their figures from r19's views, release 1.0's frozen level, with
-the old tree.
+levels' views of r27 are built and pass their checks. The hand-off SDC now
+counts each port budget from the late arrival (maximum delays) or the early
+arrival (minimum delays) of the register that the mode's own SDC counts
+from, as sign-off does, and a new check compares every port's setup and hold
+slack under the hand-off SDC with the mode's own: on r27's views, rebuilt
+with it, all 654 ports agree within 0.05 ps at every mode and corner of both
+levels, and `func` setup at SS reads +30.5 ps (frozen) and +21.6 ps (ECO)
+where it read +8.7 and -0.7 ps before ([integration](doc/integration.rst),
+Hand-off views). The integration notes
+take most figures from r19's views, release 1.0's frozen level, with the old
+tree; their hand-off constraints section takes r27's.
 
 What r27 changed against r24 ([record](runs/r26_r27_clock_tree.rst)): the
 tree builder put the 82 clock gates on a tree of their own, which shared
@@ -133,9 +141,6 @@ Still open:
 - **One `make signoff` of the final flow from a clean checkout** has not
   run. r27's stages up to detailed placement are r19's, and a clean build
   routes anew (below); both levels take about five hours.
-- The hand-off SDC counts port budgets from the mean clock arrival. With it
-  r27's frozen views read setup +8.7 ps at SS (r24's: -0.6 ps) and its
-  kit-update ECO's views -0.7 ps, where sign-off reads +30.6 and +21.6 ps.
 - The SRAM clock pins hang on the nearest leaf, about 10 ps after the mean
   register arrival at SS; 2,844 of r27's 5,228 hold buffers sit at SRAM
   input pins. That hang is the next cause to take.
