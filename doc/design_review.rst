@@ -143,25 +143,25 @@ the run or the test that covers it and where it stands.
      - status
    * - 1. Hold margin spent by routing: +3.3 ps after the tree, -6.5 ps on the routed database, and TT never repaired.
      - The stages from the tree on repair SS, TT and FF; global routing repairs hold again on the legalized placement (+4.0, then +9.0 ps). The post-route ECO takes each mode's and corner's hold misses from a session of its own, since one session with three corners mistimed the port budgets.
-     - runs r09a, r09b, r11, r13, r15 and r19 (clean checkout)
-     - closed: sign-off of r13, r15 and r19 passes slack 39 of 39 (r19: hold +12.3, +6.3 and +3.1 ps at SS, TT and FF) and ends SIGNOFF PASS
+     - runs r09a, r09b, r11, r13, r15, r19 (clean checkout) and r28 (clean checkout of the final flow)
+     - closed: sign-off of r13, r15, r19 and r28 passes slack 39 of 39 (r28: hold +17.6, +10.4 and +4.8 ps at SS, TT and FF) and ends SIGNOFF PASS
    * - 2. Scan hops between clock leaves.
      - ``flow/scan_reorder.py`` orders each chain by clock leaf after the tree (stage 8_2_scan_reorder): cross-leaf hops 5,206 to 1,597.
      - run r09 (first routed run with it); shift simulation 16 of 16 on the final netlist of r09a
      - closed
    * - 3. Clock tree: 430 ps insertion, 1,919 leaf delay buffers, 8,408 hold buffers after the tree.
      - The breakdown by cause is in ``runs/r07_hold_buffers.txt``: 2,677 hold buffers at SRAM pins, 3,754 on scan hops, 922 functional. Every buffered scan hop crosses leaves. Run r23 tried the tree builder's own options (level balancing, a stronger root, larger clusters): the latest sink still arrives at about 449 ps at the tree stage. Run r25 found the cause: the builder puts the 82 clock gates on a tree of their own, which shares only the port buffer with the registers' tree, and pads the register tree by 92 ps to match the gates' branches (up to 195 ps below the requantizer's gates). The tree (``flow/gate_clones.tcl``, ``flow/cts.tcl``) clones each gate by register group (595 gates of at most 16 registers within 20 um) and builds them into the register tree through stand-in flops; the leaf balance treats a gate as a leaf and takes every flop's clock pin (run r26 failed port skew on the reset synchronizer's flop, which the balance had left out). Run r27, routed and signed off, against r24 (the old tree): mean clock arrival 312.1 against 368.1 ps at SS and 190.9 against 228.0 ps at FF, delay buffers 1,253 against 1,921, hold buffers 5,228 against 7,849 (SRAM pins 2,844 against 4,286, scan hops 700 against 1,393, functional 1,396 against 1,608), placed cells 69,840 against 73,759, port register skew 29.8 against 24.0 ps; clock network power 8.98 against 7.30 mW at TT.
-     - ``flow/hold_buffers.py`` on r07, r24 and r27; runs r23, r25, r26 and r27 (``runs/r26_r27_clock_tree.rst``)
-     - closed: r27 ends SIGNOFF PASS for the frozen design and for the kit-update ECO on its database, with every own check passing. The SRAM clock pins still hang on the nearest leaf, where most of the remaining hold buffers sit.
+     - ``flow/hold_buffers.py`` on r07, r24, r27 and r28; runs r23, r25, r26 and r27 (``runs/r26_r27_clock_tree.rst``), and r28 (``runs/r28_clean_checkout.rst``), which builds the same tree from a clean checkout
+     - closed: r27, and r28 from a clean checkout, end SIGNOFF PASS for the frozen design and for the kit-update ECO on its database, with every own check passing. The SRAM clock pins still hang on the nearest leaf, where most of the remaining hold buffers sit; a first trial of hanging them higher in the tree (r28's record) was stopped.
    * - 4. Post-route ECO stopped the router on DRT-1231.
      - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too. ``flow/eco_route.sh`` checks each round with every net regular and routes the nets of its markers again in the next round, and fails on an open net. ``flow/eco_patch.sh`` then mends each corner-spacing marker left by extending one of its two line ends along its track, kept only where the router's check finds the marker gone and nothing new beside it. In the kit-update ECO, ``eco/kit_reroute.sh`` then routes again, in rounds, the nets that each marker left names, once a check centred on the marker confirms it, and patches what their new wires leave.
      - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets), r11 (checked rounds: 139 markers on the ECO's nets to 66, sign-off 52, no open net), r12 (kit-update ECO: 1,043 to 929 in two rounds, sign-off 779 and 2 shorts), r13 and r15 (97 to 37 in four rounds, all 22 corner-spacing markers patched, sign-off routing and drc clean), r14 (kit-update ECO: all 667 corner-spacing markers patched, 95 end-of-line markers left), r16 (kit-update ECO: 759 markers patched, end-of-line ones among them; sign-off routing, drc and lvs clean), r19 (82 to 48 in four rounds, 40 of 48 patched, sign-off routing and drc clean), r20 (kit-update ECO: 812 of 1,028 patched; sign-off 16 routing markers at five places and 2 DRC markers), r21 (kit-update ECO: 16 confirmed markers, 1 after one round, 0 after two; sign-off routing, drc and lvs clean)
-     - closed: r13, r15 and r19 end SIGNOFF PASS for the frozen design, and r21 for the kit-update ECO
+     - closed: r13, r15, r19 and r28 end SIGNOFF PASS for the frozen design, and r21 and r28 for the kit-update ECO
    * - 5. Four surviving mutants and one uncovered branch.
      - Directed tests kill ``sce_requant.sv:93`` and cover the scan bypass of the reset synchronizer. The other three are equivalent under every input the interface allows; the README gives each argument.
      - ``signoff --only bench,coverage,mutants``: 29 of 30, 18 of 20, 100% lines and branches
      - closed
    * - 6. The routed picture shows the macros and units poorly.
      - ``flow/place_picture.py --by-unit`` colours cells by unit and names the macros; the README opens with it.
-     - ``runs/r07_units.png``, ``runs/r11_units.png``, ``runs/r13_units.png``, ``runs/r19_units.png``
+     - ``runs/r07_units.png``, ``runs/r11_units.png``, ``runs/r13_units.png``, ``runs/r19_units.png``, ``runs/r27_units.png``, ``runs/r28_units.png``
      - closed

@@ -183,10 +183,9 @@ registers, as sign-off measures it with that driver on the clock pin:
 Sign-off, and the mode's own SDC, count each budget from one register: the
 one whose clock arrival lies nearest that mean. A maximum delay counts from
 its late arrival and a minimum delay from its early arrival, since OpenSTA
-times a ``-reference_pin`` so under the 5% derates. On r27's frozen level
-at SS, for instance, that register sits at 290.3 ps early and 333.9 ps late
-in ``func``, about the mean of 312.1 ps (``build/handoff/frozen/objects``,
-views rebuilt on r27 with this page's scripts). Seen from the NPU, against
+times a ``-reference_pin`` so under the 5% derates. On r28's frozen level
+at SS, for instance, that register sits at 289.0 ps early and 334.8 ps late
+in ``func``, about the mean of 311.9 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
 the clock edge at the block's pin, an input must therefore arrive by its
 budget plus the late arrival, and must hold until the early arrival. An
 output is valid by the period less its budget after the late arrival. The
@@ -346,9 +345,11 @@ Each check session also writes every port's worst setup and hold slack, and
 SDC gives on the routed database: a port that differs by more than 0.2 ps, or
 is timed with one SDC only, fails the check. On r27's views both levels pass
 at every mode and corner, 654 ports each, with at most 0.05 ps between the
-two (the rounding of the delays to 0.1 ps).
+two (the rounding of the delays to 0.1 ps), and so do r28's (run r28, one
+``make signoff`` from a clean checkout, with ``make handoff`` of both levels
+after it).
 
-.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off, run r27 (views rebuilt with this page's scripts)
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off, run r28 (views of commit dd163d3)
    :header-rows: 1
 
    * - level, mode, corner
@@ -357,64 +358,64 @@ two (the rounding of the delays to 0.1 ps).
      - hold, hand-off
      - hold, sign-off
    * - frozen, ``func``, SS
-     - +30.5
-     - +30.6
-     - +18.3
-     - +18.3
+     - +31.4
+     - +31.4
+     - +17.6
+     - +17.6
    * - frozen, ``func``, TT
-     - +81.9
-     - +81.9
+     - +81.1
+     - +81.1
      - +10.4
      - +10.4
    * - frozen, ``func``, FF
-     - +109.1
-     - +109.1
-     - +4.7
-     - +4.7
+     - +108.9
+     - +108.9
+     - +4.8
+     - +4.8
    * - frozen, ``shift``, SS
      - +758.6
-     - +758.7
-     - +21.0
-     - +18.3
+     - +758.6
+     - +20.9
+     - +17.6
    * - frozen, ``shift``, TT
      - +817.7
      - +817.7
-     - +12.7
+     - +12.5
      - +10.4
    * - frozen, ``shift``, FF
      - +849.5
      - +849.5
-     - +5.9
-     - +4.7
+     - +6.0
+     - +4.8
    * - ECO, ``func``, SS
-     - +21.6
-     - +21.6
-     - +17.8
-     - +17.8
+     - +21.0
+     - +21.0
+     - +17.4
+     - +17.4
    * - ECO, ``func``, TT
-     - +73.2
-     - +73.2
+     - +73.4
+     - +73.4
      - +10.8
      - +10.8
    * - ECO, ``func``, FF
-     - +101.1
-     - +101.0
+     - +100.5
+     - +100.5
      - +5.2
      - +5.2
    * - ECO, ``shift``, SS
-     - +755.2
-     - +755.2
-     - +22.7
-     - +17.8
+     - +755.1
+     - +755.1
+     - +22.0
+     - +17.4
    * - ECO, ``shift``, TT
-     - +815.5
-     - +815.5
-     - +13.0
+     - +815.4
+     - +815.4
+     - +12.8
      - +10.8
    * - ECO, ``shift``, FF
      - +848.1
      - +848.1
-     - +6.4
+     - +6.2
      - +5.2
 
 The sign-off figure is the least of its setup and output-setup items, or of
@@ -423,7 +424,7 @@ its hold and output-hold items, for the mode and corner. Setup and hold in
 hand-off SDC counted from the mean arrival itself, 21.8 ps before the late
 arrival on r27's frozen level at SS, and its ``func`` setup read 22 ps worse
 than sign-off's (+8.7 ps frozen, -0.7 ps ECO, on ``idx_ready``). Hold in
-``shift`` reads 1.2 to 4.9 ps better with the hand-off SDC. The hand-off
+``shift`` reads 1.0 to 4.6 ps better with the hand-off SDC (r28). The hand-off
 check leaves the endpoints behind the clock gates untimed in ``shift``, which
 sign-off times; which endpoints set sign-off's ``shift`` figures was not read.
 
