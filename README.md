@@ -8,50 +8,51 @@ registers and writes the tile group back, requantized to INT8, as one 256-bit
 beat. It is closed flat on ASAP7 at 938 ps (1066 MHz) at SS, 0.63 V, 100 C,
 with ten SRAM macros, full scan and clock gating. `LANES` is 6.
 
-<img src="runs/r27_units.png" alt="final placement of run r27 by unit, macros named" width="420">
+<img src="runs/r28_units.png" alt="final placement of run r28 by unit, macros named" width="420">
 
-The routed layouts of run r27, M2 to M7, are
-[runs/r27_layout.png](runs/r27_layout.png) (frozen design) and
-[runs/r27_eco_layout.png](runs/r27_eco_layout.png) (kit-update ECO). The specification is in `doc/`
+The routed layouts of run r28, M2 to M7, are
+[runs/r28_layout.png](runs/r28_layout.png) (frozen design) and
+[runs/r28_eco_layout.png](runs/r28_eco_layout.png) (kit-update ECO). The specification is in `doc/`
 ([spec](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [design review](doc/design_review.rst)),
 and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures of the frozen design come from run r27: commit 0b18080 in a copy of
-the build of run r19 (one `make signoff` of 9260e5e from a clean checkout,
-RTL of commit 05ba676). Its stages up to detailed placement were r19's, up
-to date; every stage from the clock tree (`8_1_tree`) on ran again, and
-`signoff run signoff/sce.toml --record` ends SIGNOFF PASS
-([record](runs/r26_r27_clock_tree.rst), [lines](runs/r27_signoff.txt)).
-Figures of the kit-update ECO come from the same run: `make eco_gds` of
-0b18080 on r27's frozen database, with `signoff run signoff/sce_eco.toml
---record`, which ends SIGNOFF PASS ([lines](runs/r27_eco_signoff.txt)).
-Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` of commit 917cdcd
-(runs r19 to r22, [record](runs/r22_release.rst)); r24 and r27 are not
-releases. CI (`make ci`) passed 10 of 10 checks on a clean clone of
-8ea156e in 13.8 minutes; the commits after it change only records and docs.
+Figures of both levels come from run r28: one `make signoff
+SIGNOFF_FLAGS=--record` of commit 6f98e25 (RTL of commit 05ba676) from a
+clean checkout, whose build folder started empty
+([record](runs/r28_clean_checkout.rst)). It built the frozen design to GDS,
+the kit-update ECO on that database, ran the own checks of both levels, and
+both `signoff run signoff/sce.toml --record` and `signoff run
+signoff/sce_eco.toml --record` end SIGNOFF PASS ([lines](runs/r28_signoff.txt),
+[ECO](runs/r28_eco_signoff.txt)). Commits after 6f98e25 change no input of
+either level's stages. Release 1.1 is `make signoff SIGNOFF_FLAGS=--release`
+of commit 8e94325 on r28's build (run r29, tag `v1.1`,
+[record](runs/r29_release.rst)): SIGNOFF PASS for both levels, every own
+check passing. CI (`make ci`) passed 10 of 10 checks
+on a clean clone of dd163d3 in 13.8 minutes; the commits after it change
+only records and docs.
 
-| target | limit | frozen design, r27 | kit-update ECO, r27 | where |
+| target | limit | frozen design, r28 | kit-update ECO, r28 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +30.6 ps, TNS 0 | +21.6 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +18.3, +10.4, +4.7 ps | +17.8, +10.8, +5.2 ps | sign-off |
-| shift mode | no negative slack | setup +758.6 ps, hold +4.7 ps | setup +755.2 ps, hold +5.2 ps | sign-off |
-| port registers | within 46.9 ps of the mean arrival | 29.8 ps | 27.5 ps | sign-off |
-| clock pin slew at TT | at most 60 ps | 57.9 ps | 58.4 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +31.4 ps, TNS 0 | +21.0 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +17.6, +10.4, +4.8 ps | +17.4, +10.8, +5.2 ps | sign-off |
+| shift mode | no negative slack | setup +758.6 ps, hold +4.8 ps | setup +755.1 ps, hold +5.2 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 30.1 ps | 28.1 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 55.7 ps | 56.4 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
-| placed cells | about 50,000, at most 100,000 | 69,840 (53,892 logic cells) | 71,895 | sign-off |
-| DRC, LVS, routing | clean | clean: no routing marker, LVS clean, no DRC marker on the 85 windows the deck ran | clean: no routing marker, LVS clean, no DRC marker on the 85 windows | sign-off |
+| placed cells | about 50,000, at most 100,000 | 69,836 (53,892 logic cells) | 71,899 | sign-off |
+| DRC, LVS, routing | clean | routing: no open, short or rule violation; LVS clean; the DRC check passes on the 85 windows that the deck ran | same | sign-off |
 | power at TT | for IR | 97.5 mW, 74.0 mW of it in the macros, 9.0 mW in the clock network | 97.8 mW | sign-off |
-| IR drop | 3% per rail | 1.21% (8.5 mV) | 1.21% (8.5 mV) | sign-off |
+| IR drop | 3% per rail | 1.21% (8.5 mV) on VDD, 1.13% on VSS | 1.21% (8.5 mV) on VDD, 1.17% on VSS | sign-off |
 | tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 11.60% | 11.40% | `checks/layout_figures.py slvt` |
+| SLVT share | at most 32% | 11.60% | 11.41% | `checks/layout_figures.py slvt` |
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | covered: worst margin +8.6 ps on `output_data[8]` of the writeback (slack 26.8, penalty 16.6 ps) | measured loss after replacement: median 1.3 ps, loss/estimate median 1.03 | `checks/layout_figures.py penalty`; `make eco_penalty` |
-| changed instances outside the ban | at most 10% | | 8 (0.01%): 4 hold, 4 slew | `checks/eco_figures.py` |
+| ECO penalty per endpoint | covered by setup slack | covered: no endpoint short, worst margin +20.9 ps after the trial replacement | measured loss after replacement: median 1.3 ps, loss/estimate median 1.03 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| changed instances outside the ban | at most 10% | | 15 (0.02%): 6 hold, 9 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
 | control outputs after reset | never unknown | 5 of 5 | 5 of 5 | `checks/reset_xprop.sh` |
@@ -59,37 +60,39 @@ releases. CI (`make ci`) passed 10 of 10 checks on a clean clone of
 | coverage | 90% lines and branches | 100% lines, 100% branches | same | sign-off `coverage` |
 
 The clock tree against the old one (r24), as the review of r07 asked
-([record](runs/r26_r27_clock_tree.rst)):
+([record](runs/r26_r27_clock_tree.rst)); r28 built the same tree from a
+clean checkout, and its stages up to the repair after the tree gave r27's
+figures:
 
-| figure | r07 | r24 | r27 |
-|---|---|---|---|
-| trees of `clk`, clock gates | two, 82 | two, 82 | one, 595 |
-| mean clock arrival at SS, at FF | about 430 ps at SS | 368.1, 228.0 ps | 312.1, 190.9 ps |
-| port register skew at SS | 25.2 ps | 24.0 ps | 29.8 ps |
-| leaf balance delay buffers | 1,919 | 1,921 | 1,253 |
-| hold buffers: all, SRAM pins, scan hops, functional | 8,860; 2,677; 3,754; 922 | 7,849; 4,286; 1,393; 1,608 | 5,228; 2,844; 700; 1,396 |
-| placed cells | 74,800 | 73,759 | 69,840 |
+| figure | r07 | r24 | r27 | r28 |
+|---|---|---|---|---|
+| trees of `clk`, clock gates | two, 82 | two, 82 | one, 595 | one, 595 |
+| mean clock arrival at SS, at FF | about 430 ps at SS | 368.1, 228.0 ps | 312.1, 190.9 ps | 311.9, 190.6 ps |
+| port register skew at SS | 25.2 ps | 24.0 ps | 29.8 ps | 30.1 ps |
+| leaf balance delay buffers | 1,919 | 1,921 | 1,253 | 1,253 |
+| hold buffers: all, SRAM pins, scan hops, functional | 8,860; 2,677; 3,754; 922 | 7,849; 4,286; 1,393; 1,608 | 5,228; 2,844; 700; 1,396 | 5,228; 2,844; 700; 1,396 |
+| placed cells | 74,800 | 73,759 | 69,840 | 69,836 |
 
 ## Status
 
-**Both levels of run r27, with the new clock tree, are signed off, and
-every own check of each passes.** `signoff run signoff/sce.toml --record`
-and `signoff run signoff/sce_eco.toml --record` end SIGNOFF PASS
-([lines](runs/r27_signoff.txt), [ECO](runs/r27_eco_signoff.txt)), and
-`signoff/pending` is empty. With r27 the last finding of the r07 review
-(finding 3, the clock tree) is closed. What keeps closure open is that r27
-is not one `make signoff` from a clean checkout (below). Neither r24 nor
-r27 has run with `--release`; release 1.0 (tag `v1.0` on commit 917cdcd,
-runs r19 and r21, old tree) stays the last release.
+**Closure is complete: one `make signoff` from a clean checkout (run r28)
+signs off both levels, and every own check of each passes on the same
+layout.** The recipe built the frozen design and the kit-update ECO from an
+empty build folder in 3 hours 54 minutes, and `signoff run
+signoff/sce.toml --record` and `signoff run signoff/sce_eco.toml --record`
+end SIGNOFF PASS ([record](runs/r28_clean_checkout.rst),
+[lines](runs/r28_signoff.txt), [ECO](runs/r28_eco_signoff.txt));
+`signoff/pending` is empty. Every finding of the r07 review is closed
+(finding 3, the clock tree, by r27; [design review](doc/design_review.rst)).
+Release 1.1 (tag `v1.1` on commit 8e94325, run r29) is `make signoff
+SIGNOFF_FLAGS=--release` on r28's build: both `signoff run --release` runs
+end SIGNOFF PASS, `record` passes on both, and every own check passes in
+the same run ([record](runs/r29_release.rst)).
 
-How r27 was built: the stages up to detailed placement are those of run
-r19, built by one `make signoff` of 9260e5e in a clone whose build folder
-started empty. The tree's commits change the tree stage and nothing before
-it, so in a copy of that build every stage from `8_1_tree` on ran again
-(first as run r26, whose stages from detailed routing on ran on r25's tree
-stages, then as r27 from the tree stage). Detailed routing does not repeat
-between builds, so a new clean build would give a new layout of the same
-flow, which has not been signed off.
+r28 is a new layout of the flow that r27 signed off from a copy of r19's
+build: its stages up to the repair after the tree gave r27's figures, and
+detailed routing, which does not repeat between builds, gave 69,836 placed
+cells against 69,840 and setup +31.4 against +30.6 ps at SS.
 
 Closed: the specification and interface, the reference model, the full-size
 RTL, the self-checking testbench (twelve runs, all passing, with directed
@@ -109,17 +112,18 @@ instance in place, repairs setup, hold and slew on the updated Liberty and
 extraction at SS, TT and FF, routes and patches its changes, and routes
 again the nets of the markers that the patches leave (`make eco_gds`).
 `make handoff` builds and checks the hand-off views of either level; both
-levels' views of r27 are built and pass their checks. The hand-off SDC now
+levels' views of r28 are built and pass their checks. The hand-off SDC now
 counts each port budget from the late arrival (maximum delays) or the early
 arrival (minimum delays) of the register that the mode's own SDC counts
 from, as sign-off does, and a new check compares every port's setup and hold
-slack under the hand-off SDC with the mode's own: on r27's views, rebuilt
-with it, all 654 ports agree within 0.05 ps at every mode and corner of both
-levels, and `func` setup at SS reads +30.5 ps (frozen) and +21.6 ps (ECO)
-where it read +8.7 and -0.7 ps before ([integration](doc/integration.rst),
-Hand-off views). The integration notes
-take most figures from r19's views, release 1.0's frozen level, with the old
-tree; their hand-off constraints section takes r27's.
+slack under the hand-off SDC with the mode's own: on the views of r27
+(rebuilt with it) and of r28, all 654 ports agree within 0.05 ps at every
+mode and corner of both levels, and `func` setup at SS reads as sign-off
+does, +31.4 ps (frozen) and +21.0 ps (ECO) on r28; on r27 it had read +8.7
+and -0.7 ps before the change ([integration](doc/integration.rst),
+Hand-off views). The integration notes take most figures from r19's views,
+release 1.0's frozen level, with the old tree; their hand-off constraints
+section takes r28's.
 
 What r27 changed against r24 ([record](runs/r26_r27_clock_tree.rst)): the
 tree builder put the 82 clock gates on a tree of their own, which shared
@@ -136,17 +140,18 @@ flop's clock pin (0b18080), and r27 signs off. The mean clock arrival fell
 by 56 ps at SS, the hold buffers by 2,621, the delay buffers by 668 and the
 placed cells by 3,919; the clock network's power rose by 1.7 mW.
 
-Still open:
+Still open, none of it a sign-off item:
 
-- **One `make signoff` of the final flow from a clean checkout** has not
-  run. r27's stages up to detailed placement are r19's, and a clean build
-  routes anew (below); both levels take about five hours.
 - The SRAM clock pins hang on the nearest leaf, about 10 ps after the mean
-  register arrival at SS; 2,844 of r27's 5,228 hold buffers sit at SRAM
-  input pins. That hang is the next cause to take.
-- The clock pin slew at TT reads 57.9 ps on r27 against the 60 ps limit (a
-  fill register behind one ICGx4 clone): the clones drive their registers
-  directly.
+  register arrival at SS; 2,844 of r28's 5,228 hold buffers sit at SRAM
+  input pins, whose setup slack at SS is 460 ps or more. A trial that hung
+  them higher in the tree through buffers of their own was stopped at the
+  repair after the tree: the pins came out no earlier, and hold repair did
+  not converge ([record](runs/r28_clean_checkout.rst)). That hang is the
+  next cause to take.
+- The clock pin slew at TT reads 55.7 ps on r28 (57.9 on r27) against the
+  60 ps limit, on a fill register behind one ICGx4 clone: the clones drive
+  their registers directly.
 - `flow/eco_route.tcl` holds each untouched net's wires from the wire path
   iterator, which skips patch shapes (RECT): a probe on the CI marker case
   (a patch added to a held net) saw the router route another net through
@@ -162,13 +167,16 @@ Still open:
 - The clean-up stage routes a clock net again where a marker names one, as
   it did the root net of lane 1's gated shadow clock in r21, and keeps the
   result without timing it; sign-off judges it (r21: no timing figure moved
-  by more than 0.3 ps). In r27's frozen level it routed no net.
+  by more than 0.3 ps). In r28 the frozen level's clean-up routed no net,
+  and the kit-update ECO's routed five nets again in one round.
 - The post-route ECO removes a setup buffer on the views' slack alone and
   does not time the joined net before routing it; sign-off judges the
-  result (r24: `idx_ready` from +11.3 to +23.8 ps at SS; r27 removed none).
+  result (r24: `idx_ready` from +11.3 to +23.8 ps at SS; r27 and r28
+  removed none).
 - Detailed routing does not repeat between builds: the clean checkout's
   differs from r09's after its first pass (1,979 against 1,931
-  violations), so r19 is a new layout of the same flow, not a copy of r15.
+  violations), so r19 is a new layout of the same flow, not a copy of r15,
+  and r28 a new layout of r27's flow.
 
 ## Known misses
 
