@@ -31,8 +31,8 @@ either level's stages. Release 1.1 is `make signoff SIGNOFF_FLAGS=--release`
 of commit 8e94325 on r28's build (run r29, tag `v1.1`,
 [record](runs/r29_release.rst)): SIGNOFF PASS for both levels, every own
 check passing. CI (`make ci`) passed 10 of 10 checks
-on a clean clone of dd163d3 in 13.8 minutes; the commits after it change
-only records and docs.
+on a clean clone of 32656c2 in 14.2 minutes; the commits after it change
+only the README.
 
 | target | limit | frozen design, r28 | kit-update ECO, r28 | where |
 |---|---|---|---|---|
