@@ -33,7 +33,7 @@ eco_replace: kit_update gds
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)
 	@$(ECO_STAGE) --name eco_1_replace --env $(ROUTE_ENV) $(ECO_ENV) FILL_CELLS \
 	  --inputs $(RESULTS)/11_final.odb eco/kit_replace.tcl flow/eco_common.tcl $(ECO_ROUTE_FILES) $(ECO_KIT_FILES) $(COMMON) \
-	  --outputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv -- \
+	  --outputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv $(ECO_REPORTS)/eco_1_route_markers.txt -- \
 	  sh -c 'env $(ECO_KIT_ENV) ECO_IN=$(RESULTS)/11_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_CAUSES=$(ECO_OBJECTS)/eco_causes_replace.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_1_route $(OPENROAD) eco/kit_replace.tcl \
 	    && env ECO_ROUTE_ROUNDS=$(ECO_KIT_ROUTE_ROUNDS) flow/eco_route.sh $(ECO_OBJECTS)/eco_1_route.def $(ECO_OBJECTS)/eco_1_route_cells.txt $(ECO_RESULTS)/eco_1_replace.odb \
@@ -45,7 +45,7 @@ eco_repair: eco_replace
 	@$(ECO_STAGE) --name eco_2_repair --env $(ROUTE_ENV) $(ECO_ENV) \
 	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl \
 	    flow/eco.tcl flow/eco_common.tcl $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
-	  --outputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_causes.tsv -- \
+	  --outputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_causes.tsv $(ECO_REPORTS)/eco_2_route_markers.txt -- \
 	  sh -c 'env $(ECO_KIT_ENV) EXTRACT_DB=$(ECO_RESULTS)/eco_1_replace.odb EXTRACT_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
 	      $(OPENROAD) flow/extract.tcl \
 	    && env $(ECO_KIT_ENV) ECO_IN=$(ECO_RESULTS)/eco_1_replace.odb ECO_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
@@ -58,16 +58,15 @@ eco_repair: eco_replace
 	    && env ECO_ROUTE_ROUNDS=$(ECO_KIT_ROUTE_ROUNDS) flow/eco_route.sh $(ECO_OBJECTS)/eco_2_route.def $(ECO_OBJECTS)/eco_2_route_cells.txt $(ECO_RESULTS)/eco_2_repair.odb \
 	      $(ECO_REPORTS)/eco_2_route_markers.txt'
 
-# Line-end patches for the corner-spacing markers of both routing steps. The repair's routing writes no
-# marker list when the repair changed no cell.
+# Line-end patches for the corner-spacing markers of both routing steps. Where the repair changed no cell,
+# its routing step writes a marker list with no marker (flow/eco_route.sh).
 eco_patch: eco_repair
 	@$(ECO_STAGE) --name eco_2_patch --env $(PATCH_ENV) \
-	  --inputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_REPORTS)/eco_1_route_markers.txt $(PATCH_FILES) $(COMMON) \
+	  --inputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_REPORTS)/eco_1_route_markers.txt $(ECO_REPORTS)/eco_2_route_markers.txt \
+	    $(PATCH_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_2_patch.odb $(ECO_REPORTS)/eco_2_patch.txt -- \
-	  sh -c 'lists=$(ECO_REPORTS)/eco_1_route_markers.txt; \
-	    if [ -f $(ECO_REPORTS)/eco_2_route_markers.txt ]; then lists="$$lists $(ECO_REPORTS)/eco_2_route_markers.txt"; fi; \
-	    flow/eco_patch.sh $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_2_patch.odb $(ECO_OBJECTS)/eco_2_patch \
-	      $(ECO_REPORTS)/eco_2_patch.txt $$lists'
+	  flow/eco_patch.sh $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_2_patch.odb $(ECO_OBJECTS)/eco_2_patch \
+	    $(ECO_REPORTS)/eco_2_patch.txt $(ECO_REPORTS)/eco_1_route_markers.txt $(ECO_REPORTS)/eco_2_route_markers.txt
 
 # Routing markers that the patches leave: every signal net near each confirmed marker routed again, in
 # rounds, each round's markers given to the patches (eco/kit_reroute.sh)

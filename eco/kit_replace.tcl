@@ -106,6 +106,8 @@ foreach cause $causes {
 close $handle
 write_db $::env(ECO_OUT)
 set handle [open $::env(ECO_ROUTE)_cells.txt w]
-puts $handle [join [lmap inst $added {$inst getName}] "\n"]
+foreach inst $added {
+  puts $handle [$inst getName]
+}
 close $handle
 write_def $::env(ECO_ROUTE).def

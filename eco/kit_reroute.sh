@@ -10,7 +10,8 @@
 #   2. routes again every signal net near a confirmed marker (flow/eco_route.tcl, every other wire held);
 #   3. checks the result in strips and gives the markers on the round's nets to the line-end patches.
 # Rounds end when no confirmed marker is left, after ECO_KIT_REROUTE_ROUNDS rounds, or when a round leaves
-# no fewer markers than the database it started from; the database with the fewest is kept. A round that
+# no fewer markers than the database it started from, or when no signal net is named by or near a
+# confirmed marker; the database with the fewest is kept. A round that
 # leaves an open net ends the rounds too, and its result is not kept. Markers left are reported, and
 # sign-off judges them.
 #
@@ -80,6 +81,12 @@ for round in $(seq 0 "$rounds"); do
     best_db=$current
     best_markers=$dir/start_${round}_markers.txt
     if [ "$left" -eq 0 ] || [ "$round" -eq "$rounds" ]; then
+        break
+    fi
+    # Confirmed markers that name no signal net and have none near them leave nothing to route.
+    test -f "$dir/release_$round.txt" || { echo "ERROR: ECO reroute: no release list for round $round"; exit 1; }
+    if ! grep -q '[^[:space:]]' "$dir/release_$round.txt"; then
+        echo "ECO reroute: no signal net at the confirmed markers, no further round" | tee -a "$dir/rounds.txt"
         break
     fi
     next=$((round + 1))

@@ -219,11 +219,15 @@ foreach net [$block getNets] {
   }
   lappend release [$net getName]
 }
-if {[llength $release] == 0} {
-  error "kit_reroute: no signal net near the confirmed markers"
-}
+# A confirmed marker may name only special or clock nets, with no signal wire near it: the release list is
+# then empty, no DEF is written, and eco/kit_reroute.sh ends its rounds with the markers left for sign-off.
 set handle [open $::env(REROUTE_RELEASE) w]
 puts -nonewline $handle [join $release "\n"]
 close $handle
+if {[llength $release] == 0} {
+  file delete -force $::env(REROUTE_DEF)
+  puts "ECO reroute: no signal net named by or near the confirmed markers, nothing to route again, $clocks clock nets near them held"
+  exit 0
+}
 write_def $::env(REROUTE_DEF)
 puts "ECO reroute: [llength $release] nets named by or near the confirmed markers to route again, $clocks clock nets near them held"

@@ -414,8 +414,11 @@ if {[eco_setting ECO_CAUSES ""] ne ""} {
 write_db $eco_out
 
 # The new buffers' nets are routed in a session of its own, from this DEF (flow/eco_route.tcl).
+# With no changed cell the file is empty, and flow/eco_route.sh keeps this database as it is.
 set handle [open ${eco_route}_cells.txt w]
-puts $handle [join [concat $hold_buffers $repeaters $unbuffer_cells] "\n"]
+foreach name [concat $hold_buffers $repeaters $unbuffer_cells] {
+  puts $handle $name
+}
 close $handle
 if {[llength $hold_buffers] + [llength $repeaters] + [llength $unbuffer_cells]} {
   write_def ${eco_route}.def

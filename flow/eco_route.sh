@@ -13,7 +13,10 @@
 # usage: flow/eco_route.sh DEF CELLS OUT MARKERS
 #   DEF: the ECO's design, its changed nets without wires; CELLS: the added, resized and moved cells;
 #   OUT: the routed database; MARKERS: the markers left on routed nets, written at the end.
-# Work files are written beside DEF. With no changed cell it ends at once and leaves OUT as it is.
+# Work files are written beside DEF. A repair may change no cell's footprint or connection (in a clean
+# build of 7622ac2 the kit-update ECO's repair made five threshold swaps and nothing else): CELLS then
+# names no cell, and the stage ends at once, leaves OUT as the repair wrote it and writes MARKERS with no
+# marker. CELLS is read for names, not for its size: that build's file held one empty line.
 set -euo pipefail
 def=$1
 cells=$2
@@ -23,8 +26,11 @@ stem=${def%.def}
 rounds=${ECO_ROUTE_ROUNDS:?}
 strips=${ECO_CHECK_STRIPS:?}
 openroad_run=(openroad -no_splash -no_init -threads "$THREADS" -exit)
-if [ ! -s "$cells" ]; then
-    echo "ECO route: no changed cell, nothing to route"
+test -f "$cells" || { echo "ERROR: ECO route: no cell list $cells"; exit 1; }
+if ! grep -q '[^[:space:]]' "$cells"; then
+    test -s "$out" || { echo "ERROR: ECO route: no changed cell, and no database $out"; exit 1; }
+    echo "# markers that name a net routed in this round, written by flow/eco_route.sh: no changed cell, nothing routed" > "$markers"
+    echo "ECO route: no changed cell, nothing to route; $out is kept as it is"
     exit 0
 fi
 : > "${stem}_release_0.txt"

@@ -150,7 +150,7 @@ eco: detail_route
 	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) $(ECO_ENV) \
 	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl flow/eco.tcl flow/eco_common.tcl \
 	    $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
-	  --outputs $(RESULTS)/10_eco.odb -- \
+	  --outputs $(RESULTS)/10_eco.odb $(REPORTS)/10_eco_markers.txt -- \
 	  sh -c 'env EXTRACT_DB=$(RESULTS)/10_detail_route.odb EXTRACT_SPEF=$(OBJECTS)/10_detail_route.spef $(OPENROAD) flow/extract.tcl \
 	    && flow/eco_views.sh $(ECO_VIEW_LIST) \
 	    && env $(ECO_CORNERS) ECO_VIEW_LIST=$(ECO_VIEW_LIST) $(OPENROAD) flow/eco.tcl \

@@ -381,6 +381,29 @@ def reroute_problems(run, tag, database, before):
     return problems
 
 
+def no_change_problems(run, tag, database, cells_text):
+    """flow/eco_route.sh given a cell list that names no cell: it ends at once, leaves the database as it is and
+    writes a marker list with no marker."""
+    problems = []
+    out, markers, cells = run.work / f"{tag}.odb", run.work / f"{tag}_markers.txt", run.work / f"{tag}_cells.txt"
+    design = run.work / f"{tag}.def"
+    shutil.copyfile(database, out)
+    shutil.copyfile(CASES / "design.def", design)
+    cells.write_text(cells_text)
+    ok, text = run.ran(tag, ["flow/eco_route.sh", str(design), str(cells), str(out), str(markers)],
+                       problems, env={"ECO_ROUTE_ROUNDS": "2"}, timeout=300)
+    if not ok:
+        return problems
+    if not filecmp.cmp(database, out, shallow=False):
+        problems.append(f"{out} differs from {database}")
+    listed = read_marker_list(markers, problems)
+    if listed:
+        problems.append(f"{markers} lists {len(listed)} markers")
+    if "ECO route: no changed cell" not in text:
+        problems.append("eco_route.sh does not say that no cell changed")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/marker_repair")
@@ -407,6 +430,24 @@ def main():
                         "nets of the markers routed again")
         else:
             run.verdict("reroute", ["no patched database to start from"], "")
+
+        # Outcomes that a new layout can bring: a repair that changes no cell, no marker to patch, and a
+        # database with no marker to clean up. Each stage goes on with its database as it is.
+        problems = no_change_problems(run, "route_no_change", case, "\n")
+        run.verdict("route_no_change", problems, "a cell list holding one empty line: nothing routed, the database "
+                    "kept byte for byte, a marker list with no marker")
+        problems = no_change_problems(run, "route_absent_cell", case, "no_such_cell\n")
+        run.expect_failure("route_check_fails_on_absent_cell", problems, "a cell list naming a cell that the design lacks")
+        empty = work / "no_markers.txt"
+        empty.write_text("# markers that name a net routed in this round: none\n")
+        problems, _, _ = patch_problems(run, "patch_no_marker", case, before, empty, None)
+        run.verdict("patch_no_marker", problems, "an empty marker list: no patch, every marker of the die stays, "
+                    "no shape changed")
+        problems = []
+        clean = probe(run, "probe_clean", work / "base.odb", problems)
+        if clean is not None:
+            problems = reroute_problems(run, "reroute_clean", work / "base.odb", clean)
+        run.verdict("reroute_clean", problems, "a database with no marker: no round, the database kept, no net routed")
 
         # bad input: markers that no patch mends, held to the promise that each is mended
         plain = work / "plain_markers.txt"
