@@ -24,6 +24,10 @@ export PLATFORM_DIR
 export FUNC_SDC = constraints/func.sdc
 export TMPDIR = /tmp
 export TERM ?= dumb
+# The Python stages that change the database (scan stitching and reordering) take sets in name order
+# (flow/scan_common.py); the hash seed is fixed as well, so that any order that a set or a hash gives
+# repeats from one build to the next.
+export PYTHONHASHSEED = 0
 
 SYNTH_ENV = DESIGN LANES DONT_USE_CELLS ABC_DELAY ABC_LOAD ABC_DRIVER_CELL TIEHI_CELL TIELO_CELL MIN_BUFFER
 FLOORPLAN_ENV = UTILIZATION ASPECT SITE DIE_MARGIN MACRO_HALO BANK_CHANNEL WEIGHT_CHANNEL EAST_STRIP SIGNAL_LAYERS CLOCK_LAYERS WEST_PIN_LAYER EAST_PIN_LAYER NORTH_PIN_LAYER SOUTH_PIN_LAYER

@@ -231,9 +231,14 @@ def connect_scan_out(block, index, net, touched):
 
 
 def remove_unloaded(block, touched, kinds):
-    """Remove the cells of the given kinds that drive touched nets left without loads, and those behind them."""
+    """Remove the cells of the given kinds that drive touched nets left without loads, and those behind them.
+
+    The nets are taken in name order. Taken in the set's order, which Python's string hashing changes from
+    one process to the next, the cells and nets were destroyed in another order in each build, the later
+    stages gave the freed database ids to their new nets and cells in another order, and detailed routing,
+    which takes the nets in id order, gave a new layout each build from the same global routing."""
     removed = Counter()
-    pending = list(touched)
+    pending = sorted(touched, reverse=True)
     while pending:
         net = block.findNet(pending.pop())
         if net is None or net.getBTerms() or [i for i in signal_iterms(net) if i.isInputSignal()]:
