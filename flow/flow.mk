@@ -103,6 +103,11 @@ place: detail_place
 check_flow: detail_place
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(RESULTS)/7_detail_place.odb
 
+# The scan stitching run again under two other hash seeds writes the same database (tests/repeat_scan.sh)
+.PHONY: repeat_scan
+repeat_scan: scan_chains
+	tests/repeat_scan.sh $(BUILD)/repeat_scan
+
 # Stages from the clock tree on time SS, TT and FF together. Sign-off of run r07 missed hold at TT as well as
 # at FF, and the flow had never repaired TT.
 GATE_ENV = GATE_GROUP_SINKS GATE_GROUP_SPAN GATE_CELL GATE_STAND_IN

@@ -84,6 +84,7 @@ check handoff_checks make handoff_selftest
 check marker_repair python3 tests/marker_repair.py --work build/ci/marker_repair
 
 collect flow $flow_pid "$out/flow.log"
+check repeat_scan make -s repeat_scan
 
 # the netlist simulations run beside the early sign-off
 netlist_checks > "$out/netlist_checks.log" 2>&1 &
