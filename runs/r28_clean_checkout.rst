@@ -195,3 +195,9 @@ beside r28:
 Why the SRAM pins came out late was not traced (the buffer's placement
 after legalization and the wire estimate of the 50 to 78 um to the pin are
 the first suspects). Nothing of the trial is in the flow.
+
+Run r33 traced the trial afterwards ("Run r33: trace of r28's stopped SRAM
+clock trial"): the pins were not late. The 352 to 430 ps above are absolute
+readings of the repair stage's placement estimate, whose mean register
+arrival sits 95.9 ps above r28's routed one; in that same estimate the
+trial's pins arrive 23.2 to 79.6 ps earlier at SS than r28's pins on leaves.
