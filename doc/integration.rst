@@ -5,12 +5,11 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r19,
-the frozen level of the release build, its sign-off run and its hand-off
-views (``make handoff``), unless a line says otherwise. Run r19 is one
-``make signoff`` of commit 9260e5e from a clean checkout (RTL 05ba676), and
-its sign-off ends SIGNOFF PASS ("Runs r19 and r20: both levels from a clean
-checkout").
+the sparse convolution engine". Figures on this page come from run r30, the
+build of release 1.2: one ``make signoff`` of commit 649234c from a clean
+checkout (RTL 05ba676), whose sign-off of both levels ends SIGNOFF PASS,
+and the hand-off views of both levels built from it (``make handoff``). They
+are the frozen level's unless a line names the ECO level.
 
 Edges and pins
 --------------
@@ -111,8 +110,8 @@ covered by this analysis.
 
 The block's 3% static drop is counted from those feed points, and the drop
 in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
-plan, finding B1). Sign-off of run r19 reads 1.22% (8.6 mV) on VDD and 0.92%
-on VSS at TT, with 95.8 mW in the block. Both drops are estimates, since the
+plan, finding B1). Sign-off reads 1.21% (8.5 mV) on VDD and 1.13%
+on VSS at TT, with 97.5 mW in the block. Both drops are estimates, since the
 macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
 buffer.
 
@@ -131,22 +130,23 @@ Clocks
    * - ``clk``
      - 938 ps
      - 10 ns
-     - 299.7 / 346.0 / 380.0
-     - 233.8 / 265.5 / 293.5
-     - 197.1 / 219.9 / 246.4
+     - 254.9 / 281.9 / 323.7
+     - 198.0 / 217.7 / 252.6
+     - 163.1 / 180.5 / 211.8
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - 86.2 / 90.1 / 94.2
-     - 65.6 / 68.9 / 72.2
-     - 53.6 / 56.7 / 59.7
+     - 86.2 / 90.2 / 94.2
+     - 65.6 / 69.0 / 72.3
+     - 53.7 / 56.9 / 59.9
 
 The insertion delay is given as least, mean and greatest arrival from the
 clock pin at the registers, with no driving cell on the pin and no derate,
 each corner read in a session of its own (``build/handoff/frozen/reports``).
 ``clk`` reaches 8,543 registers and the ten SRAM clock pins, which hang on
-the register tree at 347.4 to 368.8 ps at SS, 265.6 to 284.6 ps at TT and
-217.5 to 236.6 ps at FF. ``ring_clk`` reaches 207 registers. The timing views
+the register tree at 269.8 to 309.5 ps at SS, 212.7 to 244.1 ps at TT and
+179.9 to 207.0 ps at FF. On the ECO level ``clk`` arrives 6.7 ps later on
+average at SS (288.6 ps). ``ring_clk`` reaches 207 registers. The timing views
 carry the least and greatest figure as the clock pins' minimum and maximum
 clock tree paths.
 
@@ -168,29 +168,29 @@ registers, as sign-off measures it with that driver on the clock pin:
      - TT
      - FF
    * - ``clk``, ``func``
-     - 368.1 ps
-     - 278.0 ps
-     - 228.0 ps
+     - 311.8 ps
+     - 233.7 ps
+     - 190.6 ps
    * - ``clk``, ``shift``
-     - 374.5 ps
-     - 281.5 ps
-     - 229.0 ps
+     - 313.4 ps
+     - 236.2 ps
+     - 193.6 ps
    * - ``ring_clk``, both modes
-     - 109.8 ps
-     - 80.2 ps
-     - 64.1 ps
+     - 110.1 ps
+     - 80.5 ps
+     - 64.3 ps
 
 Sign-off, and the mode's own SDC, count each budget from one register: the
 one whose clock arrival lies nearest that mean. A maximum delay counts from
 its late arrival and a minimum delay from its early arrival, since OpenSTA
-times a ``-reference_pin`` so under the 5% derates. On r28's frozen level
-at SS, for instance, that register sits at 289.0 ps early and 334.8 ps late
-in ``func``, about the mean of 311.9 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
+times a ``-reference_pin`` so under the 5% derates. At SS in ``func``, for
+instance, that register sits at 289.3 ps early and 334.2 ps late, about the
+mean of 311.8 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
 the clock edge at the block's pin, an input must therefore arrive by its
 budget plus the late arrival, and must hold until the early arrival. An
 output is valid by the period less its budget after the late arrival. The
 hand-off SDCs carry these numbers for each mode and corner. The registers on
-port paths lie within 24.0 ps of the mean (sign-off of r19).
+port paths lie within 29.1 ps of the mean at SS (27.3 ps on the ECO level).
 
 Resets
 ------
@@ -245,7 +245,7 @@ its input inverted. The order of each chain is in
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
 and the scan ports take half the period, 5 ns, in and out. The four
 reset-synchronizer flops have no scan version and stay out of the chains.
-Every chain flushed on the final netlist of r19 (``checks/scan_shift.sh``).
+Every chain flushed on the final netlist of both levels (``checks/scan_shift.sh``).
 
 Hand-off views
 --------------
@@ -256,11 +256,11 @@ default, which takes ``build/flow/results/11_final.odb`` with its GDS and
 netlist, so ``make gds`` must have run first. ``LEVEL=eco`` names the
 kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 ``.v``) with the updated kit's Liberty files and extraction rules in
-``build/eco/kit``; its views of run r27, the signed-off kit-update ECO,
-were built and their checks pass (table under Constraints below). The
+``build/eco/kit``; its views were
+built from the same run and their checks pass (table under Constraints below). The
 routed database itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
-at two threads (run r07).
+at eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -294,19 +294,19 @@ at two threads (run r07).
      - ``sce_func_ss.sdc`` and so on, one for each mode and corner
      - ``handoff_sdc``
      - ``handoff/arrival.tcl`` and ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - 0.7 to 0.8 min each
+     - 0.5 min each
    * - timing views
      - ``sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
      - ``handoff_liberty``
      - ``write_timing_model``, completed by ``handoff/liberty.py``
-     - 0.7 min each
+     - 0.5 min each
    * - checks
      - ``build/handoff/LEVEL/reports``
      - ``handoff_check``
      - ``handoff/check_timing.tcl`` and ``handoff/port_slack.py`` for each mode and corner, ``handoff/check_views.py``
-     - 0.6 min each
+     - 0.4 min each
 
-The whole set took 10.9 minutes from a clean build folder (run r07). ``make
+The whole set took 7.4 minutes of stage time from a clean build folder. ``make
 handoff_selftest`` shows each check passing on a small good case and failing
 on a broken one (``tests/cases/handoff``).
 
@@ -314,16 +314,13 @@ on a broken one (``tests/cases/handoff``).
 block's own shapes as obstructions. The NPU must not route over the block
 below M8, the block's extraction and sign-off assume no wire above it on
 those layers, and a solid obstruction keeps the top's router from threading
-wires between the block's own. The LEF is 103 kB, against 3.9 MB with the
-shapes (run r07). The SRAM macros' LEFs are written the same way.
+wires between the block's own. The LEF is 103 kB. The SRAM macros' LEFs are written the same way.
 
 **Parasitics.** ASAP7's extraction rules hold one process model, and there
 are no minimum or maximum RC rules, so one extraction serves SS, TT and FF.
-``sce.spef`` is the same as the flow's final extraction apart from its date.
-It annotates every net with a load. The 853 drivers without parasitics drive
-nothing. They are the clock tree builder's 795 dummy loads, 26 inverters on
-register outputs that nothing reads, 14 weight-buffer outputs of the bits that
-are not used, and the 18 index inputs that six lanes do not read (run r07).
+``sce.spef`` is the same as the level's final extraction apart from its
+date line, on both levels. It annotates every net with a load: each of the
+342 drivers without parasitics drives nothing.
 The ECO level takes the copy of the rules with raised capacitance.
 
 **Constraints.** Each SDC stands alone: it sets no variable, sources no file
@@ -338,18 +335,16 @@ therefore one SDC for each mode and corner. Read on the netlist and
 parasitics, every SDC leaves no clock, loop or generated-clock finding. In
 ``func`` no endpoint is unconstrained. In ``shift`` 9,539 endpoints are,
 exactly as with the mode's own SDC, because OpenSTA passes no edge through a
-clock gate whose test enable is held at 1 (run r07).
+clock gate whose test enable is held at 1.
 
 Each check session also writes every port's worst setup and hold slack, and
 ``handoff/port_slack.py`` compares them with the slacks that the mode's own
 SDC gives on the routed database: a port that differs by more than 0.2 ps, or
-is timed with one SDC only, fails the check. On r27's views both levels pass
-at every mode and corner, 654 ports each, with at most 0.05 ps between the
-two (the rounding of the delays to 0.1 ps), and so do r28's (run r28, one
-``make signoff`` from a clean checkout, with ``make handoff`` of both levels
-after it).
+is timed with one SDC only, fails the check. Both levels pass at every mode
+and corner, 654 ports each, with at most 0.05 ps between the two (the
+rounding of the delays to 0.1 ps).
 
-.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off, run r28 (views of commit dd163d3)
+.. list-table:: Worst slack in ps, hand-off SDC on the netlist and SPEF against sign-off
    :header-rows: 1
 
    * - level, mode, corner
@@ -358,73 +353,70 @@ after it).
      - hold, hand-off
      - hold, sign-off
    * - frozen, ``func``, SS
-     - +31.4
-     - +31.4
-     - +17.6
-     - +17.6
+     - +30.7
+     - +30.7
+     - +18.3
+     - +18.3
    * - frozen, ``func``, TT
-     - +81.1
-     - +81.1
-     - +10.4
-     - +10.4
+     - +80.4
+     - +80.5
+     - +11.1
+     - +11.1
    * - frozen, ``func``, FF
-     - +108.9
-     - +108.9
-     - +4.8
-     - +4.8
+     - +108.6
+     - +108.6
+     - +4.2
+     - +4.2
    * - frozen, ``shift``, SS
-     - +758.6
-     - +758.6
-     - +20.9
-     - +17.6
+     - +758.8
+     - +758.8
+     - +20.3
+     - +18.3
    * - frozen, ``shift``, TT
-     - +817.7
-     - +817.7
-     - +12.5
-     - +10.4
+     - +817.8
+     - +817.8
+     - +11.9
+     - +11.1
    * - frozen, ``shift``, FF
-     - +849.5
-     - +849.5
-     - +6.0
-     - +4.8
+     - +849.6
+     - +849.6
+     - +5.4
+     - +4.2
    * - ECO, ``func``, SS
-     - +21.0
-     - +21.0
-     - +17.4
-     - +17.4
+     - +20.0
+     - +20.1
+     - +17.8
+     - +17.8
    * - ECO, ``func``, TT
-     - +73.4
-     - +73.4
-     - +10.8
-     - +10.8
+     - +71.2
+     - +71.2
+     - +11.1
+     - +11.1
    * - ECO, ``func``, FF
-     - +100.5
-     - +100.5
-     - +5.2
-     - +5.2
+     - +98.8
+     - +98.8
+     - +5.0
+     - +5.0
    * - ECO, ``shift``, SS
-     - +755.1
-     - +755.1
-     - +22.0
-     - +17.4
+     - +755.3
+     - +755.3
+     - +21.0
+     - +17.8
    * - ECO, ``shift``, TT
-     - +815.4
-     - +815.4
-     - +12.8
-     - +10.8
+     - +815.6
+     - +815.6
+     - +12.1
+     - +11.1
    * - ECO, ``shift``, FF
-     - +848.1
-     - +848.1
-     - +6.2
-     - +5.2
+     - +848.2
+     - +848.2
+     - +5.5
+     - +5.0
 
 The sign-off figure is the least of its setup and output-setup items, or of
 its hold and output-hold items, for the mode and corner. Setup and hold in
-``func`` read the same with both SDCs, within 0.1 ps. Until this change the
-hand-off SDC counted from the mean arrival itself, 21.8 ps before the late
-arrival on r27's frozen level at SS, and its ``func`` setup read 22 ps worse
-than sign-off's (+8.7 ps frozen, -0.7 ps ECO, on ``idx_ready``). Hold in
-``shift`` reads 1.0 to 4.6 ps better with the hand-off SDC (r28). The hand-off
+``func`` read the same with both SDCs, within 0.1 ps. Hold in ``shift``
+reads 0.5 to 3.2 ps better with the hand-off SDC. The hand-off
 check leaves the endpoints behind the clock gates untimed in ``shift``, which
 sign-off times; which endpoints set sign-off's ``shift`` figures was not read.
 
@@ -465,5 +457,5 @@ pin load, so the SRAM clock arrivals above are estimates at SS and FF.
 ``sta`` and have the netlist's 656 ports with 886 arcs to ``clk``, the LEF
 has the outline, the 656 signal pins, VDD and VSS on M7 and M1 to M7
 obstructed, the netlist holds no filler, decap or tap, and the SPEF and each
-SDC read cleanly on the netlist as described above. All of them pass on the
-frozen level of r19.
+SDC read cleanly on the netlist as described above. All of them pass on
+both levels.

@@ -383,11 +383,77 @@ without taps and fill.
      - none
      - as r28
      - 9,554 / 9,650
+   * - r30
+     - 649234c, one ``make signoff`` from a clean checkout
+     - 6
+     - frozen design to GDS and sign-off: SIGNOFF PASS ``sce`` with every own check passing
+     - 69,836
+     - +30.7 (``idx_ready``)
+     - 0.0
+     - +4.2 at FF
+     - none
+     - 0 open nets, 0 sign-off routing markers; LVS clean, DRC check passes
+     - 9,554
+   * - r30, ECO level
+     - 649234c, in the same ``make signoff``
+     - 6
+     - kit-update ECO to GDS: SIGNOFF PASS ``sce_eco``; own checks pass
+     - 71,901
+     - +20.1 on the updated kit
+     - 0.0
+     - +5.0 at FF
+     - none
+     - 0 open nets, 0 sign-off routing markers; LVS clean, DRC check passes
+     - 9,650
+   * - r31
+     - 9e5ed23, on r30's build
+     - 6
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release``; tag ``v1.2``
+     - 69,836 / 71,901
+     - +30.7 / +20.1
+     - 0.0
+     - +4.2 / +5.0 at FF
+     - none
+     - as r30
+     - 9,554 / 9,650
+   * - r32
+     - 8e94325 and 649234c
+     - 6
+     - detailed routing again from saved global routing (r32a, r32c) and a second build to global routing (r32b): the router repeats; the scan stages gave other ids each build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r32a: r28's database byte for byte; r32c: r30's byte for byte
+     - 
+   * - r33
+     - dd163d3 with the trial's change
+     - 6
+     - timing sessions on r28's stopped SRAM clock trial and on r28: the trial's pins were not late
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - r34
+     - 649234c with ``r34_sram_clock.patch``
+     - 6
+     - SRAM clock skew by script, tree and repair stages at four threads: 433 hold buffers at SRAM pins (r30: 2,712 at the same stage)
+     - 66,404 placed
+     - +3.6 before routing
+     - 
+     - +9.5 at FF before routing
+     - 
+     - not routed
+     - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``), ``r23_tree_trials.rst``, ``r24_penalty_closure.rst`` (with ``r24_signoff.txt``, ``r24_eco_signoff.txt``, ``r24_layout.png`` and ``r24_eco_layout.png``), ``r25_clock_gates.rst`` (with ``r19_grt_hold_buffers.txt`` and ``r25_grt_hold_buffers.txt``), ``r26_r27_clock_tree.rst`` (with ``r27_signoff.txt``, ``r27_eco_signoff.txt``, ``r24_hold_buffers.txt``, ``r27_hold_buffers.txt``, ``r27_layout.png``, ``r27_eco_layout.png`` and ``r27_units.png``), ``r28_clean_checkout.rst`` (with ``r28_signoff.txt``, ``r28_eco_signoff.txt``, ``r28_hold_buffers.txt``, ``r28_layout.png``, ``r28_eco_layout.png`` and ``r28_units.png``), ``r29_release.rst`` (with ``r29_signoff.txt``). Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``), ``r23_tree_trials.rst``, ``r24_penalty_closure.rst`` (with ``r24_signoff.txt``, ``r24_eco_signoff.txt``, ``r24_layout.png`` and ``r24_eco_layout.png``), ``r25_clock_gates.rst`` (with ``r19_grt_hold_buffers.txt`` and ``r25_grt_hold_buffers.txt``), ``r26_r27_clock_tree.rst`` (with ``r27_signoff.txt``, ``r27_eco_signoff.txt``, ``r24_hold_buffers.txt``, ``r27_hold_buffers.txt``, ``r27_layout.png``, ``r27_eco_layout.png`` and ``r27_units.png``), ``r28_clean_checkout.rst`` (with ``r28_signoff.txt``, ``r28_eco_signoff.txt``, ``r28_hold_buffers.txt``, ``r28_layout.png``, ``r28_eco_layout.png`` and ``r28_units.png``), ``r29_release.rst`` (with ``r29_signoff.txt``), ``r30_clean_checkout.rst`` (with ``r30_signoff.txt``, ``r30_eco_signoff.txt``, ``r30_hold_buffers.txt``, ``r30_layout.png``, ``r30_eco_layout.png`` and ``r30_units.png``), ``r31_release.rst`` (with ``r31_signoff.txt``), ``r32_route_repeat.rst``, ``r33_sram_clock_trace.rst``, ``r34_sram_clock_trials.rst`` (with ``r34_sram_clock.patch``). Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL is frozen at commit 05ba676 after run r07, with the outline that its

@@ -8,39 +8,41 @@ weights, accumulates in 32 bits and writes each tile group back as one
 100 C, with ten SRAM macros, full scan and clock gating, and the late kit
 update is taken as an ECO on the frozen database.
 
-<img src="runs/r28_units.png" alt="final placement of run r28 by unit, macros named" width="360">
+<img src="runs/r30_units.png" alt="final placement of run r30 by unit, macros named" width="360">
 
-Routed layouts: [frozen design](runs/r28_layout.png), [kit-update ECO](runs/r28_eco_layout.png).
+Routed layouts of run r30: [frozen design](runs/r30_layout.png), [kit-update ECO](runs/r30_eco_layout.png).
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [flow](doc/flow.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
 
 ## Targets and results
 
-Released: 1.1 (tag `v1.1`). Figures of both levels come from run r28, one
-`make signoff SIGNOFF_FLAGS=--record` of commit 6f98e25 from a clean
-checkout ([record](runs/r28_clean_checkout.rst), sign-off lines of the
-[frozen design](runs/r28_signoff.txt) and the [ECO](runs/r28_eco_signoff.txt)).
+Figures of both levels come from run r30, one `make signoff
+SIGNOFF_FLAGS=--record` of commit 649234c from a clean checkout whose build
+folder started empty, 4 hours 3 minutes at eight threads
+([record](runs/r30_clean_checkout.rst), sign-off lines of the
+[frozen design](runs/r30_signoff.txt) and the [ECO](runs/r30_eco_signoff.txt)).
+The commits after 649234c change no input of either level's stages.
 
-| target | limit | frozen design, r28 | kit-update ECO, r28 | where |
+| target | limit | frozen design, r30 | kit-update ECO, r30 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +31.4 ps, TNS 0 | +21.0 ps on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +17.6, +10.4, +4.8 ps | +17.4, +10.8, +5.2 ps | sign-off |
-| shift mode | no negative slack | setup +758.6 ps, hold +4.8 ps | setup +755.1 ps, hold +5.2 ps | sign-off |
-| port registers | within 46.9 ps of the mean arrival | 30.1 ps | 28.1 ps | sign-off |
-| clock pin slew at TT | at most 60 ps | 55.7 ps | 56.4 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +30.7 ps, TNS 0 | +20.1 ps on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +18.3, +11.1, +4.2 ps | +17.8, +11.1, +5.0 ps | sign-off |
+| shift mode | no negative slack | setup +758.8 ps, hold +4.2 ps | setup +755.4 ps, hold +5.0 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 29.1 ps | 27.3 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 55.7 ps | 56.3 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
-| placed cells | about 50,000, at most 100,000 | 69,836 (53,892 logic cells) | 71,899 | sign-off |
+| placed cells | about 50,000, at most 100,000 | 69,836 (53,892 logic cells) | 71,901 | sign-off |
 | DRC, LVS, routing | clean | routing: no open, short or rule violation; LVS clean; the DRC check passes on the 85 windows that the deck ran | same | sign-off |
 | power at TT | for IR | 97.5 mW, 74.0 mW of it in the macros, 9.0 mW in the clock network | 97.8 mW | sign-off |
-| IR drop | 3% per rail | 1.21% (8.5 mV) on VDD, 1.13% on VSS | 1.21% (8.5 mV) on VDD, 1.17% on VSS | sign-off |
+| IR drop | 3% per rail | 1.21% (8.5 mV) on VDD, 1.13% on VSS | 1.21% (8.5 mV) on VDD, 1.18% on VSS | sign-off |
 | tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 11.60% | 11.41% | `checks/layout_figures.py slvt` |
+| SLVT share | at most 32% | 11.60% | 11.42% | `checks/layout_figures.py slvt` |
 | starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
 | banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | covered: no endpoint short, worst margin +20.9 ps after the trial replacement | measured loss after replacement: median 1.3 ps, loss/estimate median 1.03 | `checks/layout_figures.py penalty`; `make eco_penalty` |
-| changed instances outside the ban | at most 10% | | 15 (0.02%): 6 hold, 9 slew | `checks/eco_figures.py` |
+| ECO penalty per endpoint | covered by setup slack | covered: no endpoint short, worst margin +13.7 ps after the trial replacement | measured loss after replacement: median 1.2 ps, loss/estimate median 1.02 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| changed instances outside the ban | at most 10% | | 18 (0.03%): 4 hold, 14 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
 | control outputs after reset | never unknown | 5 of 5 | 5 of 5 | `checks/reset_xprop.sh` |
@@ -49,28 +51,38 @@ checkout ([record](runs/r28_clean_checkout.rst), sign-off lines of the
 
 ## Closed and open
 
+Released: 1.2 (tag `v1.2` on 9e5ed23, run r31): `make signoff
+SIGNOFF_FLAGS=--release` on r30's build, SIGNOFF PASS for both levels with
+every own check passing ([record](runs/r31_release.rst)). Against 1.1 it
+changes the flow in two places and the layout with them: the kit-update ECO
+takes a repair that changes no cell, and the other outcomes that a new
+layout can bring, as normal paths (a clean checkout of 1.1's flow had
+stopped there; [record](runs/r30_clean_checkout.rst)), and a clean build now
+repeats detailed routing byte for byte, since the scan stages no longer
+give database ids in a hash order ([record](runs/r32_route_repeat.rst)).
+The hand-off views of both levels come from r30
+([integration](doc/integration.rst)). `signoff/pending` is empty.
+
 Closed: the RTL, bench, mutants and coverage; the constraints of both modes;
 the flow from synthesis to GDS and the kit-update ECO on it
-([flow](doc/flow.rst)); both levels sign off from one `make signoff` of a
-clean checkout, every own check passing, and release 1.1 passes `signoff
-run --release` on both ([record](runs/r29_release.rst)); the hand-off views
-of both levels ([integration](doc/integration.rst)). `signoff/pending` is
-empty.
+([flow](doc/flow.rst)); both levels from one `make signoff` of a clean
+checkout.
 
 Open, none of it a sign-off item:
 
-- A clean checkout of 7622ac2 stopped in the kit-update ECO where its
-  repair changed no cell; fixed in 38173d4, with no clean build since.
-- Detailed routing gave a new layout each build: the scan stages gave some
-  nets other database ids from one build to the next; fixed in 649234c, with
-  no clean build since ([flow](doc/flow.rst), Repeatability).
-- The SRAM clock pins hang on the nearest leaf; 2,844 of r28's 5,228 hold
-  buffers sit at SRAM input pins, whose setup slack at SS is 460 ps or more.
+- Power and area recovery at the SRAM clocks: the SRAM clock pins hang on
+  the nearest leaf, and 2,844 of r30's 5,228 hold buffers sit at SRAM input
+  pins, whose setup slack at SS is 460 ps or more. A trace of r28's trial
+  ([r33](runs/r33_sram_clock_trace.rst)) and a skew built by script, tried
+  to the repair stage ([r34](runs/r34_sram_clock_trials.rst): 433 hold
+  buffers at SRAM pins there against 2,712), are not in the flow yet.
 - The clock pin slew at TT reads 55.7 ps against 60 ps, on a fill register
   behind one clock-gate clone.
 - The ECO's routing and clean-up have the weaknesses listed in
   [flow](doc/flow.rst), Known weaknesses.
-- The integration notes take most figures from run r19's views.
+
+CI (`make ci`) passed 11 of 11 checks on a clean clone of e85d60c in 14.8
+minutes; the commits after it change records and docs only.
 
 ## Known misses
 
