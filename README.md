@@ -86,8 +86,7 @@ minutes; the commits after it change records and docs only.
 
 ## Known misses
 
-Three mutants survive the bench (the mutants check of the sign-off runs of r19, r20 and r21, and `signoff run
-signoff/sce.toml --only bench,coverage,mutants` of commit 56f8828). Each is equivalent under
+Three mutants survive the bench (the mutants check of the sign-off runs of r30 and r31, as of r19 to r21). Each is equivalent under
 every input that the interface allows, for the reason given.
 
 | check | mutant | why no test can kill it |
