@@ -81,8 +81,8 @@ Open, none of it a sign-off item:
 - The ECO's routing and clean-up have the weaknesses listed in
   [flow](doc/flow.rst), Known weaknesses.
 
-CI (`make ci`) passed 11 of 11 checks on a clean clone of e85d60c in 14.8
-minutes; the commits after it change records and docs only.
+CI (`make ci`) passed 11 of 11 checks on a clean clone of 25cce57 in 14.2
+minutes; the commits after it change only the README.
 
 ## Known misses
 
