@@ -37,8 +37,12 @@ Frozen design
    * - ``8_1_tree``
      - ``flow/cts.tcl``, ``flow/gate_clones.tcl``, ``flow/hang_macros.tcl``, ``flow/balance_leaves.tcl``
      - one tree of ``clk`` with the clock gates cloned by register group
-       and built in with the registers, SRAM clock pins on the nearest leaf,
-       leaf balance with delay buffers
+       and built in with the registers, leaf balance with delay buffers;
+       each SRAM clock pin on a ``BUFx12`` of its own, fed from the tree net
+       within 50 um that puts the pin inside its hold window at SS, TT and
+       FF (``SRAM_CLOCK_HOLD``), with a tap buffer beyond 15 um; an SRAM
+       that no such net serves, from a net within 80 um through a
+       ``BUFx12`` at the tap point
    * - ``8_2_scan_reorder``
      - ``flow/scan_reorder.py``
      - chains ordered again so that neighbours share a clock leaf

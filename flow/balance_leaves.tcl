@@ -4,14 +4,15 @@
 # +-60 ps at this size. We raise every leaf buffer's mean register arrival to a common target, a high
 # percentile of the leaves of its clock, one delay buffer a round.
 
-# Flop and SRAM clock pins. The reset synchronizers' flops have no scan twin; in run r26 their leaf
-# buffer, whose pins were not counted, stayed 55 ps before the mean arrival at SS.
+# Flop clock pins. The reset synchronizers' flops have no scan twin; in run r26 their leaf buffer, whose
+# pins were not counted, stayed 55 ps before the mean arrival at SS. The SRAM clock pins stay out: they
+# arrive ahead of the registers on purpose (flow/hang_macros.tcl).
 proc clock_sink {cell name} {
-  expr {([regexp {^S?DFF|^SDF} $cell] && $name eq "CLK") || ([string match "fakeram*" $cell] && $name eq "clk")}
+  expr {[regexp {^S?DFF|^SDF} $cell] && $name eq "CLK"}
 }
 
 proc leaf_arrivals {} {
-  # {leaf {clock mean}} over tree buffers that drive register or macro clock pins
+  # {leaf {clock mean}} over tree buffers that drive register clock pins
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     # A clock gate that drives registers is a leaf too.

@@ -75,6 +75,9 @@ GATE_GROUP_SINKS = 16
 GATE_GROUP_SPAN = 20
 GATE_CELL = ICGx4_ASAP7_75t_L
 GATE_STAND_IN = DFFHQNx1_ASAP7_75t_L
+# Hold slack that the SRAM clock hang gives the SRAM inputs at every corner before repair (flow/hang_macros.tcl):
+# the repair's HOLD_MARGIN and 15 ps for the routed clock wire.
+SRAM_CLOCK_HOLD = 25
 # The kit-update ECO replaces four-input AOI and OAI cells by slower pairs, up to about 100 ps on a path
 # (design review B3). Repair after the tree asks for this much setup slack, which SLVT cells mostly give.
 SETUP_MARGIN = 50

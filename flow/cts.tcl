@@ -5,7 +5,8 @@ load_constraints
 
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own, clocked well ahead of the registers around them.
-# We take their clock pins off and hang each on the register tree's nearest leaf afterwards.
+# We take their clock pins off and hang each on a driver of its own beside the pin, fed from the register
+# tree early enough for the SRAM's input hold (flow/hang_macros.tcl).
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -40,7 +41,7 @@ clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFE
   -repair_clock_nets
 replace_stand_ins $stand_ins
 source $::env(FLOW_DIR)/hang_macros.tcl
-hang_macros $macro_clocks
+hang_macros $macro_clocks $::env(CLOCK_BUFFER)
 source $::env(FLOW_DIR)/balance_leaves.tcl
 place_leaves 15
 detailed_placement
@@ -55,6 +56,11 @@ report_worst_slack -min -digits 1
 
 # leaf balance
 balance_leaves $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BUFFER) 95 8 12
+
+# SRAM clock pins, ahead of the registers
+advance_macros $::env(SRAM_CLOCK_HOLD) $::env(CLOCK_DELAY_BUFFER) 50 15 6
+# further taps for the SRAMs still late, behind a clock buffer
+advance_macros $::env(SRAM_CLOCK_HOLD) $::env(CLOCK_DELAY_BUFFER) 80 15 4 $::env(CLOCK_BUFFER)
 
 # leaf balance net names
 # insert_buffer gives a buffer and its output net the same name (the leaf balance's clock_delayN). A
