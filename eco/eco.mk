@@ -32,7 +32,7 @@ ECO_SHIFT_LIST = $(ECO_OBJECTS)/eco_hold.txt
 eco_replace: kit_update gds
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)
 	@$(ECO_STAGE) --name eco_1_replace --env $(ROUTE_ENV) $(ECO_ENV) FILL_CELLS \
-	  --inputs $(RESULTS)/11_final.odb eco/kit_replace.tcl flow/eco_common.tcl $(ECO_ROUTE_FILES) $(ECO_KIT_FILES) $(COMMON) \
+	  --inputs $(RESULTS)/11_final.odb eco/kit_replace.tcl $(ECO_ROUTE_FILES) $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv $(ECO_REPORTS)/eco_1_route_markers.txt -- \
 	  sh -c 'env $(ECO_KIT_ENV) ECO_IN=$(RESULTS)/11_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_replace.odb \
 	      ECO_CAUSES=$(ECO_OBJECTS)/eco_causes_replace.tsv ECO_ROUTE=$(ECO_OBJECTS)/eco_1_route $(OPENROAD) eco/kit_replace.tcl \
@@ -44,7 +44,7 @@ eco_replace: kit_update gds
 eco_repair: eco_replace
 	@$(ECO_STAGE) --name eco_2_repair --env $(ROUTE_ENV) $(ECO_ENV) \
 	  --inputs $(ECO_RESULTS)/eco_1_replace.odb $(ECO_OBJECTS)/eco_causes_replace.tsv flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl \
-	    flow/eco.tcl flow/eco_common.tcl $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
+	    flow/eco.tcl $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_causes.tsv $(ECO_REPORTS)/eco_2_route_markers.txt -- \
 	  sh -c 'env $(ECO_KIT_ENV) EXTRACT_DB=$(ECO_RESULTS)/eco_1_replace.odb EXTRACT_SPEF=$(ECO_OBJECTS)/eco_1_replace.spef \
 	      $(OPENROAD) flow/extract.tcl \

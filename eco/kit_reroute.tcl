@@ -25,6 +25,7 @@
 # REROUTE_HALO (um), REROUTE_DIR (work folder for the centred checks), REROUTE_MARKERS (file written: the
 # confirmed markers, in the form of flow/eco_markers.py), and, for a routing round, REROUTE_RELEASE (file
 # written: the nets to route again), REROUTE_DEF (DEF written, the input of flow/eco_route.tcl); THREADS.
+source [file join [file dirname [info script]] .. flow eco_common.tcl]
 set_thread_count $::env(THREADS)
 read_db $::env(REROUTE_DB)
 set block [ord::get_db_block]
@@ -183,31 +184,22 @@ foreach net [$block getNets] {
     continue
   }
   set hit 0
-  set itr [odb::dbWirePathItr]
-  $itr begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {!$hit && [$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      foreach layer $layers {
-        if {[in_area $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y x1 y1 x2 y2
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      set layers [list [$layer getName]]
+    }
+    foreach layer $layers {
+      if {[in_area $layer $x1 $y1 $x2 $y2]} {
+        set hit 1
         break
       }
+    }
+    if {$hit} {
+      break
     }
   }
   if {!$hit} {

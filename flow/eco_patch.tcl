@@ -25,6 +25,7 @@
 # PATCH_MODE (baseline, trial or final), PATCH_PASS (the candidate index of a trial), PATCH_DIR (work
 # folder: baseline.txt, accepted.txt, pass reports), PATCH_OUT (database written by final), PATCH_TILE
 # (check tile, um), PATCH_OVERLAPS (overlaps along the track, nm), THREADS.
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $::env(THREADS)
 read_db $::env(PATCH_DB)
 set block [ord::get_db_block]
@@ -46,69 +47,25 @@ proc find_net {name} {
   return $net
 }
 
-# Rectangles of a net's wire on one layer: segments and vias from the path iterator, and the patches
-# (RECT), which the iterator leaves out, from the decoder and the wire's raw data.
+# Rectangles of a net's wire on one layer: segments and vias, then the patches (RECT)
 proc net_rects {net layer_name} {
   set out {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return $out
   }
-  set itr [odb::dbWirePathItr]
-  $itr begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] vx vy
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
-            lappend out [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
-              [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
-          }
-        }
-      } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
-        lappend out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  set raw {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    if {([$wire getOpcode $i] & 31) == 14} {
-      lappend raw [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
-        [$wire getData [expr {$i + 3}]]]
-    }
-  }
-  if {[llength $raw]} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set k 0
-    while {1} {
-      set op [$decoder next]
-      if {$op == 12} {
-        break
-      }
-      if {$op == 8} {
-        if {$k >= [llength $raw]} {
-          error "eco_patch: net [$net getName] has more patches in its decoder than in its data"
-        }
-        lassign [$decoder getPoint] px py
-        lassign [lindex $raw $k] dx1 dy1 dx2 dy2
-        incr k
-        if {[[$decoder getLayer] getName] eq $layer_name} {
-          lappend out [list [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}]]
+  foreach shape [wire_shapes $wire 1] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via vx vy
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+          lappend out [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+            [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
         }
       }
-    }
-    if {$k != [llength $raw]} {
-      error "eco_patch: net [$net getName] has [llength $raw] patches in its data and $k in its decoder"
+    } elseif {[[lindex $shape 1] getName] eq $layer_name} {
+      lappend out [lrange $shape 2 5]
     }
   }
   return $out

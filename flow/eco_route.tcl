@@ -22,6 +22,7 @@
 # which the names of the routed nets are written), ROUTE_OPENS (file to which the routed nets that the
 # router left open are written), ROUTE_DRC (the router's marker file), ROUTE_ITERATIONS, THREADS,
 # TECH_LEF, CELL_LEFS, MACRO_LEFS, SIGNAL_LAYERS, CLOCK_LAYERS, ROUTING_ADJUSTMENT.
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $::env(THREADS)
 set started [clock seconds]
 set handle [open $::env(ROUTE_CELLS)]
@@ -121,28 +122,18 @@ proc eco_hold_wires {} {
     }
     set boxes {}
     set over 0
-    set itr [odb::dbWirePathItr]
-    $itr begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          lappend boxes [list via $via $x $y]
-          set low [expr {[[$via getBottomLayer] getName] in $low_layers}]
-        } else {
-          lappend boxes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          set low [expr {[[$shape getTechLayer] getName] in $low_layers}]
-        }
-        if {$low && !$over && [over_changed_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          set over 1
-        }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y x1 y1 x2 y2
+        lappend boxes [list via $via $x $y]
+        set low [expr {[[$via getBottomLayer] getName] in $low_layers}]
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        lappend boxes [list rect $layer $x1 $y1 $x2 $y2]
+        set low [expr {[$layer getName] in $low_layers}]
+      }
+      if {$low && !$over && [over_changed_cell $x1 $y1 $x2 $y2]} {
+        set over 1
       }
     }
     if {$over || [dict exists $::release [$net getName]]} {
@@ -232,23 +223,14 @@ proc open_nets {names} {
       lappend open $name
       continue
     }
-    set itr [odb::dbWirePathItr]
-    $itr begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lappend items [list [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]]
-        } else {
-          lappend items [list [list [[$shape getTechLayer] getName] {*}$box]]
-        }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y x1 y1 x2 y2
+        set box [list $x1 $y1 $x2 $y2]
+        lappend items [list [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]]
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        lappend items [list [list [$layer getName] $x1 $y1 $x2 $y2]]
       }
     }
     set count [llength $items]

@@ -153,11 +153,11 @@ detail_route: global_route
 ECO_CORNERS = CORNERS="slow typical fast"
 ECO_VIEW_LIST = $(OBJECTS)/10_eco_hold.txt
 ECO_ENV = ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_VIEW_SETUP_MARGIN ECO_UNBUFFER_MARGIN ECO_UNBUFFER_HOLD_ROOM ECO_PORT_BUFFERS ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_SLEW_BUFFER ECO_ROUTE_ROUNDS ECO_CHECK_STRIPS
-ECO_ROUTE_FILES = flow/eco_route.sh flow/eco_route.tcl flow/eco_drc.tcl flow/eco_markers.py
+ECO_ROUTE_FILES = flow/eco_route.sh flow/eco_route.tcl flow/eco_common.tcl flow/eco_drc.tcl flow/eco_markers.py
 
 eco: detail_route
 	@$(STAGE) --name 10_eco --env $(ROUTE_ENV) $(ECO_ENV) \
-	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl flow/eco.tcl flow/eco_common.tcl \
+	  --inputs $(RESULTS)/10_detail_route.odb flow/extract.tcl flow/eco_views.sh flow/eco_views.tcl flow/eco.tcl \
 	    $(ECO_ROUTE_FILES) constraints/shift.sdc $(FUNC_SDC) $(COMMON) \
 	  --outputs $(RESULTS)/10_eco.odb $(REPORTS)/10_eco_markers.txt -- \
 	  sh -c 'env EXTRACT_DB=$(RESULTS)/10_detail_route.odb EXTRACT_SPEF=$(OBJECTS)/10_detail_route.spef $(OPENROAD) flow/extract.tcl \
@@ -169,7 +169,7 @@ eco: detail_route
 # Corner-spacing markers that the ECO's routing leaves get line-end patches, each checked by the router's
 # own check against the markers that stood before it.
 PATCH_ENV = PATCH_OVERLAPS PATCH_TILE
-PATCH_FILES = flow/eco_patch.sh flow/eco_patch.tcl
+PATCH_FILES = flow/eco_patch.sh flow/eco_patch.tcl flow/eco_common.tcl
 
 patch: eco
 	@$(STAGE) --name 10_patch --env $(PATCH_ENV) \
