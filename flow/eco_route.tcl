@@ -97,7 +97,8 @@ proc over_changed_cell {x1 y1 x2 y2} {
 }
 
 # Each routed net becomes special, with its wire's shapes as special wiring and its wire detached and
-# kept, unless it has a shape on M1 or M2 over a changed cell. Returns a dict of net name to {net wire}.
+# kept, unless it has a shape on M1 or M2 over a changed cell. The shapes include the wire's patches
+# (RECT): held without them, a patch is free space to the router. Returns a dict of net name to {net wire}.
 proc eco_hold_wires {} {
   set held [dict create]
   set shapes 0
@@ -122,7 +123,7 @@ proc eco_hold_wires {} {
     }
     set boxes {}
     set over 0
-    foreach shape [wire_shapes $wire] {
+    foreach shape [wire_shapes $wire 1] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y x1 y1 x2 y2
         lappend boxes [list via $via $x $y]

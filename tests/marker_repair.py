@@ -381,6 +381,38 @@ def reroute_problems(run, tag, database, before):
     return problems
 
 
+def held_problems(run, tag, design, before):
+    """flow/eco_route.tcl on the DEF DESIGN, one net named to be routed again: the special wiring that holds each
+    other net, read where the global routing would start (tests/cases/patch/held.tcl), is the net's wire as
+    BEFORE has it, shape for shape, patches (RECT) included."""
+    problems = []
+    names = sorted(name for name, net in before["nets"].items() if net["shapes"])
+    if not names:
+        return ["no net with a wire"]
+    released = names[0]
+    cells, release, held = run.work / f"{tag}_cells.txt", run.work / f"{tag}_release.txt", run.work / f"{tag}.txt"
+    cells.write_text("")
+    release.write_text(released + "\n")
+    env = {"ROUTE_DEF": str(design), "ROUTE_CELLS": str(cells), "ROUTE_RELEASE": str(release),
+           "HELD_OUT": str(held)}
+    ok, _ = run.ran(tag, OPENROAD + [str(CASES / "held.tcl")], problems, env, timeout=120)
+    if not ok:
+        return problems
+    if not held.exists():
+        return problems + [f"no held wiring written to {held}"]
+    shapes = {}
+    for line in held.read_text().splitlines():
+        name, *box = line.split()
+        shapes.setdefault(name.replace("\\", ""), []).append(" ".join(box))
+    wrong = [name for name, net in before["nets"].items()
+             if name != released and sorted(shapes.get(name, [])) != net["shapes"]]
+    if wrong:
+        problems.append(f"held wiring differs from the wire on {len(wrong)} nets: {' '.join(sorted(wrong)[:10])}")
+    if released in shapes:
+        problems.append(f"{released}, named to be routed again, is held")
+    return problems
+
+
 def no_change_problems(run, tag, database, cells_text):
     """flow/eco_route.sh given a cell list that names no cell: it ends at once, leaves the database as it is and
     writes a marker list with no marker."""
@@ -425,6 +457,14 @@ def main():
         run.verdict("patch", problems, "every marker that has a patch to move or a line end to extend is mended, "
                     "the plain place's stay, no new marker, no net changed but by the listed patches")
         if middle:
+            patches = sum(" RECT " in line for line in (work / "probe_patch" / "wires.def").read_text().splitlines())
+            problems = held_problems(run, "held", work / "probe_patch" / "wires.def", middle)
+            if not patches:
+                problems.append("the patched layout has no patch (RECT) to hold")
+            run.verdict("held", problems, f"every net that a routing round does not route is held as special wiring "
+                        f"with all its shapes, its {patches} patches (RECT) among them")
+            problems = held_problems(run, "held_wrong", work / "probe_patch" / "wires.def", before)
+            run.expect_failure("held_check_fails_on_other_wires", problems, "wires of the layout before its patches")
             problems = reroute_problems(run, "reroute", patched, middle)
             run.verdict("reroute", problems, "no confirmed marker left, none on the die, no open net, only the "
                         "nets of the markers routed again")
