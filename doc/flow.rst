@@ -169,19 +169,22 @@ The routing rounds hold each untouched net's wire with its patches (RECT),
 which the wire path iterator leaves out; the check ``held`` of
 ``tests/marker_repair.py`` compares each held net's special wiring with its
 wire, shape for shape, and fails on the patched CI case with the
-iterator's shapes alone. The clean-up leaves clock nets out of its
-routing; the checks ``reroute_clock`` and ``reroute_clocks`` drive a marker
-on one clock net and a signal net (mended by the signal net alone) and one
-on two clock nets (no signal net to route, the stage fails naming it).
+iterator's shapes alone.
 
 - The CI case of the line-end patches and the clean-up
   (``tests/marker_repair.py``) is a synthetic layout: its clean-up needs one
   round, so the step that hands a round's markers to the patches and the
   rejection of false markers at the checker's tile edges are not driven.
-- The clean-up fails where a marker on a clock net is left in the database
-  it would keep. Run r21 had such a marker (the root net of lane 1's gated
-  shadow clock); whether routing the marker's other nets alone mends one in
-  the whole design has not been tried.
+- The clean-up routes a clock net again where a marker names one and keeps
+  the result without timing it; sign-off judges it (r21: no timing figure
+  moved by more than 0.3 ps). Leaving clock nets out is no way round: in
+  r30 the clean-up routed again ``clknet_5_9_0_clk``,
+  ``clock_delay13999_net`` and a gated clock clone, and a metal spacing
+  marker on M4 between the last two, a kind that the patches do not take,
+  went when they were routed again. Timing the clock nets in the session
+  is what is left to do.
 - The post-route repair removes a setup buffer on the views' slack alone
   and does not time the joined net before routing it; sign-off judges the
   result (r24: ``idx_ready`` from +11.3 to +23.8 ps at SS).
+- The clean-up's path for confirmed markers that name no signal net was
+  read, not driven by a case.

@@ -15,18 +15,15 @@
 # other wire at the place as special and can put the same line end back; at r20's five places the
 # line-end patches failed on a third wire each time. So the nets that a marker names are routed again,
 # and with them every signal net with a wire shape within REROUTE_HALO um of the marker, on its layer or
-# the layers next to it, so that the router checks those rules among all of them. A clock net is never
-# routed again: that changes its tree's delays, which nothing here times, and sign-off would be the first
-# to see them. A marker on a clock net that the other nets' new wires do not mend fails the stage
-# (eco/kit_reroute.sh). Tried on r20's database after the patches: a halo of 1 um released 546 nets,
-# some of them long, whose new wires made about 300 corner-spacing markers with held wires along their
-# length; the marker boxes alone (a halo of 0) released 11 nets in 238 s, and the check then confirmed
-# 18 markers, 13 of them corner spacing.
+# the layers next to it, so that the router checks those rules among all of them. A clock net is routed
+# again only where a marker names it, since that changes its tree's delays. Tried on r20's database
+# after the patches: a halo of 1 um released 546 nets, some of them long, whose new wires made about 300
+# corner-spacing markers with held wires along their length; the marker boxes alone (a halo of 0)
+# released 11 nets in 238 s, and the check then confirmed 18 markers, 13 of them corner spacing.
 #
 # Environment: REROUTE_DB (database), REROUTE_CHECKS (marker files of flow/eco_drc.tcl), REROUTE_BOX and
 # REROUTE_HALO (um), REROUTE_DIR (work folder for the centred checks), REROUTE_MARKERS (file written: the
-# confirmed markers, in the form of flow/eco_markers.py), REROUTE_CLOCKS (file written: the confirmed
-# markers that name a clock net, one a line), and, for a routing round, REROUTE_RELEASE (file
+# confirmed markers, in the form of flow/eco_markers.py), and, for a routing round, REROUTE_RELEASE (file
 # written: the nets to route again), REROUTE_DEF (DEF written, the input of flow/eco_route.tcl); THREADS.
 source [file join [file dirname [info script]] .. flow eco_common.tcl]
 set_thread_count $::env(THREADS)
@@ -125,36 +122,6 @@ dict for {key marker} $confirmed {
 }
 close $handle
 puts "ECO reroute: [dict size $candidates] markers in the strips, [dict size $confirmed] confirmed by $index centred checks"
-
-proc is_clock {net} {
-  return [expr {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]}]
-}
-
-# nets that the confirmed markers name, clock nets apart
-set named [dict create]
-set clock_markers {}
-dict for {key marker} $confirmed {
-  foreach name [lindex $marker 2] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {"\\" ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "kit_reroute: net $name of marker $key is not in the design"
-    }
-    if {[is_clock $net]} {
-      lappend clock_markers "$key [$net getName]"
-    } else {
-      dict set named [$net getName] 1
-    }
-  }
-}
-set handle [open $::env(REROUTE_CLOCKS) w]
-foreach line $clock_markers {
-  puts $handle $line
-  puts "ECO reroute: confirmed marker on clock net, not routed again: $line"
-}
-close $handle
 if {![info exists ::env(REROUTE_RELEASE)] || [dict size $confirmed] == 0} {
   exit 0
 }
@@ -189,6 +156,19 @@ proc in_area {layer x1 y1 x2 y2} {
   return 0
 }
 
+set named [dict create]
+dict for {key marker} $confirmed {
+  foreach name [lindex $marker 2] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "kit_reroute: net $name of marker $key is not in the design"
+    }
+    dict set named [$net getName] 1
+  }
+}
 set release {}
 set clocks 0
 foreach net [$block getNets] {
@@ -225,14 +205,14 @@ foreach net [$block getNets] {
   if {!$hit} {
     continue
   }
-  if {[is_clock $net]} {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
     incr clocks
     continue
   }
   lappend release [$net getName]
 }
 # A confirmed marker may name only special or clock nets, with no signal wire near it: the release list is
-# then empty, no DEF is written, and eco/kit_reroute.sh ends its rounds with the markers left.
+# then empty, no DEF is written, and eco/kit_reroute.sh ends its rounds with the markers left for sign-off.
 set handle [open $::env(REROUTE_RELEASE) w]
 puts -nonewline $handle [join $release "\n"]
 close $handle

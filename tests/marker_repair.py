@@ -413,41 +413,6 @@ def held_problems(run, tag, design, before):
     return problems
 
 
-def clock_problems(run, tag, database, before, clocks, fails):
-    """eco/kit_reroute.sh on DATABASE with the nets CLOCKS made clock nets: none of them is routed again, and the
-    markers that name them are either gone from the database kept, with the clock wires as before, or fail the
-    stage with an error naming them; with FAILS set, only the latter."""
-    problems = []
-    case = run.work / f"{tag}_case.odb"
-    env = {"CASE_ODB": str(database), "CASE_CLOCKS": " ".join(clocks), "CASE_OUT": str(case)}
-    if not run.ran(f"{tag}_case", OPENROAD + [str(CASES / "clock.tcl")], problems, env, timeout=120)[0]:
-        return problems
-    out, report, folder = run.work / f"{tag}.odb", run.work / f"{tag}.txt", run.work / tag
-    status, text = run.command(tag, ["eco/kit_reroute.sh", str(case), str(out), str(folder), str(report)],
-                               timeout=600)
-    show(text)
-    for path in sorted(folder.glob("release_*.txt")):
-        released = set(clocks) & set(path.read_text().split())
-        if released:
-            problems.append(f"the clock nets {' '.join(sorted(released))} are routed again ({path.name})")
-    if status == 0:
-        if fails:
-            problems.append("eco/kit_reroute.sh passed")
-        after = probe(run, f"probe_{tag}", out, problems)
-        if after is not None:
-            changed = [name for name in clocks if after["nets"][name]["shapes"] != before["nets"][name]["shapes"]]
-            if changed:
-                problems.append(f"the wires of the clock nets {' '.join(changed)} changed")
-            if after["ids"]:
-                problems.append(f"the stage passed and the die has the markers {sorted(after['ids'])}")
-    elif status is None or not re.search(r"^ERROR: ECO reroute: confirmed marker on a clock net left: .* "
-                                         rf"({'|'.join(map(re.escape, clocks))})$", text, re.MULTILINE):
-        problems.append(f"eco/kit_reroute.sh failed without naming a marker on a clock net: {text.strip()[-300:]}")
-    elif out.exists():
-        problems.append(f"the failed stage wrote {out}")
-    return problems
-
-
 def no_change_problems(run, tag, database, cells_text):
     """flow/eco_route.sh given a cell list that names no cell: it ends at once, leaves the database as it is and
     writes a marker list with no marker."""
@@ -503,12 +468,6 @@ def main():
             problems = reroute_problems(run, "reroute", patched, middle)
             run.verdict("reroute", problems, "no confirmed marker left, none on the die, no open net, only the "
                         "nets of the markers routed again")
-            problems = clock_problems(run, "reroute_clock", patched, middle, ["held_plain_m3"], False)
-            run.verdict("reroute_clock", problems, "markers naming a clock net and a signal net: the clock net is "
-                        "not routed again, and the markers are mended without it or fail the stage by name")
-            problems = clock_problems(run, "reroute_clocks", patched, middle, ["held_plain_m3", "eco_plain_m3"], True)
-            run.verdict("reroute_clocks", problems, "markers naming two clock nets: neither is routed again, and the "
-                        "stage fails naming the markers")
         else:
             run.verdict("reroute", ["no patched database to start from"], "")
 
