@@ -449,6 +449,17 @@ without taps and fill.
      - 
      - not routed
      - 
+   * - r34 v7
+     - 649234c with the change of 1cc004f
+     - 6
+     - as r34 v5, and the SRAMs still late tap a net within 80 um behind a ``BUFx12``: 58 hold buffers at SRAM pins, 1,664 in all (r30: 2,712 and 5,037 at the same stage)
+     - 65,922 placed
+     - -2.0 before routing, with the ECO reserve
+     - 
+     - +9.5 at FF before routing
+     - 
+     - not routed
+     - 
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,

@@ -126,14 +126,55 @@ Setup at SS reads +3.6 ps in v5 against -35.2 ps in r30 (``idx_ready`` there, ``
 here). A single repair run does not show the cause. The leaf balance put in 125 more delay buffers with the
 SRAM pins out of its sinks; its target rose from 377.7 to 380.5 ps. We did not trace that.
 
+Versions v6 and v7
+------------------
+
+Both take v5 and let an SRAM that no net within 50 um serves tap a net up to 80 um away, behind a
+``BUFx12`` at the tap point (a ``BUFx2`` tap buffer there would drive up to 80 um of clock wire). v6
+searched up to 80 um from the first round for every SRAM. v7 runs v5's rounds first and then a second
+call of ``advance_macros`` with the 80 um reach, which moves only the SRAMs still late; padded SRAMs and
+their delay buffers carry over between the calls. Both ran the tree, reordering and repair stages from
+r30's ``7_detail_place.odb``, as v4 and v5 did.
+
+===========================================  ===================  ===================  ===================
+figure                                       r34 v5               r34 v6               r34 v7
+===========================================  ===================  ===================  ===================
+SRAM pin against mean, SS (ps)               -95.3 to +6.1        not read             -95.8 to -38.1
+SRAM pin against mean, FF (ps)               -68.8 to +22.0       not read             -69.2 to -18.6
+mean register arrival SS/TT/FF (ps)          410.1/323.3/274.6    not read             410.5/323.7/275.0
+SRAMs under 25 ps of input hold at FF, tree  3                    3                    3
+hold buffers, all                            2,155                2,264                1,664
+at SRAM pins (shared with scan hops)         433 (28)             not counted          58 (6)
+on scan hops (shared with functional)        748 (58)             not counted          759 (64)
+functional                                   856                  not counted          748
+leaf balance delay buffers                   1,378                1,378                1,378
+SRAM branch: drivers, tap and delay buffers  10, 7, 2             10, 9, 1             10, 9 (3 ``BUFx12``), 2
+cells                                        66,404               66,713               65,922
+setup WNS at SS (ps)                         +3.6                 -5.3                 -2.0
+hold WNS at SS/TT/FF (ps)                    +17.2/+12.4/+9.5     +16.6/-4.6/-27.0     +11.2/+13.3/+9.5
+SRAM clock pin slew, worst corner (ps)       27.7 to 31.5         not read             27.7 to 28.6
+===========================================  ===================  ===================  ===================
+
+v6 hung three SRAMs on ``clknet_1_1_0_clk``, a depth-1 net, through 41 to 76 um, and moved ``g_bank[3]``
+from 40 to 80 um although v5 served it within 50 um. Its repair stage stopped with "unable to repair all
+hold checks within margin"; hold stayed at -27.0 ps at FF on a scan hop of the write-back lanes. As with
+v4, the repair log's count (11) is not the database's (2,264). We did not trace the cause and dropped v6.
+
+v7 keeps the seven SRAMs of v5 where they were and moves ``g_bank[0]`` (54 um), ``g_buffer[0]`` (66 um)
+and ``g_buffer[1]`` (76 um) to depth-3 and depth-2 nets. Input hold at FF before repair rose from -33.2,
+-2.6 and -44.9 ps to +20.6, +20.7 and -10.6 ps: all three stay under ``SRAM_CLOCK_HOLD``, and no net
+within 80 um brings ``g_buffer[1]`` early enough. The SRAM chains end at ``wd_in`` (24) and ``addr_in`` (9). The flow takes v7
+(``flow/hang_macros.tcl``, ``flow/cts.tcl``); the closing report and the SRAM figures above come from the
+tree stage, the rest from the repair stage. runs/r34_sram_clock.patch stays v5's.
+
 Next
 ----
 
-``g_bank[0]``, ``g_buffer[0]`` and ``g_buffer[1]`` need an earlier net than the 50 um reach offers; a reach
-that grows with the tap buffer, or a repeater on the way, would be the next version. The closing report
+After v5, ``g_bank[0]``, ``g_buffer[0]`` and ``g_buffer[1]`` needed an earlier net than the 50 um reach
+offered; v7 above takes that step. The closing report
 of ``advance_macros`` does not estimate again after the last round's moves (v3), so its figures hold only
-when the last round moves nothing, as in v4 and v5. Global routing, the SRAM arrivals on its estimate,
-shift mode, power and port-register skew remain to be read on v5.
+when the last round moves nothing, as in v4 and v5. Routing, shift mode, power and port-register skew
+are read on run r35, the clean build of v7.
 
 On the way
 ----------
