@@ -69,17 +69,19 @@ eco_patch: eco_repair
 	    $(ECO_REPORTS)/eco_2_patch.txt $(ECO_REPORTS)/eco_1_route_markers.txt $(ECO_REPORTS)/eco_2_route_markers.txt
 
 # Routing markers that the patches leave: every signal net near each confirmed marker routed again, in
-# rounds, each round's markers given to the patches (eco/kit_reroute.sh)
+# rounds, each round's markers given to the patches (eco/kit_reroute.sh). A round that routes a clock net
+# again is timed on the updated kit and extraction before its result is kept.
 REROUTE_ENV = ECO_KIT_REROUTE_ROUNDS ECO_CHECK_STRIPS REROUTE_BOX REROUTE_HALO ROUTE_ITERATIONS $(PATCH_ENV) \
-  SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT
-export ECO_KIT_REROUTE_ROUNDS REROUTE_BOX REROUTE_HALO
+  SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT ECO_CLOCK_SHIFT_LIMIT
+REROUTE_CLOCK_FILES = eco/clock_arrivals.tcl eco/clock_shifts.py flow/extract.tcl $(FUNC_SDC)
+export ECO_KIT_REROUTE_ROUNDS REROUTE_BOX REROUTE_HALO ECO_CLOCK_SHIFT_LIMIT
 eco_reroute: eco_patch
 	@$(ECO_STAGE) --name eco_2_reroute --env $(REROUTE_ENV) \
 	  --inputs $(ECO_RESULTS)/eco_2_patch.odb eco/kit_reroute.sh eco/kit_reroute.tcl flow/eco_drc.tcl flow/eco_route.tcl \
-	    $(PATCH_FILES) $(COMMON) \
+	    $(PATCH_FILES) $(REROUTE_CLOCK_FILES) $(ECO_KIT_FILES) $(COMMON) \
 	  --outputs $(ECO_RESULTS)/eco_2_reroute.odb $(ECO_REPORTS)/eco_2_reroute.txt -- \
-	  eco/kit_reroute.sh $(ECO_RESULTS)/eco_2_patch.odb $(ECO_RESULTS)/eco_2_reroute.odb $(ECO_OBJECTS)/eco_2_reroute \
-	    $(ECO_REPORTS)/eco_2_reroute.txt
+	  env $(ECO_KIT_ENV) eco/kit_reroute.sh $(ECO_RESULTS)/eco_2_patch.odb $(ECO_RESULTS)/eco_2_reroute.odb \
+	    $(ECO_OBJECTS)/eco_2_reroute $(ECO_REPORTS)/eco_2_reroute.txt
 
 eco_kit: eco_reroute
 	@$(ECO_STAGE) --name eco_3_final --env FILL_CELLS PHYSICAL_CELLS \

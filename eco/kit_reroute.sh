@@ -15,10 +15,19 @@
 # leaves an open net ends the rounds too, and its result is not kept. Markers left are reported, and
 # sign-off judges them.
 #
+# A round that routes a clock net again moves its tree's delays. Before such a round's result is kept,
+# both it and DB are extracted (flow/extract.tcl) and timed at SS and FF, one corner a session
+# (eco/clock_arrivals.tcl), and the rise arrival, late and early, at every clock sink below the clock
+# nets routed so far may move by ECO_CLOCK_SHIFT_LIMIT ps at most (eco/clock_shifts.py); a larger shift
+# fails the stage, naming the net, the sink and the shift. Keeping the earlier round instead would leave
+# its markers, which fail sign-off's routing check in any case. Rounds that route no clock net are not timed.
+#
 # usage: eco/kit_reroute.sh DB OUT DIR REPORT
 #   DB: the patched database; OUT: the database written; DIR: work folder (emptied); REPORT: summary.
 # Environment: ECO_KIT_REROUTE_ROUNDS, ECO_CHECK_STRIPS, REROUTE_BOX, REROUTE_HALO, ROUTE_ITERATIONS,
-# PATCH_OVERLAPS, PATCH_TILE, THREADS, and the layer and LEF variables of flow/eco_route.tcl.
+# PATCH_OVERLAPS, PATCH_TILE, ECO_CLOCK_SHIFT_LIMIT, THREADS, the layer and LEF variables of
+# flow/eco_route.tcl, and for the timing FUNC_SDC, the Liberty variables of flow/open.tcl, and KIT_RC and
+# EXTRACT_RULES at the kit-update level.
 set -euo pipefail
 db=$1
 out=$2
@@ -27,6 +36,7 @@ report=$4
 rounds=${ECO_KIT_REROUTE_ROUNDS:?}
 strips=${ECO_CHECK_STRIPS:?}
 : "${REROUTE_BOX:?}" "${REROUTE_HALO:?}"
+limit=${ECO_CLOCK_SHIFT_LIMIT:?}
 openroad_run=(openroad -no_splash -no_init -threads "$THREADS" -exit)
 rm -rf "$dir"
 mkdir -p "$dir"
@@ -63,19 +73,59 @@ count() {
     grep -vc '^#' "$1" || true
 }
 
+# extract DB TAG: DIR/TAG.spef
+extract() {
+    local db=$1 tag=$2
+    env EXTRACT_DB="$db" EXTRACT_SPEF="$dir/$tag.spef" "${openroad_run[@]}" flow/extract.tcl \
+        > "$dir/${tag}_extract.log" 2>&1 \
+        || { tail -20 "$dir/${tag}_extract.log"; echo "ERROR: ECO reroute extraction of $tag failed"; exit 1; }
+    test -s "$dir/$tag.spef" || { echo "ERROR: ECO reroute: no parasitics of $tag"; exit 1; }
+}
+
+# arrivals DB SPEF TAG: DIR/TAG_slow.tsv and DIR/TAG_fast.tsv, below the clock nets routed so far
+arrivals() {
+    local db=$1 spef=$2 tag=$3
+    for corner in slow fast; do
+        env ARRIVAL_DB="$db" ARRIVAL_SPEF="$spef" ARRIVAL_NETS="$dir/clock_nets.txt" ARRIVAL_OUT="$dir/${tag}_$corner.tsv" \
+            CORNERS=$corner "${openroad_run[@]}" eco/clock_arrivals.tcl > "$dir/${tag}_$corner.log" 2>&1 \
+            || { tail -20 "$dir/${tag}_$corner.log"; echo "ERROR: ECO reroute clock timing of $tag at $corner failed"; exit 1; }
+        grep 'ECO reroute' "$dir/${tag}_$corner.log"
+    done
+}
+
+# clock DB TAG: the clock arrivals of DB against those of the clean-up's input
+clock() {
+    local db=$1 tag=$2
+    test -f "$dir/input.spef" || extract "$input" input
+    extract "$db" "$tag"
+    arrivals "$input" "$dir/input.spef" "${tag}_input"
+    arrivals "$db" "$dir/$tag.spef" "$tag"
+    python3 eco/clock_shifts.py --limit "$limit" slow "$dir/${tag}_input_slow.tsv" "$dir/${tag}_slow.tsv" \
+        fast "$dir/${tag}_input_fast.tsv" "$dir/${tag}_fast.tsv" | tee -a "$dir/rounds.txt" \
+        || { echo "ERROR: ECO reroute: clock check of $tag failed, no database kept"; exit 1; }
+}
+
 : > "$dir/empty.txt"
 : > "$dir/rounds.txt"
+: > "$dir/clock_nets.txt"
+input=$db
 current=$db
+clocked=""
 best=-1
 best_db=""
 best_markers=""
 for round in $(seq 0 "$rounds"); do
-    check "$current" "start_$round" REROUTE_RELEASE="$dir/release_$round.txt" REROUTE_DEF="$dir/route_$round.def"
+    check "$current" "start_$round" REROUTE_RELEASE="$dir/release_$round.txt" REROUTE_DEF="$dir/route_$round.def" \
+        REROUTE_CLOCKS="$dir/clocks_$round.txt"
     left=$(count "$dir/start_${round}_markers.txt")
     echo "ECO reroute: database of round $round has $left confirmed markers" | tee -a "$dir/rounds.txt"
     if [ "$best" -ge 0 ] && [ "$left" -ge "$best" ]; then
         echo "ECO reroute: no fewer than before, no further round" | tee -a "$dir/rounds.txt"
         break
+    fi
+    if [ -n "$clocked" ]; then
+        clock "$current" "clock_$round"
+        clocked=""
     fi
     best=$left
     best_db=$current
@@ -89,6 +139,7 @@ for round in $(seq 0 "$rounds"); do
         echo "ECO reroute: no signal net at the confirmed markers, no further round" | tee -a "$dir/rounds.txt"
         break
     fi
+    test -f "$dir/clocks_$round.txt" || { echo "ERROR: ECO reroute: no clock net list for round $round"; exit 1; }
     next=$((round + 1))
     env ROUTE_DEF="$dir/route_$round.def" ROUTE_CELLS="$dir/empty.txt" ROUTE_RELEASE="$dir/release_$round.txt" \
         ROUTE_OUT="$dir/routed_$next.odb" ROUTE_OUT_DEF="$dir/routed_$next.def" ROUTE_NETS="$dir/nets_$next.txt" \
@@ -99,6 +150,12 @@ for round in $(seq 0 "$rounds"); do
     if [ -s "$dir/opens_$next.txt" ]; then
         echo "ECO reroute: round $next leaves open nets, its result is not kept" | tee -a "$dir/rounds.txt"
         break
+    fi
+    if grep -q '[^[:space:]]' "$dir/clocks_$round.txt"; then
+        echo "ECO reroute: round $next routes again the clock nets $(paste -sd ' ' "$dir/clocks_$round.txt")" \
+            | tee -a "$dir/rounds.txt"
+        sort -u "$dir/clock_nets.txt" "$dir/clocks_$round.txt" -o "$dir/clock_nets.txt"
+        clocked=1
     fi
     # The markers on the round's nets go to the line-end patches, whose own check of the tiles around
     # them drops those that it does not find; the next round's check confirms what is left.

@@ -16,7 +16,8 @@
 # line-end patches failed on a third wire each time. So the nets that a marker names are routed again,
 # and with them every signal net with a wire shape within REROUTE_HALO um of the marker, on its layer or
 # the layers next to it, so that the router checks those rules among all of them. A clock net is routed
-# again only where a marker names it, since that changes its tree's delays. Tried on r20's database
+# again only where a marker names it, since that changes its tree's delays, and eco/kit_reroute.sh then
+# times the clock before it keeps the round's result. Tried on r20's database
 # after the patches: a halo of 1 um released 546 nets, some of them long, whose new wires made about 300
 # corner-spacing markers with held wires along their length; the marker boxes alone (a halo of 0)
 # released 11 nets in 238 s, and the check then confirmed 18 markers, 13 of them corner spacing.
@@ -24,7 +25,8 @@
 # Environment: REROUTE_DB (database), REROUTE_CHECKS (marker files of flow/eco_drc.tcl), REROUTE_BOX and
 # REROUTE_HALO (um), REROUTE_DIR (work folder for the centred checks), REROUTE_MARKERS (file written: the
 # confirmed markers, in the form of flow/eco_markers.py), and, for a routing round, REROUTE_RELEASE (file
-# written: the nets to route again), REROUTE_DEF (DEF written, the input of flow/eco_route.tcl); THREADS.
+# written: the nets to route again), REROUTE_CLOCKS (file written: the clock nets among them), REROUTE_DEF
+# (DEF written, the input of flow/eco_route.tcl); THREADS.
 source [file join [file dirname [info script]] .. flow eco_common.tcl]
 set_thread_count $::env(THREADS)
 read_db $::env(REROUTE_DB)
@@ -156,6 +158,19 @@ proc in_area {layer x1 y1 x2 y2} {
   return 0
 }
 
+# A clock net is so marked, named so by the tree builder, or on a pin of the kind USE CLOCK.
+proc is_clock {net} {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set named [dict create]
 dict for {key marker} $confirmed {
   foreach name [lindex $marker 2] {
@@ -170,10 +185,14 @@ dict for {key marker} $confirmed {
   }
 }
 set release {}
+set released_clocks {}
 set clocks 0
 foreach net [$block getNets] {
   if {[dict exists $named [$net getName]] && ![$net isSpecial]} {
     lappend release [$net getName]
+    if {[is_clock $net]} {
+      lappend released_clocks [$net getName]
+    }
     continue
   }
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -205,7 +224,7 @@ foreach net [$block getNets] {
   if {!$hit} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+  if {[is_clock $net]} {
     incr clocks
     continue
   }
@@ -216,10 +235,14 @@ foreach net [$block getNets] {
 set handle [open $::env(REROUTE_RELEASE) w]
 puts -nonewline $handle [join $release "\n"]
 close $handle
+set handle [open $::env(REROUTE_CLOCKS) w]
+puts -nonewline $handle [join $released_clocks "\n"]
+close $handle
 if {[llength $release] == 0} {
   file delete -force $::env(REROUTE_DEF)
   puts "ECO reroute: no signal net named by or near the confirmed markers, nothing to route again, $clocks clock nets near them held"
   exit 0
 }
 write_def $::env(REROUTE_DEF)
-puts "ECO reroute: [llength $release] nets named by or near the confirmed markers to route again, $clocks clock nets near them held"
+puts "ECO reroute: [llength $release] nets named by or near the confirmed markers to route again,\
+  [llength $released_clocks] of them clock nets ([join $released_clocks]), $clocks clock nets near them held"

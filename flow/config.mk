@@ -142,6 +142,10 @@ PATCH_TILE = 30
 ECO_KIT_REROUTE_ROUNDS = 3
 REROUTE_BOX = 3
 REROUTE_HALO = 0
+# How far the clean-up may move the clock arrival at a sink below a clock net that it routes again (ps, at
+# SS and FF, late and early). The repair leaves hold paths ECO_HOLD_MARGIN, which also has to cover the
+# difference between the flow's extraction and sign-off's; 2 ps of clock shift leaves most of it.
+ECO_CLOCK_SHIFT_LIMIT = 2
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.

@@ -179,13 +179,14 @@ patch: eco
 	    $(REPORTS)/10_eco_markers.txt
 
 # Markers that the patches leave: the nets that each confirmed marker names are routed again in rounds,
-# and their new wires patched (eco/kit_reroute.sh, the kit-update ECO's clean-up stage; its variables are
-# in eco/eco.mk). In run r24 the patches left one end-of-line place on M3 (_008762_ and net12265, four
-# markers), and sign-off failed routing on it.
+# and their new wires patched; a round that routes a clock net is timed before its result is kept
+# (eco/kit_reroute.sh, the kit-update ECO's clean-up stage; its variables are in eco/eco.mk). In run r24
+# the patches left one end-of-line place on M3 (_008762_ and net12265, four markers), and sign-off failed
+# routing on it.
 reroute: patch
 	@$(STAGE) --name 10_reroute --env $(REROUTE_ENV) \
 	  --inputs $(RESULTS)/10_patch.odb eco/kit_reroute.sh eco/kit_reroute.tcl flow/eco_drc.tcl flow/eco_route.tcl \
-	    $(PATCH_FILES) $(COMMON) \
+	    $(PATCH_FILES) $(REROUTE_CLOCK_FILES) $(SS_LIBS) $(FF_LIBS) $(COMMON) \
 	  --outputs $(RESULTS)/10_reroute.odb $(REPORTS)/10_reroute.txt -- \
 	  eco/kit_reroute.sh $(RESULTS)/10_patch.odb $(RESULTS)/10_reroute.odb $(OBJECTS)/10_reroute $(REPORTS)/10_reroute.txt
 
