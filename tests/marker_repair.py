@@ -17,12 +17,17 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = Path("tests/cases/patch")
 SETTINGS = ("PLATFORM_DIR", "TECH_LEF", "CELL_LEFS", "MACRO_LEFS", "SIGNAL_LAYERS", "CLOCK_LAYERS", "ROUTING_ADJUSTMENT",
             "ROUTE_ITERATIONS", "PATCH_OVERLAPS", "PATCH_TILE", "ECO_KIT_REROUTE_ROUNDS", "ECO_CHECK_STRIPS",
-            "REROUTE_BOX", "REROUTE_HALO")
+            "REROUTE_BOX", "REROUTE_HALO", "ECO_CLOCK_SHIFT_LIMIT", "FLOW_DIR", "SS_LIBS", "FF_LIBS", "MACRO_LIBS",
+            "DONT_USE_CELLS")
 OPENROAD = ["openroad", "-no_splash", "-no_init", "-exit"]
 OPENROAD_PYTHON = ["openroad", "-python", "-no_splash", "-exit"]
 # The plain place's line ends have no patch of their own to move, so its markers stay after the line-end
 # patches and go to the clean-up.
 STAYS = "_plain_"
+# the plain place's held net as a clock net, timed by tests/cases/patch/clock.sdc
+CLOCK_NET = "held_plain_m3"
+CLOCK_SINK = "held_plain_m3_east"
+SHIFT_LINE = re.compile(r"^ECO reroute: clock at (slow|fast): (\d+) sinks below (\d+) nets, largest shift ([-+]\d+\.\d+) ps")
 MARKER_LINE = re.compile(r"^(.+)/(\S+): (.*) at \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$")
 PATCH_LINE = re.compile(r"^(.+/\S+/-?\d+,-?\d+,-?\d+,-?\d+)\t(add|move) (\S+) (\S+) (-?\d+(?: -?\d+){3}(?: -?\d+){0,4})$")
 LEFT_LINE = re.compile(r"^(.+/\S+/-?\d+,-?\d+,-?\d+,-?\d+)\t(skipped: .+|\d+ candidates|absent from the baseline check)$")
@@ -105,7 +110,8 @@ def read_settings(run):
     missing = [name for name in SETTINGS if not run.settings.get(name) and name != "MACRO_LEFS"]
     if ok and missing:
         problems.append(f"make gives no value for {' '.join(missing)}")
-    for path in " ".join(run.settings.get(name, "") for name in ("PLATFORM_DIR", "TECH_LEF", "CELL_LEFS", "MACRO_LEFS")).split():
+    for path in " ".join(run.settings.get(name, "") for name in ("PLATFORM_DIR", "TECH_LEF", "CELL_LEFS", "MACRO_LEFS",
+                                                                  "SS_LIBS", "FF_LIBS", "MACRO_LIBS")).split():
         if not Path(path).exists():
             problems.append(f"{path} is missing")
     return problems
@@ -349,16 +355,50 @@ def read_reroute_report(path, problems):
     return kept, count, rounds, left
 
 
-def reroute_problems(run, tag, database, before):
-    """eco/kit_reroute.sh on DATABASE: no confirmed marker left, no open net, the database written, and only the
-    nets that the markers name routed again, every other wire held."""
+def clock_timing_problems(folder, text, limit):
+    """The clean-up's clock timing of its one routing round: the clock net routed again, arrivals at SS and FF
+    before and after the round listing the clock's sink, and the shifts that the log reports within LIMIT ps."""
     problems = []
-    out, report = run.work / f"{tag}.odb", run.work / f"{tag}.txt"
-    ok, text = run.ran(tag, ["eco/kit_reroute.sh", str(database), str(out), str(run.work / tag), str(report)],
-                       problems, timeout=600)
+    released = {name for path in sorted(folder.glob("clocks_*.txt")) for name in path.read_text().split()}
+    if released != {CLOCK_NET}:
+        problems.append(f"the clock nets routed again are {sorted(released)}, not {CLOCK_NET}")
+    for corner in ("slow", "fast"):
+        for stem in ("clock_1_input", "clock_1"):
+            path = folder / f"{stem}_{corner}.tsv"
+            lines = path.read_text().splitlines() if path.exists() else []
+            if not any(line.split("\t")[:2] == [CLOCK_NET, CLOCK_SINK] for line in lines):
+                problems.append(f"{path} does not time {CLOCK_SINK} below {CLOCK_NET}")
+    shifts = {match.group(1): float(match.group(4)) for match in map(SHIFT_LINE.match, text.splitlines()) if match}
+    if set(shifts) != {"slow", "fast"}:
+        problems.append(f"the log reports clock shifts at {sorted(shifts)}, not at slow and fast")
+    for corner, shift in sorted(shifts.items()):
+        if abs(shift) > limit:
+            problems.append(f"the stage passed with a clock shift of {shift:+.4f} ps at {corner}, over {limit:g} ps")
+    return problems
+
+
+def untimed_problems(folder):
+    """A clean-up that routes no clock net again: nothing extracted or timed in its work FOLDER."""
+    timed = sorted(path.name for path in folder.glob("*") if path.suffix in (".spef", ".tsv"))
+    return [f"no clock net was routed again, and the stage extracted or timed: {' '.join(timed)}"] if timed else []
+
+
+def reroute_problems(run, tag, database, before, env=None, clocked=False):
+    """eco/kit_reroute.sh on DATABASE: no confirmed marker left, no open net, the database written, and only the
+    nets that the markers name routed again, every other wire held. With CLOCKED, its round routes the clock net
+    again and is timed within the limit; without, nothing is extracted or timed."""
+    problems = []
+    out, report, folder = run.work / f"{tag}.odb", run.work / f"{tag}.txt", run.work / tag
+    ok, text = run.ran(tag, ["eco/kit_reroute.sh", str(database), str(out), str(folder), str(report)],
+                       problems, env, timeout=600)
     show(text)
     if not ok:
         return problems
+    if clocked:
+        limit = float({**run.settings, **(env or {})}["ECO_CLOCK_SHIFT_LIMIT"])
+        problems += clock_timing_problems(folder, text, limit)
+    else:
+        problems += untimed_problems(folder)
     kept, count, rounds, left = read_reroute_report(report, problems)
     if count != 0 or left:
         problems.append(f"the report leaves {count} confirmed markers: {left}")
@@ -378,6 +418,20 @@ def reroute_problems(run, tag, database, before):
     others = [name for name in changed_nets(before, after) if name not in named]
     if others:
         problems.append(f"nets that no marker names were routed again: {' '.join(others)}")
+    return problems
+
+
+def clock_failure_problems(run, tag):
+    """The clean-up run TAG, whose clock shift exceeds its limit: it failed, naming the clock net, its sink and
+    the shift, and wrote no database."""
+    problems = []
+    log = run.work / f"{tag}.log"
+    text = log.read_text() if log.exists() else ""
+    if not re.search(rf"^ERROR: ECO reroute: clock arrival at {CLOCK_SINK} below {CLOCK_NET} moves by [-+]\d+\.\d+ ps "
+                     r"at (slow|fast) \((late|early)\), over the limit of [0-9.]+ ps$", text, re.MULTILINE):
+        problems.append(f"{log} names no clock shift of {CLOCK_SINK} below {CLOCK_NET}: {text.strip()[-300:]}")
+    if (run.work / f"{tag}.odb").exists():
+        problems.append(f"the failed stage wrote {run.work / tag}.odb")
     return problems
 
 
@@ -450,7 +504,7 @@ def main():
 
     problems = read_settings(run)
     run.verdict("settings", problems, " ".join(f"{name}={run.settings[name]}" for name in SETTINGS
-                                               if not name.endswith(("_LEF", "_LEFS", "_DIR"))))
+                                               if not name.endswith(("_LEF", "_LEFS", "_DIR", "_LIBS", "_CELLS"))))
     case, before = build_case(run) if not problems else (None, None)
     if case:
         problems, patched, middle = patch_problems(run, "patch", case, before, CASES / "markers.txt", STAYS)
@@ -467,7 +521,33 @@ def main():
             run.expect_failure("held_check_fails_on_other_wires", problems, "wires of the layout before its patches")
             problems = reroute_problems(run, "reroute", patched, middle)
             run.verdict("reroute", problems, "no confirmed marker left, none on the die, no open net, only the "
-                        "nets of the markers routed again")
+                        "nets of the markers routed again, nothing extracted or timed")
+            problems = []
+            clock_case = work / "clock_case.odb"
+            env = {"CASE_ODB": str(patched), "CASE_CLOCKS": CLOCK_NET, "CASE_OUT": str(clock_case)}
+            if run.ran("clock_case", OPENROAD + [str(CASES / "clock.tcl")], problems, env, timeout=120)[0]:
+                timing = {"FUNC_SDC": str(CASES / "clock.sdc")}
+                problems = reroute_problems(run, "reroute_clock", clock_case, middle, timing, clocked=True)
+                run.verdict("reroute_clock", problems, f"a marker naming the clock net {CLOCK_NET}: routed again, the "
+                            "round timed at SS and FF before it is kept, its sink within the limit, no marker left")
+                problems = reroute_problems(run, "reroute_clock_limit", clock_case, middle,
+                                            {**timing, "ECO_CLOCK_SHIFT_LIMIT": "0"}, clocked=True)
+                run.expect_failure("clock_check_fails_on_zero_limit", problems, "a clock shift limit of 0 ps")
+                problems = clock_failure_problems(run, "reroute_clock_limit")
+                run.verdict("clock_failure", problems, "the stage fails naming the net, the sink and the shift, and "
+                            "writes no database")
+                # the test's own checks on the other run's output
+                run.expect_failure("clock_failure_check_fails_on_a_pass", clock_failure_problems(run, "reroute_clock"),
+                                   "the clean-up that passed")
+                run.expect_failure("untimed_check_fails_on_a_timed_run", untimed_problems(work / "reroute_clock"),
+                                   "the clean-up that timed its clock net")
+                reroute_log = work / "reroute.log"
+                problems = clock_timing_problems(work / "reroute", reroute_log.read_text() if reroute_log.exists()
+                                                 else "", float(run.settings["ECO_CLOCK_SHIFT_LIMIT"]))
+                run.expect_failure("clock_timing_check_fails_on_an_untimed_run", problems,
+                                   "the clean-up that routed no clock net")
+            else:
+                run.verdict("reroute_clock", problems, "")
         else:
             run.verdict("reroute", ["no patched database to start from"], "")
 
