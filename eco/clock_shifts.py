@@ -2,7 +2,8 @@
 """Clock arrival at the sinks below the clean-up's re-routed clock nets, before and after its rounds.
 
 Reads pairs of files of eco/clock_arrivals.tcl, one pair a corner, and fails when a sink's late or early
-rise arrival moves by more than the limit, or when the two files of a pair list other sinks.
+rise arrival moves by more than the limit, or when the two files of a pair list other sinks. A shift over
+the limit is reported once for each net, corner and edge, at its largest, with the count of other sinks.
 
 usage: clock_shifts.py --limit PS CORNER BEFORE AFTER [CORNER BEFORE AFTER ...]
 """
@@ -42,6 +43,7 @@ def main():
     if len(args.files) % 3:
         parser.error("the files come as CORNER BEFORE AFTER")
     problems = []
+    over = {}
     for index in range(0, len(args.files), 3):
         corner, before_path, after_path = args.files[index:index + 3]
         before = read_arrivals(before_path, problems)
@@ -62,13 +64,17 @@ def main():
                 if abs(shift) > abs(largest[0]):
                     largest = (shift, key, edge)
                 if abs(shift) > args.limit or math.isnan(shift):
-                    problems.append(f"clock arrival at {key[1]} below {key[0]} moves by {shift:+.4f} ps at {corner} "
-                                    f"({edge}), over the limit of {args.limit:g} ps")
+                    over.setdefault((key[0], corner, edge), []).append((abs(shift), shift, key[1]))
         nets = {net for net, _ in after}
         shift, key, edge = largest
         where = f", at {key[1]} below {key[0]} ({edge})" if key else ""
         print(f"ECO reroute: clock at {corner}: {len(after)} sinks below {len(nets)} nets, "
               f"largest shift {shift:+.4f} ps{where}")
+    for (net, corner, edge), shifts in over.items():
+        _, shift, sink = max(shifts)
+        others = f", as do {len(shifts) - 1} other sinks below it" if len(shifts) > 1 else ""
+        problems.append(f"clock arrival at {sink} below {net} moves by {shift:+.4f} ps at {corner} ({edge}), over the "
+                        f"limit of {args.limit:g} ps{others}")
     for problem in problems:
         print(f"ERROR: ECO reroute: {problem}")
     return 1 if problems else 0

@@ -143,9 +143,11 @@ ECO_KIT_REROUTE_ROUNDS = 3
 REROUTE_BOX = 3
 REROUTE_HALO = 0
 # How far the clean-up may move the clock arrival at a sink below a clock net that it routes again (ps, at
-# SS and FF, late and early). The repair leaves hold paths ECO_HOLD_MARGIN, which also has to cover the
-# difference between the flow's extraction and sign-off's; 2 ps of clock shift leaves most of it.
-ECO_CLOCK_SHIFT_LIMIT = 2
+# SS and FF, late and early). A shift moves the hold slack of the paths into the sink by as much, and the
+# repair leaves each hold path ECO_HOLD_MARGIN (5 ps). Run r30's clean-up moved the 454 sinks below
+# clknet_5_9_0_clk by up to +2.3 ps (eco/clock_arrivals.tcl on its databases before and after), and its
+# kit-update ECO signed off with that (hold +5.0 ps at FF).
+ECO_CLOCK_SHIFT_LIMIT = 4
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.

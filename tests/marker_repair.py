@@ -428,7 +428,7 @@ def clock_failure_problems(run, tag):
     log = run.work / f"{tag}.log"
     text = log.read_text() if log.exists() else ""
     if not re.search(rf"^ERROR: ECO reroute: clock arrival at {CLOCK_SINK} below {CLOCK_NET} moves by [-+]\d+\.\d+ ps "
-                     r"at (slow|fast) \((late|early)\), over the limit of [0-9.]+ ps$", text, re.MULTILINE):
+                     r"at (slow|fast) \((late|early)\), over the limit of [0-9.]+ ps(, as do \d+ other sinks below it)?$", text, re.MULTILINE):
         problems.append(f"{log} names no clock shift of {CLOCK_SINK} below {CLOCK_NET}: {text.strip()[-300:]}")
     if (run.work / f"{tag}.odb").exists():
         problems.append(f"the failed stage wrote {run.work / tag}.odb")
