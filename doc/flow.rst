@@ -104,6 +104,20 @@ no confirmed marker is left, when a round gains nothing, or when the
 confirmed markers name no signal net; markers left are reported, and
 sign-off judges them.
 
+A clock net that a confirmed marker names is routed again too, and the
+round's result is timed before it is kept. The clean-up's input and the
+round's result are extracted as the ECO extracts (``flow/extract.tcl``, with
+the updated rules and layer RC at the kit-update level) and timed at SS and
+FF, one corner a session (``eco/clock_arrivals.tcl``). At every sink below
+the clock nets routed so far (a register or macro clock pin, or an output
+port, reached through the tree's buffers and clock gates) the rise
+arrival, late and early, may move by ``ECO_CLOCK_SHIFT_LIMIT`` (4 ps) at
+most (``eco/clock_shifts.py``); a larger shift fails the stage with the
+net, the sink and the shift. We fail the stage rather than keep the round
+before: that round's markers would fail sign-off's routing check anyway,
+later and with less to go on. A round that routes no clock net extracts and
+times nothing.
+
 Kit-update ECO
 --------------
 
@@ -175,14 +189,32 @@ iterator's shapes alone.
   (``tests/marker_repair.py``) is a synthetic layout: its clean-up needs one
   round, so the step that hands a round's markers to the patches and the
   rejection of false markers at the checker's tile edges are not driven.
-- The clean-up routes a clock net again where a marker names one and keeps
-  the result without timing it; sign-off judges it (r21: no timing figure
-  moved by more than 0.3 ps). Leaving clock nets out is no way round: in
-  r30 the clean-up routed again ``clknet_5_9_0_clk``,
+- The clean-up judges a clock net that it routes again by the clock
+  arrival at the sinks below it, not by the slack of the paths through
+  them: a round that moves no sink by more than ``ECO_CLOCK_SHIFT_LIMIT``
+  (4 ps) is kept, and sign-off judges the paths. Leaving clock nets out is
+  no way round: in r30 the clean-up routed again ``clknet_5_9_0_clk``,
   ``clock_delay13999_net`` and a gated clock clone, and a metal spacing
   marker on M4 between the last two, a kind that the patches do not take,
-  went when they were routed again. Timing the clock nets in the session
-  is what is left to do.
+  went when they were routed again. The clean-up of commit c305324, run
+  on r30's ``eco_2_patch`` database, routed the same 13 nets in its first
+  round, these three among them, and timed the 478 sinks below them. The
+  454 below ``clknet_5_9_0_clk`` moved by up to +2.26 ps at SS and +2.31
+  ps at FF (late arrival), those of the other two by under 0.8 ps; the
+  database that r30's own clean-up kept gives the same largest shifts,
+  and r30's kit-update ECO signed off with it (hold +5.0 ps at FF). Under
+  that commit's limit of 2 ps the clock check failed, naming the net, the
+  sink and the shift; the limit is now 4 ps. The round's result has no
+  confirmed marker (699 in the strips, none confirmed by 175 centred
+  checks), as in r30. The stage itself stopped at the check of that
+  result, out of memory beside a full build; that check and the timing
+  were then run step by step as the stage runs them, so the stage was not
+  run to its end on that database.
+  ``tests/marker_repair.py`` drives both outcomes on its synthetic layout
+  (checks ``reroute_clock``, ``clock_check_fails_on_zero_limit`` and
+  ``clock_failure``); there the clock's one sink is an output port reached
+  by the wire alone, so the walk through the tree's buffers and clock gates
+  to register clock pins was driven only on r30's database.
 - The post-route repair removes a setup buffer on the views' slack alone
   and does not time the joined net before routing it; sign-off judges the
   result (r24: ``idx_ready`` from +11.3 to +23.8 ps at SS).
