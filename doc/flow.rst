@@ -204,12 +204,13 @@ iterator's shapes alone.
   database that r30's own clean-up kept gives the same largest shifts,
   and r30's kit-update ECO signed off with it (hold +5.0 ps at FF). Under
   that commit's limit of 2 ps the clock check failed, naming the net, the
-  sink and the shift; the limit is now 4 ps. The round's result has no
-  confirmed marker (699 in the strips, none confirmed by 175 centred
-  checks), as in r30. The stage itself stopped at the check of that
-  result, out of memory beside a full build; that check and the timing
-  were then run step by step as the stage runs them, so the stage was not
-  run to its end on that database.
+  sink and the shift (that run stopped out of memory beside a full build
+  at the check of the round's result, and the check and the timing were
+  run step by step as the stage runs them). With the limit of 4 ps, the
+  clean-up of commit 269eeb2 ran to its end on the same database in 49
+  minutes at four threads: the same largest shifts, no confirmed marker
+  left after one round (699 in the strips, none confirmed by 175 centred
+  checks), as in r30, and that round's result kept.
   ``tests/marker_repair.py`` drives both outcomes on its synthetic layout
   (checks ``reroute_clock``, ``clock_check_fails_on_zero_limit`` and
   ``clock_failure``); there the clock's one sink is an output port reached
