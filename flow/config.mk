@@ -142,6 +142,12 @@ PATCH_TILE = 30
 ECO_KIT_REROUTE_ROUNDS = 3
 REROUTE_BOX = 3
 REROUTE_HALO = 0
+# How far the clean-up may move the clock arrival at a sink below a clock net that it routes again (ps, at
+# SS and FF, late and early). A shift moves the hold slack of the paths into the sink by as much, and the
+# repair leaves each hold path ECO_HOLD_MARGIN (5 ps). Run r30's clean-up moved the 454 sinks below
+# clknet_5_9_0_clk by up to +2.3 ps (eco/clock_arrivals.tcl on its databases before and after), and its
+# kit-update ECO signed off with that (hold +5.0 ps at FF).
+ECO_CLOCK_SHIFT_LIMIT = 4
 
 # final
 # Filler and decap of each threshold, since a filler has to match the implant of the rows it fills.
