@@ -326,6 +326,34 @@ def report(odb_path, run, earlier_path, extracted):
         "",
     ]
 
+    # functional chains by their source: a port by its bus, else the unit of the driving cell
+    def source_of(origin):
+        if origin is None:
+            return "undriven"
+        if not is_pin(origin):
+            return "port " + re.sub(r"\[\d+\]$", "", origin.getName())
+        inst = origin.getInst()
+        kind = "register" if FLOP.match(inst.getMaster().getName()) else "logic"
+        return f"{kind} in {units.get(inst.getId(), groups[inst.getId()])}"
+
+    sources = collections.defaultdict(lambda: {"chains": 0, "buffers": set(), "longer": 0})
+    for pin, path, origin, kind, detail in chains:
+        if kind != "functional":
+            continue
+        entry = sources[source_of(origin)]
+        entry["chains"] += 1
+        entry["buffers"].update(path)
+        entry["longer"] += len(path) > 1
+    order = sorted(sources, key=lambda name: (-len(sources[name]["buffers"]), name))
+    rows = [[name, sources[name]["chains"], sources[name]["longer"], len(sources[name]["buffers"])] for name in order]
+    out += [
+        "Functional chains by their source (a port by its bus, else the unit of the driving cell); a buffer on",
+        "chains from two sources counts under both",
+        "",
+        table(["source", "chains", "longer than 1", "hold buffers"], rows),
+        "",
+    ]
+
     # scan hops and clock leaves
     hops = collections.defaultdict(lambda: {"hops": 0, "buffered": 0, "buffers": 0, "distance": 0.0, "distinct": set()})
     paths = {}
