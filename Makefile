@@ -45,6 +45,32 @@ eco_own_checks: eco_gds
 	grep -h '^FIGURE\|^PASS\|^FAIL' $(ECO_CHECKS_OUT)/*.txt; \
 	exit $$status
 
+# The SRAM clock pins against the mean register arrival of clk on both routed levels, at SS, TT and FF, each
+# corner in a session of its own, from each level's final extraction (the one that the flow writes with its
+# GDS; ASAP7's rules hold one process model, so one extraction serves every corner); run it once both levels
+# are built. The runs' records take the SRAM arrivals of their before-and-after tables from these reports.
+SRAM_CLOCK_OUT = build/sram_clock
+# eight feature banks and two weight buffers
+SRAM_COUNT = 10
+sram_clock_libs_frozen = $($(1)_LIBS) $(MACRO_LIBS)
+sram_clock_libs_eco = $(addprefix $(ECO_KIT)/,$(notdir $($(1)_LIBS))) $(MACRO_LIBS)
+sram_clock_odb_frozen = $(RESULTS)/11_final.odb
+sram_clock_odb_eco = $(ECO_RESULTS)/eco_final.odb
+sram_clock_spef_frozen = $(RESULTS)/11_final.spef
+sram_clock_spef_eco = $(ECO_RESULTS)/eco_final.spef
+define sram_clock_report
+	env REPORT_LIBS="$(call sram_clock_libs_$(1),$(2))" REPORT_ODB=$(sram_clock_odb_$(1)) \
+	  REPORT_SPEF=$(sram_clock_spef_$(1)) REPORT_SDC=$(FUNC_SDC) \
+	  REPORT_CORNER=$(2) REPORT_MACROS=$(SRAM_COUNT) REPORT_OUT=$(SRAM_CLOCK_OUT)/$(1)_$(2).txt \
+	  $(OPENROAD) flow/sram_clock_report.tcl > $(SRAM_CLOCK_OUT)/$(1)_$(2).log
+	grep -h '^mean\|^range' $(SRAM_CLOCK_OUT)/$(1)_$(2).txt | sed 's/^/$(1) $(2) /'
+
+endef
+.PHONY: sram_clock
+sram_clock:
+	@mkdir -p $(SRAM_CLOCK_OUT)
+	$(foreach level,frozen eco,$(foreach corner,SS TT FF,$(call sram_clock_report,$(level),$(corner))))
+
 # Everything from a clean checkout to GDS at both levels (the frozen design and the kit-update ECO on
 # its database), the project's own checks and the whole sign-off run of each. The sign-off runs even
 # when an own check fails, so that every open item shows. SIGNOFF_FLAGS passes options to both runs:
