@@ -285,9 +285,17 @@ Clocks, resets and modes
      - the same ports
      - every scan flop
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. The
-macro clock pins hang on the register tree and not on a macro tree of their
-own, so a macro's read starts at the same time as its neighbour registers.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. The macro
+clock pins take their clock from the register tree and not from a macro tree
+of their own. Each pin has a ``BUFx12`` of its own beside it, fed from the
+tree net that puts the pin early enough for its inputs to keep 25 ps of hold
+at TT and FF (``SRAM_CLOCK_HOLD``) and late enough for its read data to keep
+25 ps of hold at SS, with 5% on the clock path that launch and capture do not
+share ("Run r34: SRAM clock skew by script, trials at the tree and repair
+stages", section "Targets by SRAM"). The macro inputs keep 480 ps or more of
+setup slack at SS (483.5 ps at the least in run r36), so the early clock costs
+them nothing that binds, and the read data, launched earlier, gain setup time
+on the gather and weight paths.
 
 **Clock gating.** Clock gates are ICG cells behind ``sce_clock_gate``. A
 register on a port path is never gated. Its enable is a mux, and it hangs on

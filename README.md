@@ -70,12 +70,15 @@ checkout.
 
 Open, none of it a sign-off item:
 
-- Power and area recovery at the SRAM clocks: the SRAM clock pins hang on
-  the nearest leaf, and 2,844 of r30's 5,228 hold buffers sit at SRAM input
-  pins, whose setup slack at SS is 460 ps or more. A trace of r28's trial
-  ([r33](runs/r33_sram_clock_trace.rst)) and a skew built by script, tried
-  to the repair stage ([r34](runs/r34_sram_clock_trials.rst): 433 hold
-  buffers at SRAM pins there against 2,712), are not in the flow yet.
+- Release 1.3, power and area recovery at the SRAM clocks: the flow now
+  gives each SRAM clock pin a driver of its own, hung by script on the tree
+  net that puts it before the registers ([r33](runs/r33_sram_clock_trace.rst),
+  [r34](runs/r34_sram_clock_trials.rst)). Run r36, one `make signoff` of
+  6ebd257 from a clean checkout, has built both levels (80 hold buffers at
+  SRAM input pins against 2,844, 66,406 placed cells against 69,836); its
+  sign-off had not ended when this was written, so the figures above stay
+  r30's and release 1.2 stays the released design
+  ([record](runs/r36_clean_checkout.rst)).
 - The clock pin slew at TT reads 55.7 ps against 60 ps, on a fill register
   behind one clock-gate clone.
 - The ECO's routing and clean-up have the weaknesses listed in
