@@ -152,7 +152,7 @@ the run or the test that covers it and where it stands.
    * - 3. Clock tree: 430 ps insertion, 1,919 leaf delay buffers, 8,408 hold buffers after the tree.
      - The breakdown by cause is in ``runs/r07_hold_buffers.txt``: 2,677 hold buffers at SRAM pins, 3,754 on scan hops, 922 functional. Every buffered scan hop crosses leaves. Run r23 tried the tree builder's own options (level balancing, a stronger root, larger clusters): the latest sink still arrives at about 449 ps at the tree stage. Run r25 found the cause: the builder puts the 82 clock gates on a tree of their own, which shares only the port buffer with the registers' tree, and pads the register tree by 92 ps to match the gates' branches (up to 195 ps below the requantizer's gates). The tree (``flow/gate_clones.tcl``, ``flow/cts.tcl``) clones each gate by register group (595 gates of at most 16 registers within 20 um) and builds them into the register tree through stand-in flops; the leaf balance treats a gate as a leaf and takes every flop's clock pin (run r26 failed port skew on the reset synchronizer's flop, which the balance had left out). Run r27, routed and signed off, against r24 (the old tree): mean clock arrival 312.1 against 368.1 ps at SS and 190.9 against 228.0 ps at FF, delay buffers 1,253 against 1,921, hold buffers 5,228 against 7,849 (SRAM pins 2,844 against 4,286, scan hops 700 against 1,393, functional 1,396 against 1,608), placed cells 69,840 against 73,759, port register skew 29.8 against 24.0 ps; clock network power 8.98 against 7.30 mW at TT.
      - ``flow/hold_buffers.py`` on r07, r24, r27 and r28; runs r23, r25, r26 and r27 (``runs/r26_r27_clock_tree.rst``), and r28 (``runs/r28_clean_checkout.rst``), which builds the same tree from a clean checkout
-     - closed: r27, and r28 from a clean checkout, end SIGNOFF PASS for the frozen design and for the kit-update ECO on its database, with every own check passing. The SRAM clock pins still hang on the nearest leaf, where most of the remaining hold buffers sit; a first trial of hanging them higher in the tree (r28's record) was stopped.
+     - closed: r27, and r28 from a clean checkout, end SIGNOFF PASS for the frozen design and for the kit-update ECO on its database, with every own check passing. Release 1.3 (run r36, from a clean checkout) gives each SRAM clock pin a driver of its own, hung by script on the tree net that puts the pin early enough for its inputs' hold at TT and FF and late enough for its read data's hold at SS (runs r33 and r34): hold buffers at SRAM input pins 80 against r30's 2,844, 1,791 hold buffers in all against 5,228, with both levels signed off (``runs/r36_clean_checkout.rst``). The fill's port registers, clocked after the mean arrival, and the scan hops between leaves still take most of the hold buffers left.
    * - 4. Post-route ECO stopped the router on DRT-1231.
      - New buffers are legalized with every other cell locked and a free site on each side. ``flow/eco_route.tcl`` routes only their nets, from the ECO's DEF, with every other wire held as special wiring; nets with M1 or M2 wires over a changed cell are routed too. ``flow/eco_route.sh`` checks each round with every net regular and routes the nets of its markers again in the next round, and fails on an open net. ``flow/eco_patch.sh`` then mends each corner-spacing marker left by extending one of its two line ends along its track, kept only where the router's check finds the marker gone and nothing new beside it. In the kit-update ECO, ``eco/kit_reroute.sh`` then routes again, in rounds, the nets that each marker left names, once a check centred on the marker confirms it, and patches what their new wires leave.
      - runs r08 (whole block rerouted, stopped), r09a (18 nets clean in 156 s), r09b (778 nets, 3 router markers), r10 (kit-update ECO, 8,526 nets), r11 (checked rounds: 139 markers on the ECO's nets to 66, sign-off 52, no open net), r12 (kit-update ECO: 1,043 to 929 in two rounds, sign-off 779 and 2 shorts), r13 and r15 (97 to 37 in four rounds, all 22 corner-spacing markers patched, sign-off routing and drc clean), r14 (kit-update ECO: all 667 corner-spacing markers patched, 95 end-of-line markers left), r16 (kit-update ECO: 759 markers patched, end-of-line ones among them; sign-off routing, drc and lvs clean), r19 (82 to 48 in four rounds, 40 of 48 patched, sign-off routing and drc clean), r20 (kit-update ECO: 812 of 1,028 patched; sign-off 16 routing markers at five places and 2 DRC markers), r21 (kit-update ECO: 16 confirmed markers, 1 after one round, 0 after two; sign-off routing, drc and lvs clean)

@@ -215,7 +215,9 @@ iterator's shapes alone.
   (checks ``reroute_clock``, ``clock_check_fails_on_zero_limit`` and
   ``clock_failure``); there the clock's one sink is an output port reached
   by the wire alone, so the walk through the tree's buffers and clock gates
-  to register clock pins was driven only on r30's database.
+  to register clock pins was driven only on r30's database. In run r36
+  neither level's clean-up routed a clock net again (the ECO level's named
+  six signal nets), so the clock timing did not run in that build.
 - The post-route repair removes a setup buffer on the views' slack alone
   and does not time the joined net before routing it; sign-off judges the
   result (r24: ``idx_ready`` from +11.3 to +23.8 ps at SS).

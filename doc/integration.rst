@@ -5,8 +5,8 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r30, the
-build of release 1.2: one ``make signoff`` of commit 649234c from a clean
+the sparse convolution engine". Figures on this page come from run r36, the
+build of release 1.3: one ``make signoff`` of commit 6ebd257 from a clean
 checkout (RTL 05ba676), whose sign-off of both levels ends SIGNOFF PASS,
 and the hand-off views of both levels built from it (``make handoff``). They
 are the frozen level's unless a line names the ECO level.
@@ -110,8 +110,8 @@ covered by this analysis.
 
 The block's 3% static drop is counted from those feed points, and the drop
 in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
-plan, finding B1). Sign-off reads 1.21% (8.5 mV) on VDD and 1.13%
-on VSS at TT, with 97.5 mW in the block. Both drops are estimates, since the
+plan, finding B1). Sign-off reads 1.25% (8.7 mV) on VDD and 1.08%
+on VSS at TT, with 97.6 mW in the block. Both drops are estimates, since the
 macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
 buffer.
 
@@ -130,23 +130,25 @@ Clocks
    * - ``clk``
      - 938 ps
      - 10 ns
-     - 254.9 / 281.9 / 323.7
-     - 198.0 / 217.7 / 252.6
-     - 163.1 / 180.5 / 211.8
+     - 243.7 / 283.3 / 311.5
+     - 189.6 / 218.5 / 242.0
+     - 158.2 / 180.9 / 203.3
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - 86.2 / 90.2 / 94.2
-     - 65.6 / 69.0 / 72.3
+     - 86.2 / 90.2 / 94.1
+     - 65.6 / 69.1 / 72.3
      - 53.7 / 56.9 / 59.9
 
 The insertion delay is given as least, mean and greatest arrival from the
 clock pin at the registers, with no driving cell on the pin and no derate,
 each corner read in a session of its own (``build/handoff/frozen/reports``).
-``clk`` reaches 8,543 registers and the ten SRAM clock pins, which hang on
-the register tree at 269.8 to 309.5 ps at SS, 212.7 to 244.1 ps at TT and
-179.9 to 207.0 ps at FF. On the ECO level ``clk`` arrives 6.7 ps later on
-average at SS (288.6 ps). ``ring_clk`` reaches 207 registers. The timing views
+``clk`` reaches 8,543 registers and the ten SRAM clock pins. Each SRAM pin has
+a driver of its own, fed from the register tree so that it arrives before the
+registers (Specification of the sparse convolution engine, section "Clocks,
+resets and modes"): at 189.4 to 261.3 ps at SS, 149.0 to 197.6 ps at TT and
+125.0 to 161.0 ps at FF. On the ECO level ``clk`` arrives 8.8 ps later on
+average at SS (292.1 ps). ``ring_clk`` reaches 207 registers. The timing views
 carry the least and greatest figure as the clock pins' minimum and maximum
 clock tree paths.
 
@@ -168,13 +170,13 @@ registers, as sign-off measures it with that driver on the clock pin:
      - TT
      - FF
    * - ``clk``, ``func``
-     - 311.8 ps
-     - 233.7 ps
-     - 190.6 ps
+     - 313.0 ps
+     - 234.3 ps
+     - 190.9 ps
    * - ``clk``, ``shift``
-     - 313.4 ps
-     - 236.2 ps
-     - 193.6 ps
+     - 313.1 ps
+     - 235.6 ps
+     - 192.9 ps
    * - ``ring_clk``, both modes
      - 110.1 ps
      - 80.5 ps
@@ -184,13 +186,13 @@ Sign-off, and the mode's own SDC, count each budget from one register: the
 one whose clock arrival lies nearest that mean. A maximum delay counts from
 its late arrival and a minimum delay from its early arrival, since OpenSTA
 times a ``-reference_pin`` so under the 5% derates. At SS in ``func``, for
-instance, that register sits at 289.3 ps early and 334.2 ps late, about the
-mean of 311.8 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
+instance, that register sits at 290.1 ps early and 335.9 ps late, about the
+mean of 313.0 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
 the clock edge at the block's pin, an input must therefore arrive by its
 budget plus the late arrival, and must hold until the early arrival. An
 output is valid by the period less its budget after the late arrival. The
 hand-off SDCs carry these numbers for each mode and corner. The registers on
-port paths lie within 29.1 ps of the mean at SS (27.3 ps on the ECO level).
+port paths lie within 18.1 ps of the mean at SS (20.7 ps on the ECO level).
 
 Resets
 ------
@@ -260,7 +262,7 @@ kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 built from the same run and their checks pass (table under Constraints below). The
 routed database itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
-at eight threads.
+of r36 at four threads, beside the build of the ECO level.
 
 .. list-table::
    :header-rows: 1
@@ -284,29 +286,29 @@ at eight threads.
      - ``sce.lef``
      - ``handoff_lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - 0.1 min
+     - 0.2 min
    * - parasitics
      - ``sce.spef``
      - ``handoff_spef``
      - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
-     - 0.4 min
+     - 0.6 min
    * - constraints
      - ``sce_func_ss.sdc`` and so on, one for each mode and corner
      - ``handoff_sdc``
      - ``handoff/arrival.tcl`` and ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - 0.5 min each
+     - 1.0 to 1.1 min each
    * - timing views
      - ``sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
      - ``handoff_liberty``
      - ``write_timing_model``, completed by ``handoff/liberty.py``
-     - 0.5 min each
+     - 0.8 to 0.9 min each
    * - checks
      - ``build/handoff/LEVEL/reports``
      - ``handoff_check``
      - ``handoff/check_timing.tcl`` and ``handoff/port_slack.py`` for each mode and corner, ``handoff/check_views.py``
-     - 0.4 min each
+     - 0.7 to 0.8 min each
 
-The whole set took 7.4 minutes of stage time from a clean build folder. ``make
+The whole set took 14.0 minutes of stage time from a clean build folder. ``make
 handoff_selftest`` shows each check passing on a small good case and failing
 on a broken one (``tests/cases/handoff``).
 
@@ -353,70 +355,70 @@ rounding of the delays to 0.1 ps).
      - hold, hand-off
      - hold, sign-off
    * - frozen, ``func``, SS
-     - +30.7
-     - +30.7
-     - +18.3
-     - +18.3
+     - +14.4
+     - +14.4
+     - +16.4
+     - +16.4
    * - frozen, ``func``, TT
-     - +80.4
-     - +80.5
-     - +11.1
-     - +11.1
+     - +65.8
+     - +65.8
+     - +10.2
+     - +10.2
    * - frozen, ``func``, FF
-     - +108.6
-     - +108.6
-     - +4.2
-     - +4.2
+     - +95.1
+     - +95.0
+     - +3.1
+     - +3.1
    * - frozen, ``shift``, SS
-     - +758.8
-     - +758.8
-     - +20.3
-     - +18.3
+     - +757.3
+     - +757.3
+     - +17.9
+     - +16.4
    * - frozen, ``shift``, TT
-     - +817.8
-     - +817.8
-     - +11.9
-     - +11.1
+     - +816.9
+     - +816.9
+     - +11.4
+     - +10.2
    * - frozen, ``shift``, FF
-     - +849.6
-     - +849.6
-     - +5.4
-     - +4.2
+     - +849.0
+     - +849.0
+     - +5.3
+     - +3.1
    * - ECO, ``func``, SS
-     - +20.0
-     - +20.1
-     - +17.8
-     - +17.8
+     - +4.7
+     - +4.7
+     - +18.3
+     - +18.3
    * - ECO, ``func``, TT
-     - +71.2
-     - +71.2
-     - +11.1
-     - +11.1
+     - +57.2
+     - +57.2
+     - +10.1
+     - +10.1
    * - ECO, ``func``, FF
-     - +98.8
-     - +98.8
+     - +86.3
+     - +86.3
      - +5.0
      - +5.0
    * - ECO, ``shift``, SS
-     - +755.3
-     - +755.3
-     - +21.0
-     - +17.8
+     - +753.7
+     - +753.7
+     - +22.4
+     - +18.3
    * - ECO, ``shift``, TT
-     - +815.6
-     - +815.6
-     - +12.1
-     - +11.1
+     - +814.5
+     - +814.5
+     - +11.5
+     - +10.1
    * - ECO, ``shift``, FF
-     - +848.2
-     - +848.2
+     - +847.5
+     - +847.5
      - +5.5
      - +5.0
 
 The sign-off figure is the least of its setup and output-setup items, or of
 its hold and output-hold items, for the mode and corner. Setup and hold in
 ``func`` read the same with both SDCs, within 0.1 ps. Hold in ``shift``
-reads 0.5 to 3.2 ps better with the hand-off SDC. The hand-off
+reads 0.5 to 4.1 ps better with the hand-off SDC. The hand-off
 check leaves the endpoints behind the clock gates untimed in ``shift``, which
 sign-off times; which endpoints set sign-off's ``shift`` figures was not read.
 

@@ -33,8 +33,8 @@ Run r36 is one ``make signoff SIGNOFF_FLAGS=--record`` of 6ebd257 in a
 fresh clone whose build folder was a link to an empty folder, at eight
 threads. Run r35, the same build of c7ead17 (the flow without the clean-up's
 clock timing), was cut off in ``eco_2_patch`` when its machine was shut
-down; none of its figures is used here. Release 1.3 is ``make signoff
-SIGNOFF_FLAGS=--release`` on r36's build (run r37, ``r37_release.rst``).
+down; none of its figures is used here. Release 1.3 is ``signoff run --release`` of both levels on r36's build
+(run r37, ``r37_release.rst``).
 
 The SRAM clock
 --------------
@@ -122,7 +122,7 @@ instances, gather latency 5 cycles, and the ECO penalty check: no endpoint
 short of its penalty, worst margin +3.4 ps after the trial replacement
 (r30: +13.7 ps).
 
-``signoff run signoff/sce.toml --record``: the run of ``make signoff`` had not reached it when this record was first written; a sign-off run of the same build with an output folder of its own ended with every check passing but ``record``, which compares the figures with release 1.2's (cell area 9,283.7 against 9,554.1 um2, beyond its bound of 191)
+``signoff run signoff/sce.toml --record``: **SIGNOFF PASS**, 28 checks
 (``r36_signoff.txt``), signoff/pending empty. Routing has no open net,
 short or rule violation; LVS is clean; the DRC check passes (258 rules on
 its sampled windows).
@@ -149,7 +149,27 @@ stage                  minutes     result
 ``eco_4_gds``
 =====================  ==========  ===========================================
 
-Sign-off of the ECO level was running when this record was first written.
+``make eco_own_checks``: all pass. 4,107 cells added, 2,051 removed, 2
+resized, none moved; changes outside the ban 7 (0.01% of 64,355): 6 for
+hold, 1 for slew (r30: 18, 0.03%). No banned instance is left, macros and
+pins unchanged; SLVT 12.46%, scan 16 of 16, reset 5 of 5, gather latency 5.
+``make eco_penalty``: over 18,998 endpoints the measured setup loss at SS
+after replacement has a median of 1.3 ps (largest 80.8 ps) and a median
+ratio of 0.95 to the frozen design's estimate (r30: 1.2 ps, 1.02).
+
+``signoff run signoff/sce_eco.toml --record``: **SIGNOFF PASS**, 29 checks
+(``r36_eco_signoff.txt``). Setup +4.7 ps at SS (``idx_ready``, through the
+core reset synchronizer's flop; r30's ECO: +20.1), +57.2 at TT, +86.3 at FF;
+hold +18.3, +10.1 and +5.0 ps at SS, TT and FF; shift setup +753.7 ps; port
+register skew 20.7 ps at SS; clock pin slew 44.2 ps at TT; 68,462 cells,
+9,379.1 um2; 97.90 mW (9.37 mW in the clock network; r30's ECO: 97.8 mW);
+IR drop 1.25% on VDD and 1.12% on VSS.
+
+Setup at SS on the ECO level, +4.7 ps, is on the same output as the frozen
+level's: the kit update takes 9.7 ps of the frozen level's 14.4 ps at
+``idx_ready``. The ECO's repair found no endpoint under its 5 ps setup
+margin on its own views (``ECO_UNBUFFER_MARGIN``), so it left the path as it
+was; sign-off reads +4.7 ps.
 
 Against release 1.2
 -------------------
@@ -161,8 +181,6 @@ reports, ``r36_hold_buffers.txt`` (``flow/hold_buffers.py`` on
 are the ``hold<N>`` cells of the frozen design; the ECO level keeps them and
 adds its own repair buffers, counted in its row. A buffer that serves two
 classes counts under both; the shared ones are in parentheses.
-
-The ECO column is filled once the level's sign-off has run.
 
 ===============================================================  ==================  =================  ====================  =================
 figure                                                           r30 frozen          r36 frozen         r30 ECO               r36 ECO
@@ -182,20 +200,19 @@ leaf-balance delay buffers                                       1,253          
 SRAM pin against mean, SS (ps)                                   -7.0 to +21.2       -91.8 to -25.5     -7.4 to +19.6         -92.6 to -24.3
 SRAM pin against mean, FF (ps)                                   +2.6 to +22.4       -54.5 to -22.0     +2.6 to +21.6         -54.8 to -22.0
 mean register arrival SS/TT/FF (ps)                              311.8/233.7/190.6   313.0/234.3/190.9  320.9/not read/195.6  324.2/242.7/197.6
-register arrival spread at SS, hand-off view (ps)                254.9 to 323.7      243.7 to 311.5     not read              pending
-port register skew at SS (ps)                                    29.1                18.1               27.3                  pending
-clock pin slew at TT (ps)                                        55.7                42.1               56.3                  pending
-placed cells                                                     69,836              66,406             71,901                pending
-cell area (um2)                                                  9,554.1             9,283.7            9,650.4               pending
-power at TT, clock network (mW)                                  97.5, 9.0           97.58, 9.25        97.8, 9.1             pending
-setup at SS/TT/FF (ps)                                           +30.7/+80.5/+108.6  +14.4/+65.8/+95.1  +20.1/+71.2/+98.8     pending
-hold at SS/TT/FF (ps)                                            +18.3/+11.1/+4.2    +16.4/+10.2/+3.1   +17.8/+11.1/+5.0      pending
-shift setup at SS (ps)                                           +758.8              +757.3             +755.4                pending
-SLVT share                                                       11.60%              12.70%             11.42%                pending
-IR drop VDD, VSS                                                 1.21%, 1.13%        1.25%, 1.08%       1.21%, 1.18%          pending
-changes outside the ban                                                                                 18 (0.03%)            pending
+register arrival spread at SS, hand-off view (ps)                254.9 to 323.7      243.7 to 311.5     not read              252.6 to 320.5
+port register skew at SS (ps)                                    29.1                18.1               27.3                  20.7
+clock pin slew at TT (ps)                                        55.7                42.1               56.3                  44.2
+placed cells                                                     69,836              66,406             71,901                68,462
+cell area (um2)                                                  9,554.1             9,283.7            9,650.4               9,379.1
+power at TT, clock network (mW)                                  97.5, 9.0           97.58, 9.25        97.8, 9.1             97.90, 9.37
+setup at SS/TT/FF (ps)                                           +30.7/+80.5/+108.6  +14.4/+65.8/+95.1  +20.1/+71.2/+98.8     +4.7/+57.2/+86.3
+hold at SS/TT/FF (ps)                                            +18.3/+11.1/+4.2    +16.4/+10.2/+3.1   +17.8/+11.1/+5.0      +18.3/+10.1/+5.0
+shift setup at SS (ps)                                           +758.8              +757.3             +755.4                +753.7
+SLVT share                                                       11.60%              12.70%             11.42%                12.46%
+IR drop VDD, VSS                                                 1.21%, 1.13%        1.25%, 1.08%       1.21%, 1.18%          1.25%, 1.12%
+changes outside the ban                                                                                 18 (0.03%)            7 (0.01%)
 ===============================================================  ==================  =================  ====================  =================
-
 
 What the SRAM clock gave and what it cost
 -----------------------------------------
@@ -216,7 +233,8 @@ buffers (three ``BUFx12``) and two delay buffers of the SRAM branch, up to
 80 um of clock wire to each driver and 125 more leaf-balance delay buffers
 (1,378 against 1,253; the SRAM pins are no sinks of the balance now, and
 its target rose) all toggle every cycle; the hold buffers that went toggle
-only with their data. The power target is therefore missed by about 0.1 mW
+only with their data. On the ECO level power reads 97.90 mW against 97.8 mW (clock network 9.37
+mW). The power target is therefore missed by about 0.1 mW on both levels
 after one attempt. Two steps that this run points to were not tried: the
 leaf balance's extra buffers, and the threshold of cells with setup slack to
 spare (leakage is 1.42 mW at TT, and SLVT rose from 11.60% to 12.70%).
@@ -284,5 +302,20 @@ build, and each ran in it:
 How it ran
 ----------
 
-- 02:30: ``make signoff SIGNOFF_FLAGS=--record`` of 6ebd257 started.
-- 05:45: the frozen design's GDS was written; 07:42 the kit-update ECO's.
+- 02:30: ``make signoff SIGNOFF_FLAGS=--record`` of 6ebd257 started in a
+  fresh clone whose build folder was a link to an empty folder. Beside it
+  ran ``make ci`` on a clean clone of the same commit (11 of 11 passed) until
+  02:55.
+- 05:45: the frozen design's GDS was written (193.9 minutes of stage time).
+  Beside the ECO stages ran the frozen level's ``make handoff`` at four
+  threads, ``flow/hold_buffers.py``, the SRAM clock reports, a sign-off run
+  of the frozen level with an output folder of its own (every check passed
+  but ``record``, as above), ``make checks`` and ``make eco_penalty``.
+- 07:42: the kit-update ECO's GDS was written (117.7 minutes of stage time).
+  Beside the rest ran the ECO level's ``make handoff`` at four threads and a
+  sign-off run of the ECO level with an output folder of its own (every
+  check passed but ``record``, whose bounds are release 1.2's figures: cell
+  area 9,379.1 against 9,650.4 um2, and the share of resized or moved cells
+  0.29% against 0.56%).
+- 08:35: ``make signoff`` ended with both sign-off runs SIGNOFF PASS and
+  exit 0, after 21,856 s (6 h 4 min).
