@@ -64,12 +64,13 @@ Against release 1.2 (run r30; the whole table is in the
 
 ## Closed and open
 
-Release 1.3: run r36's build signs off both levels (SIGNOFF PASS for
-`signoff/sce.toml` and `signoff/sce_eco.toml`, every own check passing);
-its release run, `signoff run --release` of both levels on this commit's
-figures, is recorded as run r37. Release 1.2 (tag `v1.2` on 9e5ed23, run
-r31) stays buildable from its tag. The hand-off views of both levels come
-from r36 ([integration](doc/integration.rst)).
+Released: 1.3 (tag `v1.3` on 3634ff0, run r37): `signoff run --release`
+of both levels on r36's build, SIGNOFF PASS for `signoff/sce.toml` and
+`signoff/sce_eco.toml`, after r36's own checks all passed
+([record](runs/r37_release.rst); the frozen level's first release run was
+ended by the kernel for want of memory and ran again alone). Release 1.2
+(tag `v1.2` on 9e5ed23, run r31) stays buildable from its tag. The hand-off
+views of both levels come from r36 ([integration](doc/integration.rst)).
 
 What 1.3 changes against 1.2: the SRAM clock pins arrive 22 to 92 ps
 before the registers, each behind a driver of its own hung by script on
@@ -86,7 +87,9 @@ checkout; the SRAM clock skew built by script
 ([r33](runs/r33_sram_clock_trace.rst), [r34](runs/r34_sram_clock_trials.rst),
 [r36](runs/r36_clean_checkout.rst)); the ECO weaknesses that 1.2 listed
 (patch shapes of held nets, the clean-up's clock nets, the repeated
-wire-shape loop). `signoff/pending` is empty.
+wire-shape loop; no clean-up of r36 routed a clock net again, so the clock
+timing ran on r30's database and in `make ci` only). `signoff/pending` is
+empty.
 
 Open, none of it a sign-off item:
 
@@ -108,10 +111,9 @@ Open, none of it a sign-off item:
 - The ECO's remaining weaknesses are listed in [flow](doc/flow.rst), Known
   weaknesses.
 
-CI (`make ci`) passed 11 of 11 checks on a clean clone of 6ebd257 in 24
-minutes, beside the start of the build; the commits after it change the
-docs and records, add a table to `flow/hold_buffers.py` and add `make
-sram_clock`, none of which `make ci` runs.
+CI (`make ci`) passed 11 of 11 checks on a clean clone of 3634ff0 in 45
+minutes beside the release runs (14 to 24 minutes alone or beside a
+build); the commits after it change only the README and records.
 
 ## Known misses
 
