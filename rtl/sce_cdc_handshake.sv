@@ -21,16 +21,24 @@ module sce_cdc_handshake #(
 );
 
     // Source side
+    logic             source_reset_q;
     logic             request_q;
     logic [WIDTH-1:0] hold_q;
     logic             acknowledge_seen;
     logic             source_take;
 
+    // The source reset is asserted asynchronously. The request and the hold
+    // register's load both see this copy, registered in the source clock, so
+    // a reset never raises the request beside a word that was not loaded.
+    always_ff @(posedge source_clk) begin
+        source_reset_q <= source_reset_n;
+    end
+
     assign source_busy = request_q | acknowledge_seen;
-    assign source_take = source_send & ~source_busy & source_reset_n;
+    assign source_take = source_send & ~source_busy & source_reset_q;
 
     always_ff @(posedge source_clk) begin
-        if (!source_reset_n) begin
+        if (!source_reset_q) begin
             request_q <= 1'b0;
         end else if (source_take) begin
             request_q <= 1'b1;

@@ -26,11 +26,12 @@ module sce_feature_bank (
     logic read_clk;
 
     // Macro pins
+    // A write from the fill reaches the macro through a core reset.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            enable_q <= 1'b0;
-            write_q <= 1'b0;
-            address_q <= 8'd0;
+            enable_q <= fill_write;
+            write_q <= fill_write;
+            address_q <= fill_write ? fill_address : 8'd0;
             read_q <= 1'b0;
             tag_valid <= 1'b0;
         end else begin

@@ -118,11 +118,21 @@ module sce_fill #(
         end
     end
 
+    // A core reset lets a feature data beat already in the pin or skid
+    // register finish its write, one a cycle, and takes no new beat. The
+    // drain is bounded to the first two edges of the reset.
+    logic [1:0] run_q;
+    logic       drain;
+
+    always_ff @(posedge clk) begin
+        run_q <= {run_q[0], reset_n};
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             ready_q <= 1'b1;
             pin_valid_q <= 1'b0;
-            skid_valid_q <= 1'b0;
+            skid_valid_q <= drain & skid_valid_next;
         end else begin
             ready_q <= ~(pin_valid_next & skid_valid_next) & ~hold_next;
             pin_valid_q <= pin_valid_next;
@@ -216,10 +226,11 @@ module sce_fill #(
     logic        packet_error;
 
     assign data_beat = take & (state_q != HEADER);
+    assign drain = run_q != 2'b00 && state_q == FEATURE && head_valid;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            state_q <= HEADER;
+            state_q <= drain ? FEATURE : HEADER;
         end else begin
             case (state_q)
                 HEADER: begin
@@ -310,7 +321,7 @@ module sce_fill #(
 
     // Feature and weight addresses
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n && !drain) begin
             feature_index_q <= '0;
         end else if (state_q == HEADER && head_valid) begin
             feature_index_q <= head_start[8:0];
@@ -340,15 +351,15 @@ module sce_fill #(
 
     assign feature_beat = state_q == FEATURE && head_valid;
 
+    // Written through a core reset, like the beats that drain
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            feature_write_q <= '0;
-            feature_write_address_q <= '0;
+        if (feature_beat) begin
+            feature_write_q <= feature_index_q[3] ? 8'hf0 : 8'h0f;
+            feature_write_address_q <= {feature_index_q[8:4], feature_index_q[2:0]};
         end else begin
             feature_write_q <= '0;
-            if (feature_beat) begin
-                feature_write_q <= feature_index_q[3] ? 8'hf0 : 8'h0f;
-                feature_write_address_q <= {feature_index_q[8:4], feature_index_q[2:0]};
+            if (!reset_n) begin
+                feature_write_address_q <= '0;
             end
         end
     end
