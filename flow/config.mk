@@ -4,7 +4,7 @@ DESIGN ?= sce
 LANES ?= 6
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
-THREADS ?= 8
+THREADS ?= 12
 PYTHON_EXE ?= python3
 
 # kit
