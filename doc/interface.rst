@@ -168,7 +168,10 @@ stream port follows the usual valid/ready rule: a transfer happens on a rising
 edge of ``clk`` where valid and ready are both high, and a source holds its
 data stable while valid is high and ready is low. ``idx_ready``,
 ``fill_tready`` and ``wb_tvalid`` come straight from flops, gated only by the
-core reset (see Reset).
+core reset (see Reset). Either clock may stop while the other runs, outside a
+reset: the core keeps computing without ``ring_clk``, and the ring node keeps
+forwarding and answering frames without ``clk``, with the values that it saw
+last.
 
 Index words
 -----------
@@ -210,9 +213,18 @@ channel steps, but its ``last``, ``group`` and ``layer_end`` flags act exactly
 as on a full word. An empty word behind a running word is merged into it at no
 cost. It takes one cycle at the head of the FIFO when it cannot be merged: a
 second swap, ``group`` and ``last`` on one word, a ``last`` behind a pending
-swap, or a tile group of empty words only. A word with an offset of 27 to 31
-is dropped whole, flags included, as it enters the FIFO, so it takes no FIFO
-entry, and sets ``STATUS.offset_error``.
+swap, or a tile group of empty words only. The lanes fetch the word behind
+such a word only once it is at the head, so that word waits for its first bank
+words as after an empty FIFO (see Latency): three dense words and then an
+empty word with ``group`` and ``last`` take 197 to 198 cycles instead of 192
+to 193, and an empty word with ``group`` followed by an empty word with
+``last`` costs about the same. The end of a tile group of empty words only is
+a closing step, which waits until the previous tile group has left the shadow
+registers (Specification of the sparse convolution engine, section Pipeline):
+right behind another tile group's end it waits 15 cycles at six lanes and 17
+at eight, and tile groups end at least ``LANES`` + 9 cycles apart. A word with
+an offset of 27 to 31 is dropped whole, flags included, as it enters the FIFO,
+so it takes no FIFO entry, and sets ``STATUS.offset_error``.
 
 The index port holds five words (the pin register and a four-entry FIFO), and
 ``idx_ready`` stays high while one more word fits. A tile group takes the
@@ -307,8 +319,11 @@ load of 256 voxels is 512 beats.
 ``a = (start + 8n + j) mod 2048``, j = 0 to 7, word j at ``[32j+31:32j]``.
 Byte c of a word is the weight of output channel c. Word ``offset * 64 + k``
 holds input channel k of a kernel offset, so a full group is words 0 to 1727,
-216 beats. The buffer takes one word a cycle, so a weight beat is accepted at
-most every eight cycles.
+216 beats. The buffer takes one word a cycle, and the fill holds one beat
+beside the one being written, so when the buffer has run dry, after the
+header or a pause in ``fill_tvalid``, two beats are accepted in successive
+cycles, and then one every eight cycles: 216 beats go from first to last in
+1,713 cycles.
 
 **Scale beat.** Channel c's scale is at ``[32c+31:32c]``: multiplier in bits
 ``[15:0]``, shift in bits ``[21:16]``, the rest ignored. A scale packet has
@@ -327,7 +342,9 @@ target is free already. A kind-3 header does not wait. A packet with a length
 error still sets its full flag, and a header with ``fill_tlast`` set waits
 like any other, then sets the flag if it is a weight or scale header or a
 feature header with ``set_end``. ``STATUS.fill_error`` is set two cycles after
-the packet's last beat.
+the packet ends in the fill: at its last beat for features, scales and kind 3,
+at the write of its last word for weights, and at the end of the wait for a
+header with ``fill_tlast``.
 
 Feature sets
 ------------
@@ -356,9 +373,9 @@ and including the tile group whose ``last`` word has ``layer_end`` set.
 
 So every word reads the set of its own layer, whatever the order in which the
 DMA and the kernel-map unit deliver. Because the fill stream is in order, a
-packet that waits holds back every packet behind it. A weight or scale packet
-that can only be taken after a swap by a word of the next layer must
-therefore come after that layer's last feature packet, or both streams stop.
+packet that waits holds back every packet behind it. A packet that can be
+taken only after a swap, or after a layer has closed, must therefore come
+after every packet that this swap or layer needs, or both streams stop.
 With the weights of one output-channel group loaded ahead, for example, the
 next layer's features go before the weights of its second group.
 
@@ -372,7 +389,8 @@ group that used it has been requantized.
 
 A word with ``group`` set swaps the active and idle weight buffers and scale
 sets before its own channel steps. The swap waits until the idle buffer and
-the idle scale set are both full; the index stream stalls meanwhile. After
+the idle scale set are both full; the index stream stalls meanwhile. A swap
+whose idle buffer and idle scale set are both full costs no cycle. After
 reset, buffer 0 and scale set 0 are active and nothing is full, so the first
 word after a reset must have ``group`` set. Before the first swap the results
 are undefined.
@@ -433,9 +451,10 @@ A node that receives byte 0 with ``answered`` clear and a hop count above 0
 forwards it with the count less one. With ``answered`` clear and a count of 0
 the frame is its own: it forwards byte 0 with ``answered`` set, answers a read
 by putting the register's value into bytes 2 to 5, and performs a write after
-byte 5 with the data as received. A frame with ``answered`` set passes
-unchanged, and so does everything after byte 5. A frame that ends before byte
-5 writes nothing. An unknown address reads as zero and ignores writes.
+byte 5 with the data as received, and passes the write's data bytes on
+unchanged. A frame with ``answered`` set passes unchanged, and so does
+everything after byte 5. A frame that ends before byte 5 writes nothing. An
+unknown address reads as zero and ignores writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -454,7 +473,7 @@ unchanged, and so does everything after byte 5. A frame that ends before byte
      - ``CONTROL``
      - read, write
      - 0x0000_0001
-     - bit 0 ``count_enable``; bit 1 ``clear`` (write only, reads 0)
+     - bit 0 ``count_enable``; bit 1 ``clear`` (write only, reads 0); bits 31:2 read 0 and are ignored on a write
    * - 0x02
      - ``STATUS``
      - read
@@ -464,7 +483,7 @@ unchanged, and so does everything after byte 5. A frame that ends before byte
      - ``GATHER_STALLS``
      - read
      - 0
-     - cycles in which issue waited for a lane's bank word while a feature set was full
+     - cycles in which issue waited for a lane's bank word while a feature set was full; a cycle in which a swap waits for weights or scales counts in ``SWAP_STALLS`` instead
    * - 0x04
      - ``SWAP_STALLS``
      - read
@@ -485,10 +504,10 @@ unchanged, and so does everything after byte 5. A frame that ends before byte
 ``layer_done``, ``offset_error`` and ``fill_error`` stay set until a write of
 CONTROL with ``clear`` set, which also zeroes the four counters; the counters
 then count again from zero. Counters count only while ``count_enable`` is set,
-and wrap at 2^32. ``core_reset`` is the ring node's synchronized view of
-``rst_n``. The core's values reach the ring node through a handshake, so a
-read returns values at most 64 ``ring_clk`` cycles old, and a CONTROL write
-reaches the core within 64 ``ring_clk`` cycles.
+and wrap at 2^32. ``core_reset`` reads 1 while the ring node sees ``rst_n``
+low, through a two-flop synchronizer. The core's values reach the ring node
+through a handshake, so a read returns values at most 64 ``ring_clk`` cycles
+old, and a CONTROL write reaches the core within 64 ``ring_clk`` cycles.
 
 Reset
 -----
@@ -503,8 +522,11 @@ low, falling as ``rst_n`` falls. A core reset clears the index FIFO, the
 sequencer, the lanes, the shadow registers, the writeback beat in flight, the
 full flags of the feature set, the weight buffers and the scale sets, the busy
 flags, the status bits and the counters, and makes buffer 0 and scale set 0
-active. The contents of the feature banks and weight buffers are kept but are
-undefined once a reset has cut a fill packet short, and weights and scales
+active. The contents of the feature banks and weight buffers are kept. A
+packet whose ``fill_tlast`` beat has been transferred is written whole; only
+the memory that a packet cut short by the reset writes becomes undefined, so
+a reset that cuts a weight or scale packet leaves the feature banks as they
+were. Weights and scales
 must be loaded again before the next swap. The ring domain keeps running and
 keeps CONTROL, which the core takes again after its reset ends.
 
@@ -524,16 +546,18 @@ reset value, which the core takes once the ring reset ends. The core keeps
 running.
 
 After either reset rises, ``idx_ready`` and ``fill_tready`` rise within four
-``clk`` edges, and the ring node forwards frames whose byte 0 arrives from the
-fourth ``ring_clk`` edge on; a frame that started earlier is dropped up to the
-next gap. A transfer presented from the first edge is accepted when ready
-rises. After a ring reset, STATUS and the counters read zero until the first
-snapshot from the core arrives, within ten ``ring_clk`` cycles. After a core
-reset the core counts with ``count_enable`` set until CONTROL arrives from the
-ring node. A transfer between the clocks that is in flight when either reset
-falls can be lost, and is then sent again: a snapshot or CONTROL word is never
-taken twice or taken half sent. A ``clear`` is sent once and is not sent again
-after a reset.
+rising ``clk`` edges, and the ring node forwards frames whose byte 0 arrives
+from the fourth rising ``ring_clk`` edge on, counting from the first rising
+edge after the reset pin rises; a frame that started earlier is dropped up to
+the next gap. After a ring reset, ``ring_out_frame`` stays low until then, and
+``ring_out_data`` is free. A transfer presented from the first edge is
+accepted when ready rises. After a ring reset, STATUS and the counters read
+zero until the first snapshot from the core arrives, within ten ``ring_clk``
+cycles. After a core reset the core counts with ``count_enable`` set until
+CONTROL arrives from the ring node. A transfer between the clocks that is in
+flight when either reset falls can be lost, and is then sent again: a snapshot
+or CONTROL word is never taken twice or taken half sent. A ``clear`` is sent
+once and is not sent again after a reset.
 
 Latency
 -------

@@ -408,8 +408,8 @@ below the macros holds the requantizer, the writeback and the ring node.
 
 The first synthesis at six lanes gave 8,060 um2 of cells with flops counted
 as scan flops, so 53% gives a core of (8,060 + 12,392) / 0.53 = 38,600 um2.
-The die is 164.16 x 246.24 um, exactly 2:3, and the starting utilization is
-52.9% (runs record r03). The starting utilization must lie within 0.5 points
+The outline fixed at RTL freeze is 164.70 x 247.05 um (40,689 um2), exactly
+2:3, and the starting utilization is 52.9% (run r36). The starting utilization must lie within 0.5 points
 of 53%, and the die's height over its width within 0.001 of 1.5.
 
 **Pins.** Fill pins sit on the west edge and cross the west bank column on
