@@ -71,7 +71,7 @@
       "+test=wb_backpressure",
       "+test=feature_order",
       "+test=handshake_reset",
-      "+test=fill_abort"
+      "+test=fill_abort,reset_after_fill"
     ]
   },
   "spec": "doc/spec.rst",

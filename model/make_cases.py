@@ -1,6 +1,7 @@
 """Writes the stimulus and expected beats of every testbench run into tests/cases."""
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -846,6 +847,68 @@ def fill_abort():
     return segments
 
 
+RESET_TRIALS = 16
+RESET_PACKET_BEATS = 8
+
+
+def reset_after_fill():
+    """A feature packet of eight beats, whole, then a core reset one or two cycles after its last beat.
+
+    Trial k resets k % 2 + 1 cycles after the last beat. The packet ended, so the banks hold all of its data, and
+    the tile group behind the reset reads its four voxels. Its beat is checked to differ from the one that the
+    banks' old content at the packet's last one or two beats would give.
+    """
+    rng = random.Random(1200)
+    engine = Engine()
+    features = random_features(rng)
+    offset = rng.randrange(OFFSETS)
+
+    def tile_group(segment, voxels, wait):
+        segment.packet(offset_weights(random_weights(rng, [offset]), offset, 1))
+        segment.packet(scale_packet([random_scales(rng, 24, 27)]))
+        rows = [voxels[lane % 4] for lane in range(8)]
+        segment.word(index_word(rows, 0xFF, offset, last=True, group=True, layer_end=True), after_packets=wait)
+
+    first = Segment()
+    first.packet(feature_packet(features, 0, FEATURE_BEATS, set_end=True))
+    tile_group(first, [0, 1, 2, 3], 3)
+    first.run(engine)
+    segments = [first]
+
+    for g in rng.sample(range(VOXELS // 4), RESET_TRIALS):
+        voxels = [4 * g + j for j in range(4)]
+        while True:
+            for v in voxels:
+                features[v] = [rng.randint(-128, 127) for _ in range(CHANNELS)]
+            if any(features[v][8 * w:8 * w + 8] == engine.features[v][8 * w:8 * w + 8]
+                   for v in voxels for w in range(8)):
+                continue
+            load = Segment()
+            load.packet(feature_packet(features, 8 * g, RESET_PACKET_BEATS, set_end=True), prompt=True)
+            load.cut(fill_beats=RESET_PACKET_BEATS + 1)
+            read = Segment()
+            read.packet(set_end_only())
+            tile_group(read, voxels, 3)
+            stale_beats = []
+            for stale in (1, 2):
+                stale_engine = copy.deepcopy(engine)
+                stale_engine.play([Packet(feature_packet(features, 8 * g, RESET_PACKET_BEATS - stale, set_end=True))],
+                                  [])
+                stale_engine.reset()
+                stale_beats += stale_engine.play(read.packets, read.words)
+            fresh = copy.deepcopy(engine)
+            fresh.play(load.packets, [])
+            fresh.reset()
+            beat = fresh.play(read.packets, read.words)[0]
+            if all(stale.data != beat.data for stale in stale_beats):
+                break
+        load.run(engine)
+        engine.reset()
+        read.run(engine)
+        segments += [load, read]
+    return segments
+
+
 def feature_order():
     rng = random.Random(1100)
     engine = Engine()
@@ -974,6 +1037,7 @@ RUNS = {
     "wb_backpressure": wb_backpressure,
     "feature_order": feature_order,
     "fill_abort": fill_abort,
+    "reset_after_fill": reset_after_fill,
 }
 
 

@@ -6,7 +6,7 @@ module sce_tb;
   localparam int FILL_DEPTH = 4096;
   localparam int INDEX_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 256;
-  localparam int CASE_DEPTH = 16;
+  localparam int CASE_DEPTH = 40;
   localparam int PACKET_DEPTH = 64;
   localparam int LANES = 6;
   localparam logic [31:0] IDENTITY = 32'h5CE0_0000 + LANES;
@@ -1577,6 +1577,47 @@ module sce_tb;
     expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), "fill_abort tile groups after the last reset");
   endtask
 
+  // A feature packet whose last beat has been transferred was not cut short, so a core reset one or two cycles
+  // later keeps all of its data, and the tile group behind the reset reads it from a header without data
+  task automatic test_reset_after_fill();
+    int position;
+    int first_voxel;
+    longint last_beat;
+    load_case("reset_after_fill");
+    run_segment(0);
+    for (int trial = 0; 2 * trial + 2 < segments; trial++) begin
+      position = trial % 2 + 1;
+      @(negedge clk);
+      load_segment(2 * trial + 1);
+      first_voxel = int'(fill_memory[1][31:16]) / 2;
+      @(posedge clk);
+      #0.01;
+      while (packets_done == 0) begin
+        @(posedge clk);
+        #0.01;
+        if (cycle - last_progress > 40000)
+          fail($sformatf("trial %0d: feature packet stuck at fill beat %0d/%0d", trial, fill_next, fill_count));
+      end
+      last_beat = packet_end_cycle[0];
+      if (fill_next != fill_count || prompt_beats != 7 || prompt_last != last_beat || prompt_first != last_beat - 6)
+        fail($sformatf("trial %0d: the feature packet's data beats were not taken on eight successive cycles", trial));
+
+      // The reset falls within the cycle after edge last_beat + position - 1
+      repeat (position - 1) @(posedge clk);
+      #(0.02 + 0.001 * test_below(int'((period_ns - 0.1) * 1000.0)));
+      away_from_edges();
+      if (cycle != last_beat + position - 1)
+        fail($sformatf("trial %0d: core reset placed at cycle %0d, want %0d", trial, cycle, last_beat + position - 1));
+      $display("reset_after_fill: trial %0d, voxels %0d to %0d, core reset %0d cycles after the last beat at cycle %0d",
+               trial, first_voxel, first_voxel + 3, position, last_beat);
+      short_core_reset();
+      run_segment(2 * trial + 2);
+    end
+    settle();
+    expect_register(ADDRESS_STATUS, case_memory[segments][31:0], "reset_after_fill status");
+    expect_register(ADDRESS_TILE_GROUPS, 32'(expect_count), "reset_after_fill tile groups after the last reset");
+  endtask
+
   // Entry
   // +test takes one test or a comma-separated list, each with an optional seed after a colon (conflicts:2)
   string test_list = "workload";
@@ -1629,6 +1670,7 @@ module sce_tb;
       "feature_order": test_feature_order();
       "handshake_reset": test_handshake_reset();
       "fill_abort": test_fill_abort();
+      "reset_after_fill": test_reset_after_fill();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
