@@ -121,7 +121,7 @@ Clocks, resets and modes, and the runs ``test=wb_backpressure`` and
      - After a core reset in the middle of a packet, the next data beat is taken as a header, and the rest of a cut tile group is written back as a short tile group of its own.
      - medium
      - No change to the logic, which returns fill and index path to their start states. The interface states that a core reset abandons the fill packet and tile group in progress, and that the DMA restarts from a header and the kernel-map unit from the first word of a tile group.
-     - ``test=fill_abort``
+     - ``test=fill_abort,reset_after_fill`` (its fill_abort part)
      - first full pass
 
 A row's "covered by" becomes a result only when the named run passes. The
