@@ -336,10 +336,14 @@ set_case_analysis 0 [get_ports scan_en]
 puts "ECO: $hold_swaps threshold swaps for hold, [llength $hold_buffers] hold buffers, $setup_swaps swaps for setup"
 # slew
 # A pin over its limit gets a faster driver where there is a faster threshold. Where the pin still misses,
-# the net gets a repeater (ECO_SLEW_BUFFER) halfway between its driver and the pin, which
-# drives the net's loads: in run r09 an SLVT port buffer drove a fill data bit 134 um away, 413 ps slow at
-# SS against 320, most of it in the wire. The repeaters are legalized and routed with the hold buffers.
+# the net gets a repeater (ECO_SLEW_BUFFER) halfway between its driver and the pin, which drives the loads
+# that lie nearer to it than to the driver: in run r09 an SLVT port buffer drove a fill data bit 134 um
+# away, 413 ps slow at SS against 320, most of it in the wire. A net of many loads is split, not handed
+# whole to a weaker cell. The repeaters are legalized and routed with the hold buffers.
 set repeaters {}
+proc distance {x1 y1 x2 y2} {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
 proc repeat_net {pin} {
   set net [get_nets -of_objects $pin]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -349,13 +353,25 @@ proc repeat_net {pin} {
   }
   lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x1 y1
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
-  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set x [expr {($x1 + $x2) / 2.0}]
+  set y [expr {($y1 + $y2) / 2.0}]
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+    if {[distance $lx $ly $x $y] < [distance $lx $ly $x1 $y1]} {
+      lappend loads $load
+    }
+  }
+  if {$loads eq {}} {
+    puts "ECO: no load of [get_full_name $net] nearer to a repeater than to its driver, no repeater"
+    return 0
+  }
   set index [llength $::repeaters]
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -buffer_name eco_slew_$index \
-    -net_name eco_slew_${index}_net \
-    -location [list [expr {($x1 + $x2) / 2.0 / $::units}] [expr {($y1 + $y2) / 2.0 / $::units}]]
+    -net_name eco_slew_${index}_net -location [list [expr {$x / $::units}] [expr {$y / $::units}]]
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   lappend ::repeaters [get_full_name $buffer]
+  puts "ECO: repeater [get_full_name $buffer] on [get_full_name $net] takes [llength $loads] of its loads"
   return 1
 }
 proc slew_violators {} {
@@ -380,14 +396,17 @@ foreach name [slew_violators] {
     }
   }
 }
-# what the swaps leave gets a repeater, one a net
+# what the swaps leave gets one repeater a net, the nets read before the first repeater moves a pin to a
+# net of its own
 set repeated [dict create]
 foreach name [slew_violators] {
   set net [get_full_name [get_nets -of_objects [get_pins $name]]]
   if {![dict exists $repeated $net]} {
-    dict set repeated $net 1
-    repeat_net [get_pins $name]
+    dict set repeated $net $name
   }
+}
+dict for {net name} $repeated {
+  repeat_net [get_pins $name]
 }
 puts "ECO: $slew_swaps threshold swaps for slew, [llength $repeaters] repeaters"
 
