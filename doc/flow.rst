@@ -167,7 +167,7 @@ signoff/sce_eco.toml``, with ``SIGNOFF_FLAGS=--record`` or ``--release``
 Repeatability
 -------------
 
-At a fixed thread count (``THREADS``, 8 by default) every stage repeats
+At a fixed thread count (``THREADS``, 12 by default) every stage repeats
 from the same inputs. Until commit 649234c the scan stitching and
 reordering destroyed the cells that they left without loads in the order of
 a Python set, which the string hash changes from one process to the next,
@@ -215,9 +215,16 @@ iterator's shapes alone.
   (checks ``reroute_clock``, ``clock_check_fails_on_zero_limit`` and
   ``clock_failure``); there the clock's one sink is an output port reached
   by the wire alone, so the walk through the tree's buffers and clock gates
-  to register clock pins was driven only on r30's database. In run r36
-  neither level's clean-up routed a clock net again (the ECO level's named
-  six signal nets), so the clock timing did not run in that build.
+  to register clock pins was driven only on r30's database. In runs r36
+  and r39 neither level's clean-up routed a clock net again (the ECO
+  levels' named six and eleven signal nets), so the clock timing did not
+  run in those builds.
+- The post-route repair's slew repeaters are judged before they are
+  routed: their new nets have no parasitics then, so the stage's own report
+  after the repair cannot show whether it worked, and sign-off's
+  ``electrical`` check judges the result. In r38 the repeaters that the
+  repair chained on one net read clean in the stage and 1.34 ns of slew at
+  sign-off. No CI case drives the slew repair.
 - The post-route repair removes a setup buffer on the views' slack alone
   and does not time the joined net before routing it; sign-off judges the
   result (r24: ``idx_ready`` from +11.3 to +23.8 ps at SS).

@@ -5,9 +5,9 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r36, the
-build of release 1.3: one ``make signoff`` of commit 6ebd257 from a clean
-checkout (RTL 05ba676), whose sign-off of both levels ends SIGNOFF PASS,
+the sparse convolution engine". Figures on this page come from run r39: one
+``make signoff`` of commit 6b6cb59 from a clean checkout (RTL 7433870),
+whose sign-off of both levels ends SIGNOFF PASS,
 and the hand-off views of both levels built from it (``make handoff``). They
 are the frozen level's unless a line names the ECO level.
 
@@ -110,8 +110,8 @@ covered by this analysis.
 
 The block's 3% static drop is counted from those feed points, and the drop
 in the NPU's grid above M8 belongs to the NPU's budget (Design review of the
-plan, finding B1). Sign-off reads 1.25% (8.7 mV) on VDD and 1.08%
-on VSS at TT, with 97.6 mW in the block. Both drops are estimates, since the
+plan, finding B1). Sign-off reads 1.25% (8.8 mV) on VDD and 1.14%
+on VSS at TT, with 97.4 mW in the block. Both drops are estimates, since the
 macros' currents come from the planned 4 mW a feature bank and 6 mW a weight
 buffer.
 
@@ -130,25 +130,25 @@ Clocks
    * - ``clk``
      - 938 ps
      - 10 ns
-     - 243.7 / 283.3 / 311.5
-     - 189.6 / 218.5 / 242.0
-     - 158.2 / 180.9 / 203.3
+     - 247.4 / 285.1 / 317.1
+     - 192.7 / 219.8 / 248.4
+     - 161.1 / 181.9 / 212.0
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - 86.2 / 90.2 / 94.1
-     - 65.6 / 69.1 / 72.3
-     - 53.7 / 56.9 / 59.9
+     - 87.5 / 91.3 / 96.1
+     - 66.8 / 69.9 / 73.8
+     - 54.9 / 57.6 / 61.2
 
 The insertion delay is given as least, mean and greatest arrival from the
 clock pin at the registers, with no driving cell on the pin and no derate,
 each corner read in a session of its own (``build/handoff/frozen/reports``).
-``clk`` reaches 8,543 registers and the ten SRAM clock pins. Each SRAM pin has
+``clk`` reaches 8,545 registers and the ten SRAM clock pins. Each SRAM pin has
 a driver of its own, fed from the register tree so that it arrives before the
 registers (Specification of the sparse convolution engine, section "Clocks,
-resets and modes"): at 189.4 to 261.3 ps at SS, 149.0 to 197.6 ps at TT and
-125.0 to 161.0 ps at FF. On the ECO level ``clk`` arrives 8.8 ps later on
-average at SS (292.1 ps). ``ring_clk`` reaches 207 registers. The timing views
+resets and modes"): at 188.1 to 249.9 ps at SS, 147.9 to 190.3 ps at TT and
+123.8 to 155.1 ps at FF. On the ECO level ``clk`` arrives 9.2 ps later on
+average at SS (294.3 ps). ``ring_clk`` reaches 208 registers. The timing views
 carry the least and greatest figure as the clock pins' minimum and maximum
 clock tree paths.
 
@@ -170,29 +170,29 @@ registers, as sign-off measures it with that driver on the clock pin:
      - TT
      - FF
    * - ``clk``, ``func``
-     - 313.0 ps
-     - 234.3 ps
-     - 190.9 ps
+     - 315.9 ps
+     - 236.3 ps
+     - 192.3 ps
    * - ``clk``, ``shift``
-     - 313.1 ps
-     - 235.6 ps
-     - 192.9 ps
+     - 317.3 ps
+     - 238.4 ps
+     - 194.8 ps
    * - ``ring_clk``, both modes
-     - 110.1 ps
-     - 80.5 ps
-     - 64.3 ps
+     - 111.7 ps
+     - 81.5 ps
+     - 65.1 ps
 
 Sign-off, and the mode's own SDC, count each budget from one register: the
 one whose clock arrival lies nearest that mean. A maximum delay counts from
 its late arrival and a minimum delay from its early arrival, since OpenSTA
 times a ``-reference_pin`` so under the 5% derates. At SS in ``func``, for
-instance, that register sits at 290.1 ps early and 335.9 ps late, about the
-mean of 313.0 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
+instance, that register sits at 292.7 ps early and 339.1 ps late, about the
+mean of 315.9 ps (``build/handoff/frozen/objects``). Seen from the NPU, against
 the clock edge at the block's pin, an input must therefore arrive by its
 budget plus the late arrival, and must hold until the early arrival. An
 output is valid by the period less its budget after the late arrival. The
 hand-off SDCs carry these numbers for each mode and corner. The registers on
-port paths lie within 18.1 ps of the mean at SS (20.7 ps on the ECO level).
+port paths lie within 26.0 ps of the mean at SS (26.4 ps on the ECO level).
 
 Resets
 ------
@@ -231,18 +231,18 @@ its input inverted. The order of each chain is in
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 5
+   * - 0 to 7
      - ``clk``
      - 570
      - same polarity
-   * - 6 to 14
+   * - 8 to 14
      - ``clk``
      - 569
      - inverted
    * - 15
      - ``ring_clk``
-     - 205
-     - inverted
+     - 206
+     - same polarity
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
 and the scan ports take half the period, 5 ns, in and out. The four
@@ -262,7 +262,7 @@ kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 built from the same run and their checks pass (table under Constraints below). The
 routed database itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
-of r36 at four threads, beside the build of the ECO level.
+of r39 at four threads, beside the build of the ECO level.
 
 .. list-table::
    :header-rows: 1
@@ -286,29 +286,29 @@ of r36 at four threads, beside the build of the ECO level.
      - ``sce.lef``
      - ``handoff_lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - 0.2 min
+     - 0.1 min
    * - parasitics
      - ``sce.spef``
      - ``handoff_spef``
      - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
-     - 0.6 min
+     - 0.4 min
    * - constraints
      - ``sce_func_ss.sdc`` and so on, one for each mode and corner
      - ``handoff_sdc``
      - ``handoff/arrival.tcl`` and ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - 1.0 to 1.1 min each
+     - 0.8 to 1.3 min each
    * - timing views
      - ``sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
      - ``handoff_liberty``
      - ``write_timing_model``, completed by ``handoff/liberty.py``
-     - 0.8 to 0.9 min each
+     - 1.0 min each
    * - checks
      - ``build/handoff/LEVEL/reports``
      - ``handoff_check``
      - ``handoff/check_timing.tcl`` and ``handoff/port_slack.py`` for each mode and corner, ``handoff/check_views.py``
-     - 0.7 to 0.8 min each
+     - 0.7 to 0.9 min each
 
-The whole set took 14.0 minutes of stage time from a clean build folder. ``make
+The whole set took 14.4 minutes of stage time from a clean build folder. ``make
 handoff_selftest`` shows each check passing on a small good case and failing
 on a broken one (``tests/cases/handoff``).
 
@@ -322,7 +322,7 @@ wires between the block's own. The LEF is 103 kB. The SRAM macros' LEFs are writ
 are no minimum or maximum RC rules, so one extraction serves SS, TT and FF.
 ``sce.spef`` is the same as the level's final extraction apart from its
 date line, on both levels. It annotates every net with a load: each of the
-342 drivers without parasitics drives nothing.
+344 drivers without parasitics drives nothing.
 The ECO level takes the copy of the rules with raised capacitance.
 
 **Constraints.** Each SDC stands alone: it sets no variable, sources no file
@@ -355,70 +355,70 @@ rounding of the delays to 0.1 ps).
      - hold, hand-off
      - hold, sign-off
    * - frozen, ``func``, SS
-     - +14.4
-     - +14.4
-     - +16.4
-     - +16.4
+     - +35.6
+     - +35.6
+     - +8.8
+     - +8.8
    * - frozen, ``func``, TT
-     - +65.8
-     - +65.8
-     - +10.2
-     - +10.2
-   * - frozen, ``func``, FF
-     - +95.1
-     - +95.0
-     - +3.1
-     - +3.1
-   * - frozen, ``shift``, SS
-     - +757.3
-     - +757.3
-     - +17.9
-     - +16.4
-   * - frozen, ``shift``, TT
-     - +816.9
-     - +816.9
-     - +11.4
-     - +10.2
-   * - frozen, ``shift``, FF
-     - +849.0
-     - +849.0
+     - +87.9
+     - +87.9
      - +5.3
-     - +3.1
+     - +5.3
+   * - frozen, ``func``, FF
+     - +115.4
+     - +115.4
+     - +5.1
+     - +5.1
+   * - frozen, ``shift``, SS
+     - +757.5
+     - +757.5
+     - +8.8
+     - +8.8
+   * - frozen, ``shift``, TT
+     - +817.5
+     - +817.5
+     - +5.3
+     - +5.3
+   * - frozen, ``shift``, FF
+     - +848.3
+     - +848.4
+     - +5.2
+     - +5.1
    * - ECO, ``func``, SS
-     - +4.7
-     - +4.7
-     - +18.3
-     - +18.3
+     - +25.8
+     - +25.8
+     - +10.5
+     - +10.5
    * - ECO, ``func``, TT
-     - +57.2
-     - +57.2
-     - +10.1
-     - +10.1
+     - +79.0
+     - +79.1
+     - +6.9
+     - +6.9
    * - ECO, ``func``, FF
-     - +86.3
-     - +86.3
-     - +5.0
-     - +5.0
+     - +107.1
+     - +107.1
+     - +5.1
+     - +5.1
    * - ECO, ``shift``, SS
-     - +753.7
-     - +753.7
-     - +22.4
-     - +18.3
+     - +754.7
+     - +754.7
+     - +10.5
+     - +10.5
    * - ECO, ``shift``, TT
-     - +814.5
-     - +814.5
-     - +11.5
-     - +10.1
+     - +816.4
+     - +816.4
+     - +6.9
+     - +6.9
    * - ECO, ``shift``, FF
      - +847.5
      - +847.5
-     - +5.5
-     - +5.0
+     - +5.2
+     - +5.1
 
 The sign-off figure is the least of its setup and output-setup items, or of
 its hold and output-hold items, for the mode and corner. Setup and hold in
-``func`` read the same with both SDCs, within 0.1 ps. Hold in ``shift``
-reads 0.5 to 4.1 ps better with the hand-off SDC. The hand-off
+``func`` read the same with both SDCs, within 0.1 ps, and so does hold in
+``shift``. The hand-off
 check leaves the endpoints behind the clock gates untimed in ``shift``, which
 sign-off times; which endpoints set sign-off's ``shift`` figures was not read.
 

@@ -8,122 +8,134 @@ weights, accumulates in 32 bits and writes each tile group back as one
 100 C, with ten SRAM macros, full scan and clock gating, and the late kit
 update is taken as an ECO on the frozen database.
 
-<img src="runs/r36_units.png" alt="final placement of run r36 by unit, macros named" width="360">
+<img src="runs/r39_units.png" alt="final placement of run r39 by unit, macros named" width="360">
 
-Routed layouts of run r36: [frozen design](runs/r36_layout.png), [kit-update ECO](runs/r36_eco_layout.png).
+Routed layouts of run r39: [frozen design](runs/r39_layout.png), [kit-update ECO](runs/r39_eco_layout.png).
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [flow](doc/flow.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
 
 ## Targets and results
 
-Figures of both levels come from run r36, one `make signoff
-SIGNOFF_FLAGS=--record` of commit 6ebd257 from a clean checkout whose build
-folder started empty, 6 hours 4 minutes at eight threads
-([record](runs/r36_clean_checkout.rst), sign-off lines of the
-[frozen design](runs/r36_signoff.txt) and the [ECO](runs/r36_eco_signoff.txt)).
-The commits after 6ebd257 change no input of either level's stages.
+Figures of both levels come from run r39, one `make signoff
+SIGNOFF_FLAGS=--record` of commit 6b6cb59 (RTL 7433870) from a clean
+checkout at twelve threads, whose build folder held a copy of run r38's
+frozen stages up to detailed routing; their inputs had not changed, so
+`make` found them up to date and built the post-route repair, the rest of
+the frozen level and the whole kit-update ECO (130.2 minutes of stage
+time; [record](runs/r38_r39_rtl_repair.rst), sign-off lines of the
+[frozen design](runs/r39_signoff.txt) and the [ECO](runs/r39_eco_signoff.txt)).
+Run r38 built those stages from an empty build folder at cf2aa9e, whose
+RTL is the same. The commits after 6b6cb59 change no input of either
+level's stages.
 
-| target | limit | frozen design, r36 | kit-update ECO, r36 | where |
+| target | limit | frozen design, r39 | kit-update ECO, r39 | where |
 |---|---|---|---|---|
-| clock at SS | 938 ps | setup WNS +14.4 ps, TNS 0 | +4.7 ps, TNS 0, on the updated kit | sign-off |
-| hold at SS, TT and FF | no negative slack | +16.4, +10.2, +3.1 ps | +18.3, +10.1, +5.0 ps | sign-off |
-| shift mode | no negative slack | setup +757.3 ps, hold +3.1 ps | setup +753.7 ps, hold +5.0 ps | sign-off |
-| port registers | within 46.9 ps of the mean arrival | 18.1 ps | 20.7 ps | sign-off |
-| clock pin slew at TT | at most 60 ps | 42.1 ps | 44.2 ps | sign-off |
+| clock at SS | 938 ps | setup WNS +35.6 ps, TNS 0 | +25.8 ps, TNS 0, on the updated kit | sign-off |
+| hold at SS, TT and FF | no negative slack | +8.8, +5.3, +5.1 ps | +10.5, +6.9, +5.1 ps | sign-off |
+| shift mode | no negative slack | setup +757.5 ps, hold +5.1 ps | setup +754.7 ps, hold +5.1 ps | sign-off |
+| port registers | within 46.9 ps of the mean arrival | 26.0 ps | 26.4 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 42.6 ps | 44.6 ps | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | none over | none over | sign-off |
-| placed cells | about 50,000, at most 100,000 | 66,406 (53,892 logic cells) | 68,462 | sign-off |
+| placed cells | about 50,000, at most 100,000 | 66,818 (53,794 logic cells) | 68,867 | sign-off |
 | DRC, LVS, routing | clean | routing: no open, short or rule violation; LVS clean; the DRC check passes on the 85 windows that the deck ran | same | sign-off |
-| power at TT | for IR | 97.58 mW, 74.02 mW of it in the macros, 9.25 mW in the clock network | 97.90 mW, 9.37 mW in the clock network | sign-off |
-| IR drop | 3% per rail | 1.25% (8.7 mV) on VDD, 1.08% on VSS | 1.25% (8.8 mV) on VDD, 1.12% on VSS | sign-off |
+| power at TT | for IR | 97.42 mW, 74.03 mW of it in the macros, 9.25 mW in the clock network | 97.72 mW, 9.36 mW in the clock network | sign-off |
+| IR drop | 3% per rail | 1.25% (8.8 mV) on VDD, 1.14% on VSS | 1.26% (8.8 mV) on VDD, 1.14% on VSS | sign-off |
 | tile group cycles | at most 1,728 | 1,728 | 1,728 | bench `test=workload` |
 | gather latency | at most 6 cycles | 5 | 5 | `tb/run_gather_latency.sh` |
-| SLVT share | at most 32% | 12.70% | 12.46% | `checks/layout_figures.py slvt` |
-| starting utilization, outline | 53%; 3:2, long side north to south | 52.92%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
-| banned instances | counted; none after the ECO | 2,051, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
-| ECO penalty per endpoint | covered by setup slack | covered: no endpoint short, worst margin +3.4 ps after the trial replacement | measured loss after replacement: median 1.3 ps, loss/estimate median 0.95 | `checks/layout_figures.py penalty`; `make eco_penalty` |
-| changed instances outside the ban | at most 10% | | 7 (0.01%): 6 hold, 1 slew | `checks/eco_figures.py` |
+| SLVT share | at most 32% | 10.25% | 10.08% | `checks/layout_figures.py slvt` |
+| starting utilization, outline | 53%; 3:2, long side north to south | 52.94%; die 164.70 x 247.05 um | unchanged | `checks/layout_figures.py floorplan` |
+| banned instances | counted; none after the ECO | 2,044, four-input AOI/OAI at x1 | 0 | `checks/layout_figures.py banned` |
+| ECO penalty per endpoint | covered by setup slack | covered: no endpoint short, worst margin +23.8 ps after the trial replacement | measured loss after replacement: median 1.4 ps, loss/estimate median 1.01 | `checks/layout_figures.py penalty`; `make eco_penalty` |
+| changed instances outside the ban | at most 10% | | 12 (0.02%): 2 hold, 10 slew | `checks/eco_figures.py` |
 | macros, pins, outline, clock tree | kept | | kept | sign-off `frozen`, `checks/eco_figures.py` |
 | scan chains | 16, every chain flushes | 16 of 16 on the final netlist | 16 of 16 | `checks/scan_shift.sh` |
 | control outputs after reset | never unknown | 5 of 5 | 5 of 5 | `checks/reset_xprop.sh` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three equivalent survivors, see Known misses) | same | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (four equivalent survivors, see Known misses) | same | sign-off `mutants` |
 | coverage | 90% lines and branches | 100% lines, 100% branches | same | sign-off `coverage` |
 
-Against release 1.2 (run r30; the whole table is in the
-[record](runs/r36_clean_checkout.rst), section "Against release 1.2"):
+Against release 1.3 (run r36; the whole table is in the
+[record](runs/r38_r39_rtl_repair.rst), section "Against release 1.3"):
 
-| figure | 1.2, frozen | 1.3, frozen | 1.2, ECO | 1.3, ECO |
+| figure | 1.3, frozen | r39, frozen | 1.3, ECO | r39, ECO |
 |---|---|---|---|---|
-| hold buffers of the tree and global-route repairs (`hold<N>`) | 5,228 | 1,791 | 5,228 | 1,791 |
-| post-route hold buffers (`eco_hold_*`) | 69 | 193 | 73 | 198 |
-| hold buffers at SRAM input pins (limit 700) | 2,844 | 80 | 2,844 | 80 |
-| placed cells | 69,836 | 66,406 | 71,901 | 68,462 |
-| cell area | 9,554.1 um2 | 9,283.7 um2 | 9,650.4 um2 | 9,379.1 um2 |
-| power at TT (clock network) | 97.5 mW (9.0) | 97.58 mW (9.25) | 97.8 mW (9.1) | 97.90 mW (9.37) |
-| SRAM clock pin against the mean register arrival, SS / FF | -7.0 to +21.2 / +2.6 to +22.4 ps | -91.8 to -25.5 / -54.5 to -22.0 ps | -7.4 to +19.6 / +2.6 to +21.6 ps | -92.6 to -24.3 / -54.8 to -22.0 ps |
+| setup at SS | +14.4 ps | +35.6 ps | +4.7 ps | +25.8 ps |
+| hold at FF | +3.1 ps | +5.1 ps | +5.0 ps | +5.1 ps |
+| hold buffers of the tree and global-route repairs (`hold<N>`) | 1,791 | 2,402 | 1,791 | 2,402 |
+| post-route hold buffers (`eco_hold_*`) | 193 | 43 | 198 | 45 |
+| hold buffers at SRAM input pins | 80 | 18 | 80 | 18 |
+| placed cells | 66,406 | 66,818 | 68,462 | 68,867 |
+| cell area | 9,283.7 um2 | 9,341.3 um2 | 9,379.1 um2 | 9,436.3 um2 |
+| power at TT (clock network) | 97.58 mW (9.25) | 97.42 mW (9.25) | 97.90 mW (9.37) | 97.72 mW (9.36) |
+| port register skew at SS | 18.1 ps | 26.0 ps | 20.7 ps | 26.4 ps |
 
 ## Closed and open
 
-Released: 1.3 (tag `v1.3` on 3634ff0, run r37): `signoff run --release`
-of both levels on r36's build, SIGNOFF PASS for `signoff/sce.toml` and
-`signoff/sce_eco.toml`, after r36's own checks all passed
-([record](runs/r37_release.rst); the frozen level's first release run was
-ended by the kernel for want of memory and ran again alone). Release 1.2
-(tag `v1.2` on 9e5ed23, run r31) stays buildable from its tag. The hand-off
-views of both levels come from r36 ([integration](doc/integration.rst)).
+Released: 1.3 (tag `v1.3` on 3634ff0, run r37), `signoff run --release` of
+both levels on r36's build ([record](runs/r37_release.rst)); release 1.2
+(tag `v1.2` on 9e5ed23) stays buildable from its tag. The design on main
+is newer than 1.3: its RTL (7433870) mends two faults against "Interface of
+the sparse convolution engine", section Reset, and its flow (6b6cb59) the
+post-route slew repair. Run r39 signs both levels of it off; no release
+run (`signoff run --release`) was made of it, so it carries no version tag.
+The hand-off views of both levels come from r39
+([integration](doc/integration.rst)).
 
-What 1.3 changes against 1.2: the SRAM clock pins arrive 22 to 92 ps
-before the registers, each behind a driver of its own hung by script on
-the tree net that puts it inside its window at SS, TT and FF, which takes
-the hold buffers at SRAM inputs from 2,844 to 80 and the cells from 69,836
-to 66,406; and the kit-update ECO's routing holds the patch shapes of held
-nets, keeps its wire-shape loop in one procedure, and times every clock net
-that its clean-up routes again before keeping the result.
+Closed:
 
-Closed: the RTL, bench, mutants and coverage; the constraints of both modes;
-the flow from synthesis to GDS and the kit-update ECO on it
-([flow](doc/flow.rst)); both levels from one `make signoff` of a clean
-checkout; the SRAM clock skew built by script
-([r33](runs/r33_sram_clock_trace.rst), [r34](runs/r34_sram_clock_trials.rst),
-[r36](runs/r36_clean_checkout.rst)); the ECO weaknesses that 1.2 listed
-(patch shapes of held nets, the clean-up's clock nets, the repeated
-wire-shape loop; no clean-up of r36 routed a clock net again, so the clock
-timing ran on r30's database and in `make ci` only). `signoff/pending` is
-empty.
+- The RTL repair. A core reset one or two cycles after a feature packet's
+  last beat no longer loses its last words: the fill's feature write
+  register and the banks' macro pin registers finish a write in flight
+  through the reset. The bench's run `reset_after_fill` (joined to
+  `fill_abort` in one plusargs entry, since the bench takes twelve runs at
+  most) fails on the RTL before it and passes now. A reset at a handshake's
+  take edge can no longer send an old or mixed word: the request and the
+  hold register's load both see one copy of the source reset registered in
+  the source clock. No RTL simulation can show that fault; the reasoning is
+  in the commit message of 7433870 and the run record, and the handshake
+  reset runs of the bench pass.
+- Both levels laid out again on that RTL and signed off (r39): SIGNOFF PASS
+  for `signoff/sce.toml` and `signoff/sce_eco.toml`, every own check
+  passing, hand-off views and integration notes from r39.
+- The post-route slew repair's chained repeaters, which made r38's frozen
+  level fail sign-off on slew (1.34 ns against 320 ps): one repeater a
+  net, taking the loads on its side (6b6cb59).
+- The interface's statements and gaps, and the specification's outline.
+  `signoff/pending` is empty.
 
 Open, none of it a sign-off item:
 
-- Power at TT: 97.58 mW against 1.2's 97.5 mW on the frozen level, and
-  97.90 against 97.8 mW on the ECO level, so the target of a lower figure
-  is missed by about 0.1 mW after one attempt. The clock network
-  rose from 9.0 to 9.25 mW (the SRAM drivers and their wire, 125 more
-  leaf-balance delay buffers) by more than the logic fell with its hold
-  buffers. The leaf balance's extra buffers and a threshold recovery on
-  setup slack were not tried ([record](runs/r36_clean_checkout.rst),
-  section "What the SRAM clock gave and what it cost").
-- The hold buffers left at the fill and index ports (453, on registers
-  clocked after the mean arrival against a minimum input delay of 0) and on
-  scan hops between leaves (787) are traced but not taken at their cause.
-- Setup at SS reads +14.4 ps on the frozen level and +4.7 ps on the ECO
-  level (1.2: +30.7 and +20.1 ps), both at `idx_ready`, and the ECO penalty
-  check's worst margin +3.4 ps (1.2: +13.7 ps); all are met, with less room
-  than in 1.2.
-- The ECO's remaining weaknesses are listed in [flow](doc/flow.rst), Known
-  weaknesses.
+- r39's build folder was not empty: it held r38's frozen stages up to
+  detailed routing, built from an empty folder at cf2aa9e, whose inputs to
+  those stages are the same. A build of 6b6cb59 from an empty folder was
+  not run.
+- The test of the reset after a feature packet runs at six lanes only: the
+  bench is built at `LANES = 6`, and there is no eight-lane bench.
+- The hold buffers rose against 1.3: 2,402 `hold<N>` against 1,791, of
+  them 705 on chains from `fill_tdata` (1.3: 360) and 127 from `idx_data`
+  (93), whose capture registers this tree clocks up to 21 ps after the mean
+  arrival against a minimum input delay of 0, and 778 sit on scan hops
+  between leaves (1.3: 787). The causes that 1.3's record named (clock the port
+  registers before the mean, order the leaves along each chain) were not
+  taken. Power at TT still fell slightly (97.42 against 97.58 mW on the
+  frozen level).
+- The ECO's remaining weaknesses, the slew repair's among them, are listed
+  in [flow](doc/flow.rst), Known weaknesses.
 
-CI (`make ci`) passed 11 of 11 checks on a clean clone of 3634ff0 in 45
-minutes beside the release runs (14 to 24 minutes alone or beside a
-build); the commits after it change only the README and records.
+CI (`make ci`) passed 11 of 11 checks on a clean clone of 6b6cb59 in 16
+minutes beside the ECO build of r39 (cf2aa9e: 11 of 11 in 14 minutes beside
+r38); the commits after 6b6cb59 change only documents and records.
 
 ## Known misses
 
-Three mutants survive the bench (the mutants check of the sign-off runs of r36 and r37, as of r19 to r31). Each is equivalent under
+Four mutants survive the bench (the mutants check of the sign-off runs of r39; three of them as of r19 to r37). Each is equivalent under
 every input that the interface allows, for the reason given.
 
 | check | mutant | why no test can kill it |
 |---|---|---|
 | mutants, all | `rtl/sce_ring_node.sv:224`, `ring_reset_n` stuck at 1 for `out_frame_q` | `out_frame_q` loads `in_live_q` at every edge, and the ring reset clears `in_live_q`, so two reset edges clear `out_frame_q` as well, and `ring_out_frame` is held low through the reset. Every allowed ring reset gives at least two edges: four `ring_clk` edges low, and two more through the synchronizer in functional mode. The mutant differs only after a one-edge reset in test mode, which the interface does not allow. |
-| mutants, control | `rtl/sce_fill.sv:407`, `scale_write_q` inverted | The mutant writes the last scale beat again into the set that already holds it, and the real write comes a cycle late. A scale set is read only after its packet's full flag, a swap and a closing step of seven stages, so no read can see the late write. Both readings of the inversion pass the whole bench. |
+| mutants, control | `rtl/sce_fill.sv:229`, `head_valid` inverted in `drain` | In `FEATURE` every cycle takes the head, so the skid register never holds a beat there and a drain is at most the one beat in the pin register. `feature_write_q` takes that beat at the first reset edge from the state before it, whatever `drain` makes of the state, and the bank's macro pin registers pass it on. The mutant changes only `state_q` and `feature_index_q` within the reset's first two edges, and the reset sets both again before its release. A probe that printed every cycle with the skid full in `FEATURE` printed none over the whole bench. |
+| mutants, control | `rtl/sce_fill.sv:418`, `scale_write_q` inverted | The mutant writes the last scale beat again into the set that already holds it, and the real write comes a cycle late. A scale set is read only after its packet's full flag, a swap and a closing step of seven stages, so no read can see the late write. Both readings of the inversion pass the whole bench. |
 | mutants, control | `rtl/sce_clock_gate.sv:13`, lane 1's select gate always open | The only reader of `feature_q` is the product register, whose gate opens one cycle after the select gate, so it always reads a value taken under the select gate. During reset both gates are forced open. The open gate costs power only. |
 
 ## Build and test
@@ -144,7 +156,9 @@ it, `signoff run signoff/sce.toml --early` on the placed database and
 `make place` builds the placed database, `make gds` the frozen design to
 GDS, `make eco_gds` the kit-update ECO, `make handoff` the hand-off views,
 and `make signoff SIGNOFF_FLAGS=--record` (or `--release`) builds both
-levels, runs their own checks and signs both off, at eight threads
-(`THREADS`) in about four to six hours (r36: 6 h 4 min beside other runs). The stages are described in
+levels, runs their own checks and signs both off, at twelve threads
+(`THREADS`) in about three and a half hours (r38: 93 minutes of stage time
+for the frozen level and 67 for the ECO, 2 h 56 min to its first sign-off
+run). The stages are described in
 [flow](doc/flow.rst). The design is flat, so there is no timing across a
 hierarchy to sign off.
