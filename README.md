@@ -71,15 +71,14 @@ Against release 1.3 (run r36; the whole table is in the
 
 ## Closed and open
 
-Released: 1.3 (tag `v1.3` on 3634ff0, run r37), `signoff run --release` of
-both levels on r36's build ([record](runs/r37_release.rst)); release 1.2
-(tag `v1.2` on 9e5ed23) stays buildable from its tag. The design on main
-is newer than 1.3: its RTL (7433870) mends two faults against "Interface of
-the sparse convolution engine", section Reset, and its flow (6b6cb59) the
-post-route slew repair. Run r39 signs both levels of it off; no release
-run (`signoff run --release`) was made of it, so it carries no version tag.
-The hand-off views of both levels come from r39
-([integration](doc/integration.rst)).
+Released: 1.4 (tag `v1.4` on 77f751a, run r40): `signoff run --release`
+of both levels on r39's build, SIGNOFF PASS for `signoff/sce.toml` and
+`signoff/sce_eco.toml` ([record](runs/r40_release.rst)). Against 1.3 (tag
+`v1.3` on 3634ff0, run r37), its RTL (7433870) mends two faults against
+"Interface of the sparse convolution engine", section Reset, and its flow
+(6b6cb59) the post-route slew repair. Release 1.3 and 1.2 (tag `v1.2` on
+9e5ed23) stay buildable from their tags. The hand-off views of both levels
+come from r39 ([integration](doc/integration.rst)).
 
 Closed:
 
@@ -124,7 +123,8 @@ Open, none of it a sign-off item:
 
 CI (`make ci`) passed 11 of 11 checks on a clean clone of 6b6cb59 in 16
 minutes beside the ECO build of r39 (cf2aa9e: 11 of 11 in 14 minutes beside
-r38); the commits after 6b6cb59 change only documents and records.
+r38); the commits after 6b6cb59 change only documents and records. The
+release runs of r40 ran on 77f751a.
 
 ## Known misses
 
