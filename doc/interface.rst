@@ -215,10 +215,10 @@ cost. It takes one cycle at the head of the FIFO when it cannot be merged: a
 second swap, ``group`` and ``last`` on one word, a ``last`` behind a pending
 swap, or a tile group of empty words only. The lanes fetch the word behind
 such a word only once it is at the head, so that word waits for its first bank
-words as after an empty FIFO (see Latency): three dense words and then an
-empty word with ``group`` and ``last`` take 197 to 198 cycles instead of 192
-to 193, and an empty word with ``group`` followed by an empty word with
-``last`` costs about the same. The end of a tile group of empty words only is
+words as after an empty FIFO (see Latency): without a bank conflict, three
+dense words and then an empty word with ``group`` and ``last`` take 196 cycles
+instead of 192, and so do three dense words, an empty word with ``group`` and
+an empty word with ``last``. The end of a tile group of empty words only is
 a closing step, which waits until the previous tile group has left the shadow
 registers (Specification of the sparse convolution engine, section Pipeline):
 right behind another tile group's end it waits 15 cycles at six lanes and 17
@@ -523,11 +523,11 @@ sequencer, the lanes, the shadow registers, the writeback beat in flight, the
 full flags of the feature set, the weight buffers and the scale sets, the busy
 flags, the status bits and the counters, and makes buffer 0 and scale set 0
 active. The contents of the feature banks and weight buffers are kept. A
-packet whose ``fill_tlast`` beat has been transferred is written whole; only
-the memory that a packet cut short by the reset writes becomes undefined, so
-a reset that cuts a weight or scale packet leaves the feature banks as they
-were. Weights and scales
-must be loaded again before the next swap. The ring domain keeps running and
+feature packet whose ``fill_tlast`` beat has been transferred is written
+whole; only the memory that a packet cut short by the reset writes becomes
+undefined, so a reset that cuts a weight or scale packet leaves the feature
+banks as they were. Weights and scales must be loaded again before the next
+swap. The ring domain keeps running and
 keeps CONTROL, which the core takes again after its reset ends.
 
 A core reset abandons the fill packet and the tile group in progress. The
