@@ -5,9 +5,9 @@ The block ``sce`` is placed four times in the NPU as a hard macro. Its
 outline is 164.70 x 247.05 um, a 3:2 rectangle with the long side north to
 south, fixed at RTL freeze. The ports are listed in "Interface of the sparse
 convolution engine", and the floorplan and timing plan in "Specification of
-the sparse convolution engine". Figures on this page come from run r39: one
-``make signoff`` of commit 6b6cb59 from a clean checkout (RTL 7433870),
-whose sign-off of both levels ends SIGNOFF PASS,
+the sparse convolution engine". Figures on this page come from run r41: one
+``make signoff`` of commit 73c14f0 from a clean checkout with an empty build
+folder (RTL 7433870), whose sign-off of both levels ends SIGNOFF PASS,
 and the hand-off views of both levels built from it (``make handoff``). They
 are the frozen level's unless a line names the ECO level.
 
@@ -262,7 +262,7 @@ kit-update ECO's database (``build/eco/results/eco_final.odb``, ``.gds`` and
 built from the same run and their checks pass (table under Constraints below). The
 routed database itself stays in the flow's results. Each view is a stage that reruns only when
 the content of its inputs changes. The times are those of the frozen level
-of r39 at four threads, beside the build of the ECO level.
+of r41 at four threads, beside the build of the ECO level.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ of r39 at four threads, beside the build of the ECO level.
      - ``sce.lef``
      - ``handoff_lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - 0.1 min
+     - 0.2 min
    * - parasitics
      - ``sce.spef``
      - ``handoff_spef``
@@ -296,19 +296,19 @@ of r39 at four threads, beside the build of the ECO level.
      - ``sce_func_ss.sdc`` and so on, one for each mode and corner
      - ``handoff_sdc``
      - ``handoff/arrival.tcl`` and ``handoff/sdc.py`` from ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - 0.8 to 1.3 min each
+     - 0.9 min each
    * - timing views
      - ``sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
      - ``handoff_liberty``
      - ``write_timing_model``, completed by ``handoff/liberty.py``
-     - 1.0 min each
+     - 0.7 to 0.8 min each
    * - checks
      - ``build/handoff/LEVEL/reports``
      - ``handoff_check``
      - ``handoff/check_timing.tcl`` and ``handoff/port_slack.py`` for each mode and corner, ``handoff/check_views.py``
-     - 0.7 to 0.9 min each
+     - 0.5 to 0.7 min each
 
-The whole set took 14.4 minutes of stage time from a clean build folder. ``make
+The whole set took 12.0 minutes of stage time from a clean build folder. ``make
 handoff_selftest`` shows each check passing on a small good case and failing
 on a broken one (``tests/cases/handoff``).
 

@@ -293,7 +293,7 @@ at TT and FF (``SRAM_CLOCK_HOLD``) and late enough for its read data to keep
 25 ps of hold at SS, with 5% on the clock path that launch and capture do not
 share ("Run r34: SRAM clock skew by script, trials at the tree and repair
 stages", section "Targets by SRAM"). The macro inputs keep 410 ps or more of
-setup slack at SS (416.2 ps at the least in run r39), so the early clock costs
+setup slack at SS (416.2 ps at the least in run r41), so the early clock costs
 them nothing that binds, and the read data, launched earlier, gain setup time
 on the gather and weight paths.
 
@@ -409,7 +409,7 @@ below the macros holds the requantizer, the writeback and the ring node.
 The first synthesis at six lanes gave 8,060 um2 of cells with flops counted as
 scan flops, so 53% gives a core of (8,060 + 12,392) / 0.53 = 38,600 um2. The
 outline fixed at RTL freeze is 164.70 x 247.05 um (40,689 um2), exactly 2:3,
-and the starting utilization is 52.9% (run r39). The starting utilization must
+and the starting utilization is 52.9% (run r41). The starting utilization must
 lie within 0.5 points of 53%, and the die's height over its width within 0.001
 of 1.5.
 

@@ -8,28 +8,26 @@ weights, accumulates in 32 bits and writes each tile group back as one
 100 C, with ten SRAM macros, full scan and clock gating, and the late kit
 update is taken as an ECO on the frozen database.
 
-<img src="runs/r39_units.png" alt="final placement of run r39 by unit, macros named" width="360">
+<img src="runs/r41_units.png" alt="detailed placement of run r41 by unit, macros named" width="360">
 
-Routed layouts of run r39: [frozen design](runs/r39_layout.png), [kit-update ECO](runs/r39_eco_layout.png).
+Routed layouts of run r41: [frozen design](runs/r41_layout.png), [kit-update ECO](runs/r41_eco_layout.png).
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration](doc/integration.rst), [flow](doc/flow.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
 
 ## Targets and results
 
-Figures of both levels come from run r39, one `make signoff
-SIGNOFF_FLAGS=--record` of commit 6b6cb59 (RTL 7433870) from a clean
-checkout at twelve threads, whose build folder held a copy of run r38's
-frozen stages up to detailed routing; their inputs had not changed, so
-`make` found them up to date and built the post-route repair, the rest of
-the frozen level and the whole kit-update ECO (130.2 minutes of stage
-time; [record](runs/r38_r39_rtl_repair.rst), sign-off lines of the
-[frozen design](runs/r39_signoff.txt) and the [ECO](runs/r39_eco_signoff.txt)).
-Run r38 built those stages from an empty build folder at cf2aa9e, whose
-RTL is the same. The commits after 6b6cb59 change no input of either
-level's stages.
+Figures of both levels come from run r41, one `make signoff
+SIGNOFF_FLAGS=--record` of commit 73c14f0 (RTL 7433870) from a clean
+checkout with an empty build folder, at twelve threads. It built every stage
+of both levels, the kit-update ECO included (212.2 minutes of stage time),
+ran the own checks of both levels, all passing, and ended SIGNOFF PASS for
+`signoff/sce.toml` and `signoff/sce_eco.toml`
+([record](runs/r41_clean_build.rst), sign-off lines of the
+[frozen design](runs/r41_signoff.txt) and the [ECO](runs/r41_eco_signoff.txt)).
+The commits after 73c14f0 change no input of either level's stages.
 
-| target | limit | frozen design, r39 | kit-update ECO, r39 | where |
+| target | limit | frozen design, r41 | kit-update ECO, r41 | where |
 |---|---|---|---|---|
 | clock at SS | 938 ps | setup WNS +35.6 ps, TNS 0 | +25.8 ps, TNS 0, on the updated kit | sign-off |
 | hold at SS, TT and FF | no negative slack | +8.8, +5.3, +5.1 ps | +10.5, +6.9, +5.1 ps | sign-off |
@@ -55,9 +53,10 @@ level's stages.
 | coverage | 90% lines and branches | 100% lines, 100% branches | same | sign-off `coverage` |
 
 Against release 1.3 (run r36; the whole table is in the
-[record](runs/r38_r39_rtl_repair.rst), section "Against release 1.3"):
+[record](runs/r38_r39_rtl_repair.rst) of runs r38 and r39, section
+"Against release 1.3", whose figures r41 repeats exactly):
 
-| figure | 1.3, frozen | r39, frozen | 1.3, ECO | r39, ECO |
+| figure | 1.3, frozen | r41, frozen | 1.3, ECO | r41, ECO |
 |---|---|---|---|---|
 | setup at SS | +14.4 ps | +35.6 ps | +4.7 ps | +25.8 ps |
 | hold at FF | +3.1 ps | +5.1 ps | +5.0 ps | +5.1 ps |
@@ -73,15 +72,23 @@ Against release 1.3 (run r36; the whole table is in the
 
 Released: 1.4 (tag `v1.4` on 77f751a, run r40): `signoff run --release`
 of both levels on r39's build, SIGNOFF PASS for `signoff/sce.toml` and
-`signoff/sce_eco.toml` ([record](runs/r40_release.rst)). Against 1.3 (tag
-`v1.3` on 3634ff0, run r37), its RTL (7433870) mends two faults against
-"Interface of the sparse convolution engine", section Reset, and its flow
-(6b6cb59) the post-route slew repair. Release 1.3 and 1.2 (tag `v1.2` on
-9e5ed23) stay buildable from their tags. The hand-off views of both levels
-come from r39 ([integration](doc/integration.rst)).
+`signoff/sce_eco.toml` ([record](runs/r40_release.rst)). Its figures came
+from two runs, r38 and r39; r41 rebuilt every level of the same RTL,
+constraints and flow from a clean checkout in one run and gave the same
+figures. The release runs of r41's build are not part of this commit.
+Against 1.3 (tag `v1.3` on 3634ff0, run r37), the RTL (7433870) mends two
+faults against "Interface of the sparse convolution engine", section Reset,
+and the flow (6b6cb59) the post-route slew repair. Releases 1.3 and 1.2
+(tag `v1.2` on 9e5ed23) stay buildable from their tags. The hand-off views
+of both levels come from r41 ([integration](doc/integration.rst)).
 
 Closed:
 
+- Sign-off of both levels as the requirements define it: r41, one `make
+  signoff SIGNOFF_FLAGS=--record` of 73c14f0 whose build folder started
+  empty, ends SIGNOFF PASS at both levels with every own check passing.
+  Its figures, its `runs/signoff.csv`, its pictures and its hold-buffer
+  report equal those of r39.
 - The RTL repair. A core reset one or two cycles after a feature packet's
   last beat no longer loses its last words: the fill's feature write
   register and the banks' macro pin registers finish a write in flight
@@ -91,23 +98,18 @@ Closed:
   take edge can no longer send an old or mixed word: the request and the
   hold register's load both see one copy of the source reset registered in
   the source clock. No RTL simulation can show that fault; the reasoning is
-  in the commit message of 7433870 and the run record, and the handshake
-  reset runs of the bench pass.
-- Both levels laid out again on that RTL and signed off (r39): SIGNOFF PASS
-  for `signoff/sce.toml` and `signoff/sce_eco.toml`, every own check
-  passing, hand-off views and integration notes from r39.
+  in the commit message of 7433870 and the record of runs r38 and r39, and
+  the handshake reset runs of the bench pass.
 - The post-route slew repair's chained repeaters, which made r38's frozen
   level fail sign-off on slew (1.34 ns against 320 ps): one repeater a
   net, taking the loads on its side (6b6cb59).
-- The interface's statements and gaps, and the specification's outline.
-  `signoff/pending` is empty.
+- The interface's statements: the cost of an empty word that cannot be
+  merged is given for the case without a bank conflict (196 cycles for
+  three dense words and such a word, against 192), and only a feature
+  packet is written whole through a core reset. `signoff/pending` is empty.
 
 Open, none of it a sign-off item:
 
-- r39's build folder was not empty: it held r38's frozen stages up to
-  detailed routing, built from an empty folder at cf2aa9e, whose inputs to
-  those stages are the same. A build of 6b6cb59 from an empty folder was
-  not run.
 - The test of the reset after a feature packet runs at six lanes only: the
   bench is built at `LANES = 6`, and there is no eight-lane bench.
 - The hold buffers rose against 1.3: 2,402 `hold<N>` against 1,791, of
@@ -121,14 +123,13 @@ Open, none of it a sign-off item:
 - The ECO's remaining weaknesses, the slew repair's among them, are listed
   in [flow](doc/flow.rst), Known weaknesses.
 
-CI (`make ci`) passed 11 of 11 checks on a clean clone of 6b6cb59 in 16
-minutes beside the ECO build of r39 (cf2aa9e: 11 of 11 in 14 minutes beside
-r38); the commits after 6b6cb59 change only documents and records. The
-release runs of r40 ran on 77f751a.
+CI (`make ci`) passed 11 of 11 checks on a clean clone of 73c14f0 in 18
+minutes beside the first stages of r41; the commits after 73c14f0 change
+only documents and records.
 
 ## Known misses
 
-Four mutants survive the bench (the mutants check of the sign-off runs of r39; three of them as of r19 to r37). Each is equivalent under
+Four mutants survive the bench (the mutants check of the sign-off runs of r41; three of them as of r19 to r37). Each is equivalent under
 every input that the interface allows, for the reason given.
 
 | check | mutant | why no test can kill it |
@@ -157,8 +158,8 @@ it, `signoff run signoff/sce.toml --early` on the placed database and
 GDS, `make eco_gds` the kit-update ECO, `make handoff` the hand-off views,
 and `make signoff SIGNOFF_FLAGS=--record` (or `--release`) builds both
 levels, runs their own checks and signs both off, at twelve threads
-(`THREADS`) in about three and a half hours (r38: 93 minutes of stage time
-for the frozen level and 67 for the ECO, 2 h 56 min to its first sign-off
-run). The stages are described in
+(`THREADS`) in three and a half to four and a quarter hours (r41: 115
+minutes of stage time for the frozen level and 97 for the ECO, 4 h 13 min
+in all with both sign-off runs; r38: 93 and 67 minutes). The stages are described in
 [flow](doc/flow.rst). The design is flat, so there is no timing across a
 hierarchy to sign off.
