@@ -570,11 +570,22 @@ without taps and fill.
      - none
      - 0 open nets, 0 sign-off routing markers; LVS clean, DRC check passes
      - 9,436
+   * - r42
+     - 73c14f0, on r41's build
+     - 6
+     - release 1.5: ``signoff run --release`` of both levels; tag ``v1.5``
+     - 66,818 / 68,867
+     - +35.6 / +25.8
+     - 0.0
+     - +5.1 / +5.1 at FF
+     - none
+     - as r41
+     - 9,341 / 9,436
 
 Records: ``r01_lane_count.rst``, ``r02_trial_placement.rst``,
 ``r03_six_lanes.rst``, ``r04_clock_tree.rst``, ``r05_first_full_pass.rst``,
 ``r06_requant_pipeline.rst``, ``r07_four_stage_requantizer.rst``,
-``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``), ``r23_tree_trials.rst``, ``r24_penalty_closure.rst`` (with ``r24_signoff.txt``, ``r24_eco_signoff.txt``, ``r24_layout.png`` and ``r24_eco_layout.png``), ``r25_clock_gates.rst`` (with ``r19_grt_hold_buffers.txt`` and ``r25_grt_hold_buffers.txt``), ``r26_r27_clock_tree.rst`` (with ``r27_signoff.txt``, ``r27_eco_signoff.txt``, ``r24_hold_buffers.txt``, ``r27_hold_buffers.txt``, ``r27_layout.png``, ``r27_eco_layout.png`` and ``r27_units.png``), ``r28_clean_checkout.rst`` (with ``r28_signoff.txt``, ``r28_eco_signoff.txt``, ``r28_hold_buffers.txt``, ``r28_layout.png``, ``r28_eco_layout.png`` and ``r28_units.png``), ``r29_release.rst`` (with ``r29_signoff.txt``), ``r30_clean_checkout.rst`` (with ``r30_signoff.txt``, ``r30_eco_signoff.txt``, ``r30_hold_buffers.txt``, ``r30_layout.png``, ``r30_eco_layout.png`` and ``r30_units.png``), ``r31_release.rst`` (with ``r31_signoff.txt``), ``r32_route_repeat.rst``, ``r33_sram_clock_trace.rst``, ``r34_sram_clock_trials.rst`` (with ``r34_sram_clock.patch``), ``r36_clean_checkout.rst`` (with ``r36_signoff.txt``, ``r36_eco_signoff.txt``, ``r36_hold_buffers.txt``, ``r36_layout.png``, ``r36_eco_layout.png`` and ``r36_units.png``), ``r37_release.rst`` (with ``r37_signoff.txt``), ``r38_r39_rtl_repair.rst`` (with ``r39_signoff.txt``, ``r39_eco_signoff.txt``, ``r39_hold_buffers.txt``, ``r39_layout.png``, ``r39_eco_layout.png`` and ``r39_units.png``), ``r40_release.rst`` (with ``r40_signoff.txt``), ``r41_clean_build.rst`` (with ``r41_signoff.txt``, ``r41_eco_signoff.txt``, ``r41_hold_buffers.txt``, ``r41_layout.png``, ``r41_eco_layout.png`` and ``r41_units.png``). Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
+``r08_post_route_hold_buffers.rst``, ``r09_closure.rst``, ``r10_kit_eco_trial.rst``, ``r11_closure.rst``, ``r12_kit_eco.rst``, ``r13_closure.rst``, ``r14_kit_eco.rst``, ``r15_closure.rst``, ``r16_kit_eco.rst``, ``r17_r18_eco_trials.rst``, ``r19_r20_release.rst``, ``r21_kit_eco_reroute.rst``, ``r22_release.rst`` (with ``r22_signoff.txt``), ``r23_tree_trials.rst``, ``r24_penalty_closure.rst`` (with ``r24_signoff.txt``, ``r24_eco_signoff.txt``, ``r24_layout.png`` and ``r24_eco_layout.png``), ``r25_clock_gates.rst`` (with ``r19_grt_hold_buffers.txt`` and ``r25_grt_hold_buffers.txt``), ``r26_r27_clock_tree.rst`` (with ``r27_signoff.txt``, ``r27_eco_signoff.txt``, ``r24_hold_buffers.txt``, ``r27_hold_buffers.txt``, ``r27_layout.png``, ``r27_eco_layout.png`` and ``r27_units.png``), ``r28_clean_checkout.rst`` (with ``r28_signoff.txt``, ``r28_eco_signoff.txt``, ``r28_hold_buffers.txt``, ``r28_layout.png``, ``r28_eco_layout.png`` and ``r28_units.png``), ``r29_release.rst`` (with ``r29_signoff.txt``), ``r30_clean_checkout.rst`` (with ``r30_signoff.txt``, ``r30_eco_signoff.txt``, ``r30_hold_buffers.txt``, ``r30_layout.png``, ``r30_eco_layout.png`` and ``r30_units.png``), ``r31_release.rst`` (with ``r31_signoff.txt``), ``r32_route_repeat.rst``, ``r33_sram_clock_trace.rst``, ``r34_sram_clock_trials.rst`` (with ``r34_sram_clock.patch``), ``r36_clean_checkout.rst`` (with ``r36_signoff.txt``, ``r36_eco_signoff.txt``, ``r36_hold_buffers.txt``, ``r36_layout.png``, ``r36_eco_layout.png`` and ``r36_units.png``), ``r37_release.rst`` (with ``r37_signoff.txt``), ``r38_r39_rtl_repair.rst`` (with ``r39_signoff.txt``, ``r39_eco_signoff.txt``, ``r39_hold_buffers.txt``, ``r39_layout.png``, ``r39_eco_layout.png`` and ``r39_units.png``), ``r40_release.rst`` (with ``r40_signoff.txt``), ``r41_clean_build.rst`` (with ``r41_signoff.txt``, ``r41_eco_signoff.txt``, ``r41_hold_buffers.txt``, ``r41_layout.png``, ``r41_eco_layout.png`` and ``r41_units.png``), ``r42_release.rst`` (with ``r42_signoff.txt``). Run r19's final placement by unit is ``r19_units.png``, run r20's routed layout ``r20_layout.png``, run r21's ``r21_layout.png``, and run r20's slack loss against the estimate ``r20_penalty.txt``. The placement picture of r03 is ``r03_place.png``, and
 its worst paths are in ``r03_place_paths.txt``.
 
 The RTL was frozen at commit 05ba676 after run r07 and changed at 7433870

@@ -70,17 +70,18 @@ Against release 1.3 (run r36; the whole table is in the
 
 ## Closed and open
 
-Released: 1.4 (tag `v1.4` on 77f751a, run r40): `signoff run --release`
-of both levels on r39's build, SIGNOFF PASS for `signoff/sce.toml` and
-`signoff/sce_eco.toml` ([record](runs/r40_release.rst)). Its figures came
-from two runs, r38 and r39; r41 rebuilt every level of the same RTL,
-constraints and flow from a clean checkout in one run and gave the same
-figures. The release runs of r41's build are not part of this commit.
-Against 1.3 (tag `v1.3` on 3634ff0, run r37), the RTL (7433870) mends two
-faults against "Interface of the sparse convolution engine", section Reset,
-and the flow (6b6cb59) the post-route slew repair. Releases 1.3 and 1.2
-(tag `v1.2` on 9e5ed23) stay buildable from their tags. The hand-off views
-of both levels come from r41 ([integration](doc/integration.rst)).
+Released: 1.5 (tag `v1.5` on f587411, run r42): `signoff run --release`
+of both levels on r41's build, SIGNOFF PASS for `signoff/sce.toml` and
+`signoff/sce_eco.toml` ([record](runs/r42_release.rst)). Its RTL,
+constraints and flow are those of release 1.4 (tag `v1.4` on 77f751a, run
+r40); 1.5 adds the sign-off that the requirements define, one `make
+signoff` that rebuilt every level from a clean checkout (r41), where 1.4's
+figures came from two runs, r38 and r39. Against 1.3 (tag `v1.3` on
+3634ff0, run r37), the RTL (7433870) mends two faults against "Interface of
+the sparse convolution engine", section Reset, and the flow (6b6cb59) the
+post-route slew repair. Releases 1.4, 1.3 and 1.2 (tag `v1.2` on 9e5ed23)
+stay buildable from their tags. The hand-off views of both levels come from
+r41 ([integration](doc/integration.rst)).
 
 Closed:
 
